@@ -159,13 +159,17 @@ Q14) and ``D2`` (W, real)::
     if sigma = 0:  R_kk = 0, v0 = 0, D2 = 0
     alpha = rnd(mn18(sigma)*ys, 34 - qs)           (Q15), (ys, qs) = RSQ(sigma)
     nx0 = |x0|^2 (Q28)
-    if nx0 = 0:   ph = 65536, ax = 0
+    if nx0 = 0:   ph = 65536
     else:         (yx, qx) = RSQ(nx0)
                   ph = satK(rnd(x0*yx, qx))
-                  ax = rnd(mn18(nx0)*yx, 33 - qx)  (Q15)
     R_kk = satE(rnd(-ph*alpha, 17))
     v0   = x0 + rnd(ph*alpha, 17)
-    D2   = 2*(sigma + alpha*ax)
+    D2   = sigma + 4*(|v0|^2 - nx0)                 (W, Q30, exact)
+
+D2 is the squared norm of the Householder vector as rounded, so u = v/|v|
+keeps unit norm for columns of every size. A D2 built from alpha and |x0|
+instead lets small columns scale their neighbours by up to several hundred LSB.
+HOUSE_A expects sigma < 2^32, so that v0 fits its 17 bits.
 
 ``HOUSE_B(D2)`` returns ``(yd, qd) = RSQ(D2)``, or yd = 0, qd = 1 for D2 = 0.
 
@@ -258,8 +262,16 @@ local factor when it is also the first node.
    b. (c2, s2, -) = GIVENS(gamma - alpha, 2*conj(beta)).
    c. (cv, sv, -) = GIVENS(65536 + c2, conj(s2)), both K inputs promoted to W
       by a shift of 14. This is the half-angle step.
-   d. x' = ROT(cv, -conj(sv), a, b) and y' = ROT(cv, -conj(sv), c0, d).
-   e. (cl, sl, -) = GIVENS(x', y').
+   d. The row rotation is taken from the larger column of the rotated block.
+      If gamma >= alpha, x' = ROT(cv, sv, d, c0) and
+      y' = ROT(cv, sv, b, a); (c', s', -) =
+      GIVENS(x', y') and the row rotation is cl = c', sl = -conj(s').
+   e. Otherwise x' = ROT(cv, -conj(sv), a, b), y' = ROT(cv, -conj(sv), c0, d)
+      and (cl, sl, -) = GIVENS(x', y').
+
+   Taking the rotation from column p alone fails when that column of the
+   rotated block is zero while R_pq is not: an all-ones block then ends with
+   every singular value at zero.
 
 4. Then, for the whole step:
 

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Lane, reduction and rotation-unit testbenches against the arithmetic model
+# SIMULATE is the four-state simulator wrapper, called as $SIMULATE FILE_LIST TOP SEED.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit_arith
+seed=${SEED:-1}
+count=${COUNT:-20000}
+simulate=${SIMULATE:-$root/tools/simulate.sh}
+mkdir -p "$build"
+cd "$root"
+
+if [ ! -x "$simulate" ]; then
+  echo "no four-state simulator wrapper at $simulate"
+  exit 1
+fi
+
+python3 model/arith.py
+python3 tests/unit/gen_arith_vectors.py "$build/vectors" --seed "$seed" --count "$count"
+# one expected bit is flipped in vectors_broken, so every run on it must fail
+python3 tests/unit/gen_arith_vectors.py "$build/vectors_broken" --seed "$seed" --count "$count" \
+  --break-one > /dev/null
+
+passed=0
+failed=0
+
+check() {
+  local name=$1 log=$2 expect=$3 status=$4
+  if [ "$expect" = pass ] && [ "$status" -eq 0 ] && grep -q "^PASS $unit" "$log"; then
+    passed=$((passed + 1))
+    echo "$name: $(grep -m1 "^PASS $unit" "$log")"
+  elif [ "$expect" = fail ] && [ "$status" -ne 0 ] && grep -q "FAIL $unit: 1 of" "$log"; then
+    passed=$((passed + 1))
+    echo "$name: flipped bit caught"
+  else
+    failed=$((failed + 1))
+    echo "$name: unexpected outcome (exit $status, wanted $expect), see $log"
+  fi
+}
+
+for unit in cmac_lane lane_reduce rotation_param; do
+  list=$build/$unit.f
+  {
+    echo "$root/rtl/dalby_pkg.sv"
+    if [ "$unit" = rotation_param ]; then
+      echo "$root/rtl/rsqrt_pipe.sv"
+    fi
+    echo "$root/rtl/$unit.sv"
+    echo "$root/tests/unit/tb_$unit.sv"
+  } > "$list"
+
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "tb_$unit" -Mdir "$build/obj_$unit" -o sim -f "$list" \
+    > "$build/verilator_$unit.log" 2>&1 || { tail -20 "$build/verilator_$unit.log"; exit 1; }
+
+  for run in vectors vectors_broken; do
+    expect=pass
+    if [ "$run" = vectors_broken ]; then
+      expect=fail
+    fi
+
+    log=$build/$run/verilator_$unit.log
+    status=0
+    (cd "$build/$run" && "$build/obj_$unit/sim") > "$log" 2>&1 || status=$?
+    check "$unit verilator $run" "$log" "$expect" "$status"
+
+    log=$build/$run/four_state_$unit.log
+    status=0
+    (cd "$build/$run" && "$simulate" "$list" "tb_$unit" "$seed") > "$log" 2>&1 || status=$?
+    check "$unit four-state $run" "$log" "$expect" "$status"
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
