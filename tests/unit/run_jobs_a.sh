@@ -1,0 +1,72 @@
+#!/bin/sh
+# Unit benches of the merge job and of the sequencer with all its jobs, built with Verilator
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit_jobs_a
+cases=$root/tests/cases
+mkdir -p "$build"
+
+python3 "$root/tests/unit/gen_merge.py" "$build/vectors" > "$build/vectors.log"
+
+datapath="$root/rtl/dalby_pkg.sv $root/rtl/datapath.sv $root/rtl/read_port.sv $root/rtl/delay_line.sv
+  $root/rtl/operand_crossbar.sv $root/rtl/coef_file.sv $root/rtl/write_back.sv $root/rtl/cmac_lane.sv
+  $root/rtl/lane_reduce.sv $root/rtl/rotation_param.sv $root/rtl/rsqrt_pipe.sv $root/rtl/sram_64x256.sv
+  $root/tb/models/fakeram7_64x256.sv"
+node="$root/rtl/ingest_buffer.sv $root/rtl/chain_rx.sv $root/rtl/chain_tx.sv $root/rtl/message_receiver.sv
+  $root/rtl/sequencer.sv $root/rtl/job_qr.sv $root/rtl/job_merge.sv $root/rtl/job_send.sv $root/rtl/job_svd.sv"
+for file in $datapath $node; do
+  test -f "$file" || { echo "missing $file"; exit 1; }
+done
+
+compile() {
+  top=$1
+  folder=$2
+  shift 2
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "$top" -Mdir "$build/$folder" "$@" > "$build/$folder.log"
+}
+
+# merge against the reference model
+compile merge_tb merge $datapath "$root/rtl/job_merge.sv" "$root/tests/unit/merge_tb.sv"
+"$build/merge/Vmerge_tb" +vectors="$build/vectors" | tee "$build/merge_run.log"
+grep -q "^MERGE PASS" "$build/merge_run.log"
+
+# The loop check must catch a schedule slowed by three cycles a wave.
+sed 's/localparam int FRAME = 23;/localparam int FRAME = 26;/' "$root/rtl/job_merge.sv" > "$build/job_merge_slow.sv"
+grep -q "FRAME = 26" "$build/job_merge_slow.sv"
+compile merge_tb merge_slow $datapath "$build/job_merge_slow.sv" "$root/tests/unit/merge_tb.sv"
+if "$build/merge_slow/Vmerge_tb" +vectors="$build/vectors" > "$build/merge_slow_run.log" 2>&1; then
+  echo "MERGE FAIL slowed schedule passed the loop check"
+  exit 1
+fi
+grep -q "loop_check" "$build/merge_slow_run.log"
+echo "loop check caught the slowed schedule"
+
+# sequencer scenarios
+compile sequencer_tb sequencer $datapath $node "$root/tests/unit/sequencer_tb.sv"
+run() {
+  name=$1
+  shift
+  "$build/sequencer/Vsequencer_tb" "$@" > "$build/sequencer_$name.log" 2>&1 || true
+  if grep -q "^SEQUENCER PASS" "$build/sequencer_$name.log"; then
+    echo "$name: $(grep -h "FIGURE\|yields" "$build/sequencer_$name.log" | tr '\n' ' ')PASS"
+  else
+    echo "$name: FAIL"
+    tail -5 "$build/sequencer_$name.log"
+    status=1
+  fi
+}
+
+status=0
+run first +case="$cases/first"
+run middle +case="$cases/middle"
+run middle_late +case="$cases/middle" +late_chain=1 +verilator+seed+1
+run stalls +case="$cases/stalls" +gaps=30 +ready=40 +verilator+seed+2
+run stalls_late +case="$cases/stalls" +late_chain=1 +gaps=10 +verilator+seed+3
+run errors +case="$cases/errors" +gaps=10 +verilator+seed+4
+run enable +case="$cases/enable" +clear_enable=1
+run first_last +case="$cases/first_last" +ready=60 +verilator+seed+5
+run last_workload +case="$cases/last_workload"
+run last_late +case="$cases/last_workload" +late_chain=1 +gaps=20 +ready=50 +verilator+seed+6
+exit $status
