@@ -300,3 +300,365 @@ An SVD result goes out as 9 beats: beat 0 carries sigma_i as the real part of
 element i (imaginary parts zero), and beats 1 to 8 carry the rows of V. Tag and
 exponent are constant over a message; in an SVD result the exponent belongs to
 the singular values, and V is unscaled.
+
+Memories
+========
+
+The node has six single-port SRAMs, each a ``fakeram7_64x256`` of 64 words of
+256 bits (one row word), 33.25 by 46.8 um, with all pins on its left edge on
+M4. Its only Liberty view is typical, so timing through it carries a 10% derate
+and every figure that depends on it is an estimate. The SRAMs have no write
+mask, so a row is always written whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Read port
+     - Words
+     - Use
+   * - ``u_ing0``
+     - A
+     - 0-63
+     - ingest, even blocks, slot s in rows 16s to 16s+15
+   * - ``u_wb0``
+     - A
+     - 0-15, 16, 24-31, 32-39, 40
+     - QR working rows (even steps read here), QR W row, merged factor,
+       SVD copy of R, singular-value row
+   * - ``u_cq``
+     - A
+     - 0-63
+     - chain queue, factor slot s in rows 8s to 8s+7
+   * - ``u_ing1``
+     - B
+     - 0-63
+     - ingest, odd blocks
+   * - ``u_wb1``
+     - B
+     - 0-15, 16, 24-31, 32-39, 40-63
+     - QR working rows (odd steps read here), QR W row, merge working rows of
+       Rl, SVD copy of R, local factor slots 0 to 2 in rows 40+8s to 47+8s
+   * - ``u_vs``
+     - B
+     - 0-7
+     - V of the SVD
+
+Block n goes to ``u_ing(n mod 2)``, slot (n div 2) mod 4, so the node holds up
+to eight blocks. Up to three local factors wait for their chain factors, which
+is more than the chain needs: the last node waits about 3,600 cycles at most
+for the chain factor of a group, less than one group period.
+
+Bank map by job:
+
+* QR: the norm and scaling passes read the block's ingest SRAM; the scaling
+  pass writes ``u_wb0`` rows 0 to 15. Column step k reads ``u_wb(k mod 2)``
+  and writes rows below k to the other bank, its W row to word 16 of that bank
+  (read back once on the other port before the update pass), and the finished
+  row k to the local factor slot in ``u_wb1``.
+* Merge: Rc from ``u_cq`` on port A, Rl from a ``u_wb1`` slot on port B;
+  updated Rc rows go to ``u_wb0`` rows 24 to 31, updated Rl rows to ``u_wb1``
+  rows 24 to 31.
+* SVD: R in both ``u_wb0`` and ``u_wb1`` rows 32 to 39, every row written to
+  both banks in one cycle, so that any two rows are read in one cycle (p on A,
+  q on B); V in ``u_vs``, read and written in alternate cycles.
+* Send: a merged factor from ``u_wb0`` rows 24 to 31, a local factor (first
+  node) from its ``u_wb1`` slot, an SVD result from ``u_wb0`` word 40 and
+  ``u_vs`` rows 0 to 7.
+
+Every job's schedule keeps each SRAM to one access a cycle, and the datapath
+asserts it. An ingest or chain-receiver write waits in its FIFO while a job
+reads that SRAM.
+
+Cycle budget
+============
+
+A node accepts one group per 6,144 cycles (163,000 groups per second). The last
+node runs a QR, a merge, an SVD and a send in each period; the other nodes only
+the first two and the send. The schedules are built for 4 lanes, and the job
+controllers check that LANES is 4. The figures for 3 and 5 lanes are estimates
+that scale the lane-bound passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - 3 lanes (estimate)
+     - 4 lanes (measured in unit benches)
+     - 5 lanes (estimate)
+     - Budget
+   * - QR
+     - 1,250
+     - 1,084
+     - 1,000
+     -
+   * - Merge, from its start
+     - 450
+     - 403
+     - 380
+     -
+   * - Merge with the wait for a yield point and the drain
+     - 620
+     - 550 at most
+     - 520
+     - 640
+   * - SVD
+     - 3,100
+     - 2,536
+     - 2,300
+     -
+   * - Send (8 or 9 beats, two cycles a beat)
+     - 18
+     - 18
+     - 18
+     -
+   * - Last node in all
+     - 4,820
+     - 4,040
+     - 3,700
+     - 6,144
+
+The bench measures the figures that sign-off bounds: ``group_cycles`` in the
+sustained last-node workload and the largest ``merge_cycles`` of every run.
+
+
+Datapath and micro-operations
+=============================
+
+All jobs share one datapath. A job issues at most one micro-operation
+(``uop_t``) per cycle, and the datapath delays each field to the stage that
+uses it. Stages count from the issue cycle t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - What happens
+   * - 0
+     - t
+     - SRAM reads, port A from ``u_ing0``, ``u_wb0`` or ``u_cq`` and port B
+       from ``u_ing1``, ``u_wb1`` or ``u_vs``
+   * - 1
+     - t+1
+     - read data into the read registers ``rd_a_q`` and ``rd_b_q``
+   * - ``ST_XBAR``
+     - t+2
+     - crossbar into the lane operand registers, coefficients into the lane
+       coefficient registers, push of one read register to the chain
+       transmitter
+   * - ``ST_LANE``
+     - t+3
+     - lanes start (``LAT_LANE`` = 3)
+   * - ``ST_RESULT``
+     - t+6
+     - lane results and accumulators valid with the tag, loaded into the
+       write-back register, reduction tree started
+   * - ``ST_WRITE``
+     - t+7
+     - write-back register written to ``u_wb0``, ``u_wb1`` and ``u_vs``, each
+       at its own address, and reduction sums valid
+
+A read register keeps its value until the next read on its port, so one row
+can feed several micro-operations. Each lane operand takes one of the 16
+elements of the two read registers (0 to 7 from port A, 8 to 15 from port B)
+through a single multiplexer. The read registers sit at the west and east
+macros, so this crossing is wire-bound and gets no other logic.
+
+Each lane picks its own coefficient entry: a parameter-file entry (c and s),
+a u-file entry (c = 65536 and s from the entry) or the immediate
+(c = ``c_imm``, s = 0). A response of the rotation-parameter unit is written
+into its file in the response cycle and is seen by a micro-operation whose
+``ST_XBAR`` is the next cycle. In the merge, a lane result at cycle R starts a
+GIVENS in R, its response comes at R+18, and the rotation issued at R+17
+reaches the lanes at R+20, within the limit of 24 cycles.
+
+The write-back register is cleared first when ``wb_clear`` is set, then every
+enabled lane writes its slot in lane order and the external element
+(``wb_ext_data``) comes last, so a later source wins on a shared slot. The
+SRAMs have no write mask, so a row is always written whole.
+
+A job must never read an SRAM in the cycle in which the write of the
+micro-operation issued seven cycles earlier goes to it. An RTL assertion
+checks this. Ingest writes to ``u_ing0`` and ``u_ing1`` and chain-receiver
+writes to ``u_cq`` are granted in every cycle in which the datapath does not
+read that SRAM, and wait in their FIFOs otherwise.
+
+The datapath has its own clock gate. It is open in every cycle with a
+micro-operation or a rotation request, for ``LAT_ROT`` + 1 cycles after the
+last one, and while the core is in reset. The SRAM clocks are never gated,
+because ingest and chain writes go on while the datapath sleeps.
+
+
+Sequencer
+=========
+
+The sequencer runs one job at a time. At a job boundary or a yield point the
+order is send, merge, QR (start or resume) and SVD. A new job starts no
+earlier than ``ST_WRITE`` cycles after the last micro-operation and
+``LAT_ROT`` cycles after the last rotation request of the job before it. A QR
+yields to a ready merge or send after its scaling pass, in the middle of each
+column step and at its end; an SVD yields at the end of a step. A merge and a
+send never yield.
+
+Local factors use the three slots in ``u_wb1`` as a ring, oldest first, and a
+QR starts only when a slot is free. The merged factor waits in ``u_wb0`` rows
+24 to 31 until it is sent or read by the SVD's shift-in, and a merge can't
+start while that region is occupied. After ``ENABLE`` has been low for 4
+cycles, a local factor is dropped when no chain factor is queued and the chain
+receiver is idle, and a chain factor is dropped when no local factor, no QR and
+no block is held and the ingest buffer is idle.
+
+Merge schedule
+--------------
+
+The norm pass takes 20 micro-operations. Each reads row r of Rc (``u_cq``,
+port A) and of Rl (a ``u_wb1`` slot, port B), and the column pairs (7, 6),
+(5, 4), (3, 2) and (1, 0) are taken in turn. Lanes 0 and 1 hold Rc columns,
+lanes 2 and 3 Rl columns, and the sum of column j is read from the lane
+accumulator at row j. Wave t of the rotations then takes frame t, 23 cycles
+long. Engine k (row k of Rc) issues at frame offsets 0, 4, 8 and 12 for k = 0
+to 3, 17, 19 and 21 for k = 4 to 6, and 23 for k = 7, two micro-operations
+for each row when k is 3 or less and one otherwise. The shift-in of each row
+happens in the same slots one frame ahead of its first rotation. Rc_kk leaves
+lane 0 of the first Rc micro-operation, and the GIVENS of the next rotation of
+engine k is issued into parameter entry k in that cycle. The parameter loop is
+then 20 cycles from Rc_kk and 21 to 23 from Rl_ik, against the limit of 24. A
+merge issues 137 micro-operations in 403 cycles.
+
+QR and SVD schedules
+--------------------
+
+Both jobs run on fixed frames. Every time below is the issue time of a uop or
+rotation request, counted from the first cycle of the frame, and every uop and
+request leaves the job from a register. The latencies of the datapath and of
+the rotation unit are fixed, so the frames need no handshakes. The datapath's
+read-write assertion, and the bit-exact comparison with the model, fail if a
+frame is shortened by one cycle.
+
+**QR.** The norm pass reads the 16 block rows twice (columns 0-3, then 4-7,
+frames 0-31). The scaling pass (frames 40-71) writes u_wb0 rows 0-15 by frame
+78, and the ingest slot is released at frame 72. Column step k then runs on
+n = 16 - k rows with P = 2 uops a row for k < 3 (dot product and update in two
+halves of four columns) and P = 1 from k = 3 on. Let C be the number of
+columns in the last half (3 - k for k < 3, else 7 - k).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Frame times
+   * - sigma pass on lane 0, rows k..15
+     - 0 to n-1
+   * - HOUSE_A, then HOUSE_B
+     - n+6, n+25
+   * - HU of row k+j (row re-read at n+42+j)
+     - n+45+j
+   * - dot-product pass, P passes over the rows
+     - n+62 to n+61+Pn
+   * - W of the last pass into the write-back register, W row written
+     - from n+69+Pn, C uops, write 7 later
+   * - update pass, rows k+1..15 and then row k into the factor slot
+     - U = n+Pn+C+76 to U+Pn-1
+   * - frame end, last row write
+     - U+Pn+6
+
+For k < 3 the W of the first pass rides on uops 7-10 of the second pass. Step
+7 only runs sigma and HOUSE_A and writes row 7 (R_77 alone) at frame 42. The
+QR yields after the scaling pass, at the end of every column step, and in the
+middle of steps 0-6 after the W row is written. A step resumes from the W row,
+the u file and R_kk, which no other job touches. The longest stretch without a
+yield point is the first half of step 0 (127 cycles).
+
+**SVD.** The shift-in copies R into rows 32-39 of both banks with zeros below
+the diagonal (frames 0-15, last write at 22), and V = I goes into u_vs between
+the shift-in rows. The source is released at frame 17. Each step then takes a
+frame of 88 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work of pair n (n = 0 to 3, in the step's processing order)
+     - Frame times
+   * - Gram: norms (h0 = alpha, h1 = gamma), then conj(beta) in h0
+     - 2n, 2n+1
+   * - GIVENS(gamma - alpha, 2 conj(beta)), half-angle GIVENS into entry n
+     - 2n+9, 2n+28
+   * - x', y' on lanes 0 and 1, GIVENS(x', y') into entry 4+n
+     - 2n+45, 2n+52
+   * - column update of R, rows p0, q0, ..., q3, two uops a row
+     - 53 to 68 (reads one cycle ahead)
+   * - row update of pair n, four uops
+     - 70, 74, 79, 83
+   * - V update of the previous step, one row every 3 cycles
+     - 8 to 31
+
+Entry 4+n holds the GIVENS result as returned. When gamma >= alpha the row
+rotation is sl = -conj(s'), so the row update swaps its two sine modes. The
+processing order of the pairs lets the next step's Gram reads (frames 88 to
+94) overlap the last row writes (frames 78 to 93): pair 0 of step t+1 reads
+only rows that pairs 0-2 of step t wrote, pair 1 also the q row of pair 2, and
+pair 2 all but the q row of pair 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step t
+     - Pairs in processing order
+   * - 0
+     - (3,4) (2,5) (1,6) (0,7)
+   * - 1
+     - (4,5) (3,6) (0,2) (1,7)
+   * - 2
+     - (0,4) (5,6) (1,3) (2,7)
+   * - 3
+     - (1,5) (0,6) (2,4) (3,7)
+   * - 4
+     - (2,6) (0,1) (3,5) (4,7)
+   * - 5
+     - (0,3) (1,2) (4,6) (5,7)
+   * - 6
+     - (1,4) (2,3) (0,5) (6,7)
+
+The SVD yields at the end of a step. It first finishes that step's V update in
+a tail frame (38 cycles), since the next job may overwrite the parameter file,
+and resumes with a step that has no V update pending. After the last step the
+tail also reads the diagonal (frames 10-17), issues MAG, and writes the
+singular-value row to u_wb0 word 40 at frame 46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job (4 lanes)
+     - Cycles, start to done, measured
+   * - QR
+     - 1,084
+   * - SVD
+     - 2,536 (23 + 28 x 88 + 47 and two cycles of start and done)
+
+Accuracy and headroom
+=====================
+
+We run eight-node chains (a first node, six middle nodes and a last node)
+through the model and compare them with a floating-point SVD of the stacked
+128x8 channel. Over 1,000 chains of random blocks (Gaussian parts, standard
+deviation 0.3):
+
+* the singular values are within 1.6e-3 of the largest one (median 7.7e-4);
+* max |V^H V - I| is at most 7.6e-4;
+* ||H^H H v_i - sigma_i^2 v_i|| is at most 2.4e-3 of sigma_max^2.
+
+The model's tests hold 2e-3, 1e-3 and 3e-3. At a deviation of 0.01 the block
+exponent, which is never negative, leaves about 8 bits per element and the
+worst figures rise to 4.1e-3 and 7.8e-3.
+
+Every clamp of satE and satK is counted in every job of every legal chain.
+No value that a job uses is clamped in the 35 named cases or in 1,300 random
+chains. The cases are random blocks at several scales, the same block on every
+node, rank-one blocks, constant blocks at 1.0 and at both full scales, 0.35
+and 1.99 times the all-ones upper triangle, 1 to 7 layers and silent layers in
+the middle of the block, diagonal blocks, zero blocks and full-scale blocks.
+The r output of GIVENS clamps in the half-angle step, where no job uses it.
+With 4-bit exponents a shift of 17 or more can't occur, and in an eight-node
+chain the exponent stays at 12 or below.
+
