@@ -200,6 +200,12 @@ ignored on the other beats. ``ch_tlast`` must be 1 on beat 15 and only there.
   core sees it) is 0 at a block boundary, and while the node holds no free
   slot for a whole block. A block that has started is always taken to its end.
 * The node holds up to eight blocks that have not yet been reduced.
+* ``ch_tready`` is a register and is decided one cycle ahead. It is 1 when
+  the node's four-entry beat FIFO has room for every beat that can transfer
+  before a source sees it fall, so it can fall while the FIFO still has free
+  entries. With no stall, back-to-back beats are taken at full rate.
+* A beat that transfers at the first edge at which the synchronized core reset
+  is asserted is lost together with its block.
 
 Chain input
 ===========
@@ -277,7 +283,8 @@ transfers get a zero-wait OKAY.
 
 Registers on the bus side answer with no wait state. A read of a core-owned
 register crosses into the core through a four-phase request and acknowledge
-handshake and inserts wait states (about 2 ``clk`` and 4 ``hclk`` cycles).
+handshake and inserts up to 8 wait states. No such request is raised within
+five ``hclk`` cycles of either reset.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +363,9 @@ finished is finished in the mode in which it was accepted.
 A write to ``CTRL`` gets an ERROR response, and changes nothing, when it would
 change ``FIRST`` or ``LAST`` while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or
 would set ``ENABLE`` while ``CORE_IDLE`` is 0. Clearing ``ENABLE`` is always
-accepted.
+accepted. ``CORE_IDLE`` reads 0 for seven ``hclk`` cycles after a write that
+clears ``ENABLE``, until the core's answer to the new value has come back, so
+a write that sets ``ENABLE`` again within that time gets ERROR.
 
 Resets
 ======

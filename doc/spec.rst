@@ -662,3 +662,153 @@ The r output of GIVENS clamps in the half-angle step, where no job uses it.
 With 4-bit exponents a shift of 17 or more can't occur, and in an eight-node
 chain the exponent stays at 12 or below.
 
+Interface units
+===============
+
+Receivers
+---------
+
+The channel input (``ingest_buffer``) and the chain input (``chain_rx``) are
+one design, ``message_receiver``, with 16-beat and 8-beat messages. Every port
+input goes straight into a register, and the ready output is itself a
+register, so ready is decided one cycle ahead. Ready for the next cycle is 1
+when the four-entry FIFO in front of the SRAM has room for the registered
+beat, for a beat that may transfer now while ready is 1, and for the beat
+being admitted. Grants of the cycle are not counted. With no
+stall, back-to-back beats are taken at full rate (measured 4,973 to 4,998
+beats in 5,000 cycles).
+
+The admitted beat may start a new message whenever the beat now on the port
+could end the current one, early or not. Ready then also needs ENABLE, as
+the core sees it, and a free slot after any commit still in flight. When
+ENABLE is 0 or every slot is taken, ready is 1 only in every second cycle
+until the message in progress ends, and stays 0 at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ch_tlast`` or ``cin_last`` before the last beat
+     - dropped on that beat, one ``err_block`` or ``err_chain`` pulse
+   * - last beat without the last flag
+     - dropped on that beat, every beat up to and including the next last
+       flag is taken and discarded, one pulse
+   * - complete message
+     - offered (``blk_avail``, ``fac_avail``) once its last row is written,
+       oldest first, until the sequencer releases it
+   * - synchronized core reset
+     - ready falls at its first edge; a beat taken at that edge is lost with
+       the message it belongs to
+
+Slots form a ring of eight. Ring slot s is ``u_ing(s mod 2)`` slot ``s div 2``
+on the channel input and ``u_cq`` rows 8s to 8s+7 on the chain input. A
+dropped message leaves the ring where it was.
+
+Transmitter
+-----------
+
+``chain_tx`` holds four rows behind its output registers. A row pushed in
+cycle t is on ``cout_*`` with ``cout_valid`` at the earliest in t+2, and a
+beat takes at least two cycles. ``space`` is four less the rows waiting in the
+FIFO, and counts a push from the next cycle on, so the send job must count
+its own pushes in flight. ``msg_sent`` pulses in the cycle after the transfer
+of a last beat, while ``cout_tag`` and ``cout_exp`` still hold that message.
+
+Register crossing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - ``ctrl_enable``
+     - hclk
+     - clk
+     - synchronizer
+   * - ``ctrl_first``, ``ctrl_last``
+     - hclk
+     - clk
+     - taken when the synchronized ENABLE rises; static while ENABLE is 1
+   * - ``read_req``, ``error_ack[2:0]``
+     - hclk
+     - clk
+     - synchronizers, never reset
+   * - ``read_ack``, ``core_idle``
+     - clk
+     - hclk
+     - synchronizers, never reset
+   * - ``error_req[2:0]``
+     - clk
+     - hclk
+     - synchronizers, reset by ``hresetn``
+   * - ``snap_groups``, ``snap_dropped``, ``snap_last_sent``
+     - clk
+     - hclk
+     - held while ``read_ack`` is 1, taken after the synchronized acknowledge
+
+Each error kind has its own four-phase handshake, and events that come while
+one runs are merged into the next, so a core reset can clear the request but
+never makes up an event. A read of ``GROUPS``, ``DROPPED`` or ``LAST_SENT``
+raises the request only while the acknowledge is low and not within five
+``hclk`` cycles of either reset, takes the value when the acknowledge comes
+back, and holds it three more cycles. The read answers ERROR if the
+synchronized core reset appears at any point, and otherwise takes up to
+8 wait states (measured). The core takes ``FIRST`` and ``LAST`` only when its synchronized
+``ENABLE`` rises and keeps them until the next rise, so every group finishes
+in the mode in which it was accepted. ``STATUS.CORE_IDLE`` reads 0 for seven
+``hclk`` cycles after a write clears ``ENABLE``, until the core's answer to
+the new value has come back. A CTRL write that sets ``ENABLE`` in that time
+gets ERROR.
+
+The answer to a CTRL write depends on ``hwdata``, so ``hwdata[2:0]`` reaches
+``hreadyout`` and ``hresp`` through a lookup of eight values prepared in the
+address phase. This is the block's one path from input to output.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the bus slave
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - 10 ns
+     - AHB slave and register file
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clock ports run at 100 MHz. Every flip-flop is a
+scan flip-flop with a synchronous reset. There are nine chains, eight on
+``clk`` balanced within 10% and one on ``hclk``; no chain crosses a domain, so
+no lockup latch is needed. Every clock gate's test enable is ``scan_en``.
+
+``rst_n`` passes a two-stage synchronizer into each clock domain
+(``reset_sync``); the core's copy resets the whole core and the bus side's copy
+tells the register file that the core is in reset. ``hresetn`` is synchronous
+to ``hclk`` and is used directly. Every clock gate is forced open while its
+domain is in reset, because a synchronous reset does not reach registers whose
+clock is stopped. The minimum reset lengths are those of the interface
+document (``rst_n`` 8 ``clk`` and 3 ``hclk`` cycles, ``hresetn`` 2 ``hclk``
+cycles): the core clears in one cycle of its synchronized reset, and the bus
+side needs three ``hclk`` edges to see the core reset.
+
+The datapath has its own clock gate (section Datapath and micro-operations).
+In idle, with no channel data, a quiet chain and a still bus, only the
+receivers' and transmitter's registers, the sequencer, the synchronizers and
+the bus slave are clocked, and the clock tree itself. Every crossing has a
+``set_max_delay`` of one period of the faster clock.
+

@@ -487,15 +487,15 @@ module datapath
 
   // A job must never read an SRAM in the cycle in which an earlier
   // micro-operation writes it, because the write would silently win.
-  wb0_collision: assert property (@(posedge clk) disable iff (rst)
+  wb0_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_wb0 && write_wb0));
-  wb1_collision: assert property (@(posedge clk) disable iff (rst)
+  wb1_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_wb1 && write_wb1));
-  vs_collision: assert property (@(posedge clk) disable iff (rst)
+  vs_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_vs && write_vs));
-  read_a_ram_check: assert property (@(posedge clk) disable iff (rst)
+  read_a_ram_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_a |-> uop.rd_a_ram != 2'd3);
-  read_b_ram_check: assert property (@(posedge clk) disable iff (rst)
+  read_b_ram_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_b |-> uop.rd_b_ram != 2'd3);
 
 endmodule

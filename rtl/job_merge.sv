@@ -528,11 +528,11 @@ module job_merge
   // checks
 
   // Both inputs of every GIVENS must be the values that just left the lanes.
-  givens_pair_check: assert property (@(posedge clk) disable iff (rst)
+  givens_pair_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     crit_rc |-> y_pending);
-  givens_order_check: assert property (@(posedge clk) disable iff (rst)
+  givens_order_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     crit_rl |-> !y_pending);
-  exponent_ready_check: assert property (@(posedge clk) disable iff (rst)
+  exponent_ready_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     d1_valid && (d1_kind == KIND_RC_SHIFT || d1_kind == KIND_RL_SHIFT) |-> norm_results == 4'd8 && !norm_seen);
 
   // Rotation-parameter loop: the age of the Rc and Rl inputs of each engine's
@@ -576,7 +576,7 @@ module job_merge
     end
   end
 
-  loop_check: assert property (@(posedge clk) disable iff (rst)
+  loop_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     first_pipe[ST_LANE-1] |->
       age_rc[first_engine[ST_LANE-1]] <= 6'(LOOP_LIMIT) && age_rl[first_engine[ST_LANE-1]] <= 6'(LOOP_LIMIT));
 

@@ -754,12 +754,12 @@ module job_qr
   lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 18 && ST_RESULT == 6);
 
   // Requests are spaced by the frame, so no two sources meet.
-  request_check: assert property (@(posedge clk) disable iff (rst)
+  request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({result_valid && result_tag == TAG_SIGMA, house_a_resp && !last_step,
               capture_pipe[2].valid && capture_pipe[2].hu}));
 
   // The exponent is final before the scaling pass reads it.
-  exponent_check: assert property (@(posedge clk) disable iff (rst)
+  exponent_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     phase == PHASE_PRE && cyc == PRE_SCALE |-> !norm_check);
 
 endmodule

@@ -728,12 +728,12 @@ module job_svd
   lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 18 && ST_RESULT == 6);
 
   // The frame keeps the four request sources apart.
-  request_check: assert property (@(posedge clk) disable iff (rst)
+  request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({red_valid && red_tag[7:2] == {JOB_SVD, KIND_GRAM_CROSS, 1'b0}, givens_resp,
               result_valid && result_tag[7:2] == {JOB_SVD, KIND_XY, 1'b0}, capture_pipe[2].valid}));
 
   // MAG results never meet a timed uop.
-  mag_slot_check: assert property (@(posedge clk) disable iff (rst)
+  mag_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     mag_resp |-> phase == PHASE_TAIL && cyc > V_LAST);
 
 endmodule

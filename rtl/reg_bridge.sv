@@ -40,7 +40,7 @@ module reg_bridge (
   output logic core_idle
 );
 
-  logic enable_seen;
+  logic enable_sync;
   logic read_req_sync;
   logic [2:0] error_ack_sync;
   logic [2:0] error_event;
@@ -52,17 +52,19 @@ module reg_bridge (
     .clk(clk),
     .rst(rst),
     .d(ctrl_enable),
-    .q(cfg_enable)
+    .q(enable_sync)
   );
 
+  // The core's enable rises one cycle after the synchronizer, in the cycle in
+  // which FIRST and LAST are loaded, so no unit acts on a stale role.
   always_ff @(posedge clk) begin
     if (rst) begin
-      enable_seen <= 1'b0;
+      cfg_enable <= 1'b0;
       cfg_first <= 1'b0;
       cfg_last <= 1'b0;
     end else begin
-      enable_seen <= cfg_enable;
-      if (cfg_enable & !enable_seen) begin
+      cfg_enable <= enable_sync;
+      if (enable_sync & !cfg_enable) begin
         cfg_first <= ctrl_first;
         cfg_last <= ctrl_last;
       end

@@ -605,11 +605,11 @@ module sequencer
   //--------------------------------------------------------------------------
   // checks
 
-  one_release_check: assert property (@(posedge clk) disable iff (rst)
+  one_release_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(local_alloc && local_count == 2'(LOCAL_SLOTS)));
-  free_check: assert property (@(posedge clk) disable iff (rst)
+  free_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     local_free |-> local_count != '0);
-  chain_release_check: assert property (@(posedge clk) disable iff (rst)
+  chain_release_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     chain_free |-> fac_avail);
 
 endmodule

@@ -80,7 +80,7 @@ def last_workload():
     generator = random.Random(101)
     blocks = []
     chains = []
-    for tag in tags_from(0xFC, 8):
+    for tag in tags_from(0xFC, 12):
         upstream = [gaussian_block(generator) for _ in range(7)]
         chains.append(upstream_message(upstream, tag))
         blocks.append(model.block_message(gaussian_block(generator), tag))
