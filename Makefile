@@ -1,0 +1,102 @@
+# dalby_svd: synthesis, layout through placement, equivalence and checks
+#
+# A stage runs again when the content of its inputs changes: each keeps a list
+# of their SHA-256 sums, rewritten only when it differs, and depends on that list.
+
+B ?= build/flow
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The RTL is the file list of design.json, which sign-off reads too
+ifndef RTL
+RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+endif
+SDC ?= constraints/dalby_svd.func.sdc
+SIGNOFF ?= signoff run signoff/dalby_svd.toml -j $(THREADS)
+
+include tools/tools.mk
+
+export PLATFORM_DIR THREADS
+export FLOW_DIR := $(abspath flow)
+export FLOW_BUILD := $(abspath $(B))
+export NETLIST := $(abspath $(B)/synth/dalby_svd.v)
+export SDC := $(abspath $(SDC))
+export RTL_LIST := $(abspath $(B)/rtl.list)
+
+STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place
+PLACED := $(B)/detailed_place
+
+.PHONY: synth floorplan place eqcheck early check-floorplan picture ci FORCE
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: $(B)/floorplan.odb
+place: $(PLACED).odb
+eqcheck: $(B)/equivalence/passed
+
+# Sums of a stage's inputs
+define sums
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(B)/rtl.list: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(B)/synth.sums: $(B)/rtl.list $(RTL) tools/synth.tcl tools/tools.mk $(SDC) FORCE
+	$(sums)
+
+$(NETLIST): $(B)/synth.sums
+	@mkdir -p $(B)/synth
+	OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; false)
+	@$(SYNTHESIS_SUMMARY) $(B)/synth/synth.log || true
+
+# Layout stages
+$(B)/floorplan.sums: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl
+$(B)/scan_swap.sums: $(B)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl
+$(B)/power_grid.sums: $(B)/scan_swap.odb flow/power_grid.tcl flow/settings/power_grid.tcl
+$(B)/global_place.sums: $(B)/power_grid.odb flow/global_place.tcl flow/settings/place.tcl
+$(B)/scan_stitch.sums: $(B)/global_place.odb flow/scan_stitch.tcl flow/settings/scan.tcl
+$(B)/detailed_place.sums: $(B)/scan_stitch.odb flow/detailed_place.tcl flow/settings/place.tcl
+
+$(foreach stage,$(STAGES),$(B)/$(stage).sums): flow/libraries.tcl tools/pnr_stage.tcl tools/tools.mk $(SDC) FORCE
+	$(sums)
+
+$(B)/%.odb: $(B)/%.sums
+	@echo "layout stage $*"
+	@FLOW_STAGE=$* /usr/bin/time -f "$* %e s" $(LAYOUT_STAGE) > $(B)/$*.log 2>&1 || (grep -v "PPL-0070" $(B)/$*.log | tail -30; false)
+	@tail -1 $(B)/$*.log
+
+# Equivalence of the placed netlist with the RTL
+$(B)/equivalence.sums: $(B)/rtl.list $(RTL) $(PLACED).odb $(EQUIVALENCE) FORCE
+	$(sums)
+
+$(B)/equivalence/passed: $(B)/equivalence.sums
+	@rm -f $@
+	NETLIST=$(PLACED).v STAGES=$(B)/synth/stages OUT=$(B)/equivalence $(EQUIVALENCE) > $(B)/equivalence.log 2>&1 || (tail -20 $(B)/equivalence.log; false)
+	@$(EQUIVALENCE_SUMMARY) $(B)/equivalence.log
+	@touch $@
+
+# Checks of the placed design
+early: $(PLACED).odb
+	$(SIGNOFF) --early $(PLACED).def --out build/signoff/early
+
+check-floorplan: $(PLACED).odb
+	python3 scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR)
+
+picture: $(PLACED).odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PICTURE=$(B)/placed.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(B)/picture.log 2>&1
+	@echo "picture: $(B)/placed.png"
+
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) picture

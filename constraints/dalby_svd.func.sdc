@@ -1,0 +1,81 @@
+# dalby_svd, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its own delays carry twice the cells' derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Test ports
+# Scan shift and the test mode are held off in functional use; the shift mode times them.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival hclk]
+
+# Channel input
+set channel_in [get_ports {ch_tdata[*] ch_tvalid ch_tlast ch_tuser[*]}]
+set_input_delay {*}$core -max 550 $channel_in
+set_input_delay {*}$core -min 0 $channel_in
+set_output_delay {*}$core -max 550 [get_ports ch_tready]
+set_output_delay {*}$core -min 0 [get_ports ch_tready]
+
+# Chain ports
+# Two abutted nodes share one cycle between their chain registers, so each
+# side gets 600 ps outside and keeps about 370 ps of its own.
+set chain_in [get_ports {cin_data[*] cin_valid cin_last cin_tag[*] cin_exp[*] cout_ready}]
+set chain_out [get_ports {cout_data[*] cout_valid cout_last cout_tag[*] cout_exp[*] cin_ready}]
+set_input_delay {*}$core -max 600 $chain_in
+set_input_delay {*}$core -min 0 $chain_in
+set_output_delay {*}$core -max 600 $chain_out
+set_output_delay {*}$core -min 0 $chain_out
+
+# AHB-Lite slave
+set bus_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set bus_out [get_ports {hreadyout hrdata[*] hresp irq}]
+set_input_delay {*}$bus -max 1125 $bus_in
+set_input_delay {*}$bus -min 0 $bus_in
+set_output_delay {*}$bus -max 1125 $bus_out
+set_output_delay {*}$bus -min 0 $bus_out
+
+# Scan ports
+# Chains 0 to 7 run on clk and chain 8 on hclk.
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en test_mode}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 500 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 500 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$bus -max 500 [get_ports {scan_in[8]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$bus -max 500 [get_ports {scan_out[8]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[8]}]
+
+# Asynchronous reset
+# rst_n is asynchronous and only feeds the two reset synchronizers, so past its
+# port budget it is bounded by one clk period and has no hold check.
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings between clk and hclk
+# Every crossing goes through a synchronizer or holds its data behind one, so
+# each direction is bounded by one period of the faster clock and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

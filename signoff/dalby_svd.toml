@@ -1,0 +1,57 @@
+include = "signoff/dalby_svd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/dalby_svd.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dalby_svd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dalby_svd.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and passes a two-stage synchronizer into clk and another into hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages take their scan inputs, so rst_n reaches no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctrl[0]", "u_ahb_regs.read_req", "u_ahb_regs.error_ack"]
+reason = "CTRL.ENABLE, the snapshot request and the error acknowledges each pass a two-stage synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.read_ack", "u_reg_bridge.core_idle", "u_reg_bridge.error_req"]
+reason = "the snapshot acknowledge, the idle state and the error requests each pass a two-stage synchronizer into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.ctrl[1]", "u_ahb_regs.ctrl[2]"]
+reason = "FIRST and LAST are static while ENABLE is 1; the core loads them when its synchronized ENABLE rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.snap_groups", "u_reg_bridge.snap_dropped", "u_reg_bridge.snap_last_sent"]
+reason = "the snapshot is held while the acknowledge is up, and the bus side reads it after its synchronized acknowledge"
