@@ -1,0 +1,14 @@
+# Tool commands for the Makefile: synthesis, layout and equivalence
+#
+# Synthesis is gatesyn, layout laypnr (OpenROAD's commands), equivalence eqcheck.
+# Each recipe reads its inputs from the variables exported by the Makefile.
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+# --no-guess turns what the router would drop or guess, such as a constraint that
+# matches nothing, into an error; tools/pnr_stage.tcl names each stage's end checks.
+LAYOUT_STAGE = laypnr --no-guess -exit tools/pnr_stage.tcl
+EQUIVALENCE = tools/eqcheck.sh
+
+# The lines of the logs that the Makefile prints
+SYNTHESIS_SUMMARY = grep -h "FLOW-040"
+EQUIVALENCE_SUMMARY = grep -h "Verdict"
