@@ -473,6 +473,12 @@ into its file in the response cycle and is seen by a micro-operation whose
 GIVENS in R, its response comes at R+18, and the rotation issued at R+17
 reaches the lanes at R+20, within the limit of 24 cycles.
 
+The coefficient registers hold exactly what the lanes multiply by: the
+cosine, which is zero for a MAC, and the effective sine of the
+micro-operation's sine mode, or the MAC coefficient conjugated as asked. The
+sine keeps 19 bits, so that negating -131072 is exact. A MAC on an operand
+multiplies by 4x, which promotes its product from Q28 to Q30.
+
 The write-back register is cleared first when ``wb_clear`` is set, then every
 enabled lane writes its slot in lane order and the external element
 (``wb_ext_data``) comes last, so a later source wins on a shared slot. The
@@ -811,4 +817,44 @@ In idle, with no channel data, a quiet chain and a still bus, only the
 receivers' and transmitter's registers, the sequencer, the synchronizers and
 the bus slave are clocked, and the clock tree itself. Every crossing has a
 ``set_max_delay`` of one period of the faster clock.
+
+Constraints and floorplan
+=========================
+
+The SDC has two modes. In ``func``, ``clk`` is 1,000 ps and ``hclk`` 2,500
+ps, with an uncertainty of 30 ps for setup and 10 ps for hold, and
+``scan_en`` and ``test_mode`` are held at 0. In ``shift`` both clocks are
+10 ns and both test inputs are held at 1. Derates are 5% on cells and nets and
+10% on the SRAMs, whose only view is typical. Port budgets count from the mean
+clock arrival at the registers: channel input 550 ps, AHB and ``hresetn``
+1,125 ps, other ports 500 ps, and 20% of the period in ``shift``.
+
+The chain ports are constrained at 600 ps, tighter than their 400 ps limit.
+Two abutted nodes share one cycle between a ``cout`` flip-flop of one and the
+``cin`` flip-flop of the next, so each side keeps about 370 ps after
+uncertainty and skew. ``rst_n`` and every crossing between ``clk`` and
+``hclk`` are bounded by one ``clk`` period with no hold check.
+
+The outline comes from the synthesized area, with flops counted at their scan
+flops' size: (14,547 + 9,337) um2 / 0.46 gives a square core of 227.9 um, and
+a 2.16 um margin makes a 232.2 um die (aspect 1.0). The six SRAMs stand in two
+columns at the west and east core edges, flush with the edge, with their pin
+edges facing the centre (``MY`` in the west, ``R0`` in the east): the ingest
+SRAMs at the top near the channel pins, the working banks in the middle, and
+the chain queue and V store at the bottom, at the height of the chain pins.
+Each column spans the full core height with 43.6 um gaps, and the halo is
+2 um. The middle third of the band between the columns, where the crossbar
+sits, is held to 60% density during global placement.
+
+The chain pins sit on M4, two tracks apart, centred on ``u_cq`` (west) and
+``u_vs`` (east), at the same heights bit for bit. The channel pins are on the
+north edge, and the AHB, clock, reset and test pins on the south edge with
+``clk`` at its centre. Signals route on M1 to M7. The power grid uses M1 and
+M2 rails, M5 and M6 strap pairs every 5.4 um that cross the SRAMs' M4 supply,
+and 1.6 um M8 and M9 straps every 21.6 um; M9 carries the supply pins.
+
+The ``clk`` flops form eight scan chains, cut into eight strips of equal
+count from west to east; each chain runs up one half of its strip and back
+down the other. The ``hclk`` flops form chain 8. The design has one level and
+is timed flat, so no timing crosses a hierarchy.
 

@@ -1,47 +1,43 @@
 // One complex lane: a rotation output c*x + s'*y or a multiply-accumulate step.
-// The six 18x16 multipliers are each split into two 18x8 halves in the first
-// stage, the second stage adds the halves into one exact Q30 sum per part, and
-// the third either rounds and saturates it to an element or adds it to the
-// accumulator. The effective sine and the MAC conjugate are applied by negating
-// the multiplicand, so the products are always summed the same way.
+// The coefficient stage in front of the lane already holds the effective sine
+// and a cosine of zero for a MAC, so the first stage only picks 4*x as the
+// multiplicand of a MAC on an operand and splits the six products into halves
+// on their 16-bit operand. The second stage adds the halves into one exact Q30
+// sum per part, and the third rounds and saturates it or adds it to the
+// accumulator.
 module cmac_lane
   import dalby_pkg::*;
 (
   input  logic               clk,
   input  logic               rst,
   input  logic               en,
-  input  lane_op_e           op,
-  input  logic               mac_conj,
-  input  logic               mac_coef,
-  input  s_mode_e            s_mode,
+  input  logic               accumulate,
+  input  logic               first,
+  input  logic [1:0]         operand_x,
+  input  logic [1:0]         conjugate_x,
   input  elem_t              x,
   input  elem_t              y,
   input  logic signed [17:0] c,
-  input  coef_t              s,
+  input  logic signed [18:0] sine_re,
+  input  logic signed [18:0] sine_im,
   output elem_t              result,
   output wide_t              acc
 );
 
-  // operand selection
-  logic is_mac;
-  logic negate;
-  logic conjugate;
-  logic signed [17:0] coef_re;
-  logic signed [17:0] coef_im;
+  // multiplicand of the y products
+  // Taking 4*x promotes a product of two elements from Q28 to Q30 for free.
+  // A conjugated x takes the inverted bits of 4*x.im, and each product of it
+  // gets its y half added back, which makes -4*x.im without a carry chain.
+  // Both controls come in two copies from their own registers, one for each
+  // group of loads, because a single register is too slow to drive them all.
   logic signed [18:0] mult_re;
   logic signed [18:0] mult_im;
-  logic signed [17:0] cosine;
+  logic signed [18:0] x_im_inverted;
 
   always_comb begin
-    is_mac = (op == OP_MAC_FIRST) || (op == OP_MAC);
-    negate = !is_mac && s_mode[1];
-    conjugate = is_mac ? mac_conj : s_mode[0];
-
-    coef_re = (is_mac && !mac_coef) ? 18'($signed(x.re)) : s.re;
-    coef_im = (is_mac && !mac_coef) ? 18'($signed(x.im)) : s.im;
-    mult_re = negate ? -19'(coef_re) : 19'(coef_re);
-    mult_im = (negate ^ conjugate) ? -19'(coef_im) : 19'(coef_im);
-    cosine = is_mac ? '0 : c;
+    x_im_inverted = ~(19'(x.im) <<< 2);
+    mult_re = operand_x[0] ? 19'(x.re) <<< 2 : sine_re;
+    mult_im = conjugate_x[0] ? x_im_inverted : operand_x[1] ? 19'(x.im) <<< 2 : sine_im;
   end
 
   // stage 1: half products, split on the 16-bit operand
@@ -51,7 +47,6 @@ module cmac_lane
   logic valid_1;
   logic mac_1;
   logic first_1;
-  logic promote_1;
 
   function automatic logic signed [8:0] low_half(input logic [7:0] value);
     return $signed({1'b0, value});
@@ -62,24 +57,23 @@ module cmac_lane
   endfunction
 
   always_ff @(posedge clk) begin
-    cxr_high <= cosine * high_half(x.re[15:8]);
-    cxr_low <= cosine * low_half(x.re[7:0]);
-    cxi_high <= cosine * high_half(x.im[15:8]);
-    cxi_low <= cosine * low_half(x.im[7:0]);
+    cxr_high <= c * high_half(x.re[15:8]);
+    cxr_low <= c * low_half(x.re[7:0]);
+    cxi_high <= c * high_half(x.im[15:8]);
+    cxi_low <= c * low_half(x.im[7:0]);
     rr_high <= mult_re * high_half(y.re[15:8]);
     rr_low <= mult_re * low_half(y.re[7:0]);
-    ii_high <= mult_im * high_half(y.im[15:8]);
-    ii_low <= mult_im * low_half(y.im[7:0]);
+    ii_high <= mult_im * high_half(y.im[15:8]) + (conjugate_x[1] ? 27'(high_half(y.im[15:8])) : 27'sd0);
+    ii_low <= mult_im * low_half(y.im[7:0]) + (conjugate_x[1] ? 27'(low_half(y.im[7:0])) : 27'sd0);
     ri_high <= mult_re * high_half(y.im[15:8]);
     ri_low <= mult_re * low_half(y.im[7:0]);
-    ir_high <= mult_im * high_half(y.re[15:8]);
-    ir_low <= mult_im * low_half(y.re[7:0]);
-    mac_1 <= is_mac;
-    first_1 <= (op == OP_MAC_FIRST);
-    promote_1 <= is_mac && !mac_coef;
+    ir_high <= mult_im * high_half(y.re[15:8]) + (conjugate_x[1] ? 27'(high_half(y.re[15:8])) : 27'sd0);
+    ir_low <= mult_im * low_half(y.re[7:0]) + (conjugate_x[1] ? 27'(low_half(y.re[7:0])) : 27'sd0);
+    mac_1 <= accumulate;
+    first_1 <= first;
   end
 
-  // stage 2: exact sums, x operand promoted from Q28 to Q30
+  // stage 2: exact sums
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
   logic signed [35:0] z_re;
@@ -98,8 +92,8 @@ module cmac_lane
   end
 
   always_ff @(posedge clk) begin
-    z_re <= promote_1 ? sum_re <<< 2 : sum_re;
-    z_im <= promote_1 ? sum_im <<< 2 : sum_im;
+    z_re <= sum_re;
+    z_im <= sum_im;
     mac_2 <= mac_1;
     first_2 <= first_1;
   end
@@ -137,8 +131,8 @@ module cmac_lane
       acc <= '0;
     end else if (valid_2) begin
       if (mac_2) begin
-        acc.re <= (first_2 ? 48'sd0 : acc.re) + 48'(z_re);
-        acc.im <= (first_2 ? 48'sd0 : acc.im) + 48'(z_im);
+        acc.re <= first_2 ? 48'(z_re) : acc.re + 48'(z_re);
+        acc.im <= first_2 ? 48'(z_im) : acc.im + 48'(z_im);
       end else begin
         result.re <= round_to_element(z_re);
         result.im <= round_to_element(z_im);

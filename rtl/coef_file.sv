@@ -3,6 +3,8 @@
 // u entry (sine only) in its response cycle. At ST_XBAR every lane picks its
 // own entry, and the picked values reach the lanes through one register stage,
 // so a response is usable by a micro-operation whose ST_XBAR is the next cycle.
+// That stage also applies the sine mode and zeroes the cosine of a MAC, so the
+// lanes multiply straight from these registers.
 module coef_file
   import dalby_pkg::*;
 (
@@ -12,11 +14,15 @@ module coef_file
   input  logic [3:0]            write_index,
   input  logic signed [17:0]    write_c,
   input  coef_t                 write_s,
+  input  lane_op_e              op,
+  input  logic                  mac_conj,
+  input  s_mode_e               s_mode,
   input  coef_src_e             coef_src,
   input  logic [LANES-1:0][3:0] coef_idx,
   input  logic [17:0]           c_imm,
   output logic signed [17:0]    c_q [LANES],
-  output coef_t                 s_q [LANES]
+  output logic signed [18:0]    sine_re_q [LANES],
+  output logic signed [18:0]    sine_im_q [LANES]
 );
 
   localparam logic signed [17:0] C_ONE = 18'sd65536;
@@ -36,23 +42,47 @@ module coef_file
     end
   end
 
-  // broadcast register stage
-  always_ff @(posedge clk) begin
+  // entry of each lane
+  logic signed [17:0] picked_c [LANES];
+  coef_t              picked_s [LANES];
+
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
       case (coef_src)
         COEF_PARAM: begin
-          c_q[l] <= param_c[coef_idx[l][2:0]];
-          s_q[l] <= param_s[coef_idx[l][2:0]];
+          picked_c[l] = param_c[coef_idx[l][2:0]];
+          picked_s[l] = param_s[coef_idx[l][2:0]];
         end
         COEF_U: begin
-          c_q[l] <= C_ONE;
-          s_q[l] <= u_s[coef_idx[l]];
+          picked_c[l] = C_ONE;
+          picked_s[l] = u_s[coef_idx[l]];
         end
         default: begin
-          c_q[l] <= c_imm;
-          s_q[l] <= '0;
+          picked_c[l] = c_imm;
+          picked_s[l] = '0;
         end
       endcase
+    end
+  end
+
+  // effective sine
+  // The sine keeps 19 bits, so that negating -131072 stays exact.
+  logic accumulate;
+  logic negate_re;
+  logic negate_im;
+
+  always_comb begin
+    accumulate = (op == OP_MAC_FIRST) || (op == OP_MAC);
+    negate_re = !accumulate && s_mode[1];
+    negate_im = negate_re ^ (accumulate ? mac_conj : s_mode[0]);
+  end
+
+  // broadcast register stage
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      c_q[l] <= accumulate ? 18'sd0 : picked_c[l];
+      sine_re_q[l] <= negate_re ? -19'(picked_s[l].re) : 19'(picked_s[l].re);
+      sine_im_q[l] <= negate_im ? -19'(picked_s[l].im) : 19'(picked_s[l].im);
     end
   end
 

@@ -303,12 +303,13 @@ module datapath
   elem_t              x_q [LANES];
   elem_t              y_q [LANES];
   logic signed [17:0] c_q [LANES];
-  coef_t              s_q [LANES];
+  logic signed [18:0] sine_re_q [LANES];
+  logic signed [18:0] sine_im_q [LANES];
   logic [LANES-1:0]   lane_en_q;
-  lane_op_e           op_q [LANES];
-  logic               mac_conj_q [LANES];
-  logic               mac_coef_q [LANES];
-  s_mode_e            s_mode_q [LANES];
+  logic               accumulate_q [LANES];
+  logic               first_q [LANES];
+  logic [1:0]         operand_x_q [LANES];
+  logic [1:0]         conjugate_x_q [LANES];
 
   operand_crossbar u_crossbar (
     .clk    (clk),
@@ -327,11 +328,15 @@ module datapath
     .write_index (rot_resp.tag.index),
     .write_c     (rot_resp.c),
     .write_s     (rot_resp.s),
+    .op          (xbar.op),
+    .mac_conj    (xbar.mac_conj),
+    .s_mode      (xbar.s_mode),
     .coef_src    (xbar.coef_src),
     .coef_idx    (xbar.coef_idx),
     .c_imm       (xbar.c_imm),
     .c_q         (c_q),
-    .s_q         (s_q)
+    .sine_re_q   (sine_re_q),
+    .sine_im_q   (sine_im_q)
   );
 
   always_ff @(posedge clk) begin
@@ -342,15 +347,23 @@ module datapath
     end
   end
 
-  // Every lane gets its own copy of the lane controls, placed beside it.
-  // They steer the multiplicands of the lane's first stage, which has no
-  // slack left for one net spread over all four lanes.
+  // Every lane gets its own copy of the lane controls, decoded here and
+  // placed beside it. They steer the multiplicands of the lane's first stage,
+  // which has no time for a decode or for one net spread over all four lanes.
+  logic accumulate;
+  logic operand_x;
+
+  always_comb begin
+    accumulate = (xbar.op == OP_MAC_FIRST) || (xbar.op == OP_MAC);
+    operand_x = accumulate && !xbar.mac_coef;
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      op_q[l] <= xbar.op;
-      mac_conj_q[l] <= xbar.mac_conj;
-      mac_coef_q[l] <= xbar.mac_coef;
-      s_mode_q[l] <= xbar.s_mode;
+      accumulate_q[l] <= accumulate;
+      first_q[l] <= xbar.op == OP_MAC_FIRST;
+      operand_x_q[l] <= {2{operand_x}};
+      conjugate_x_q[l] <= {2{operand_x && xbar.mac_conj}};
     end
   end
 
@@ -362,19 +375,20 @@ module datapath
   // ST_LANE to ST_RESULT: lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     cmac_lane u_lane (
-      .clk      (clk),
-      .rst      (rst),
-      .en       (lane_en_q[l]),
-      .op       (op_q[l]),
-      .mac_conj (mac_conj_q[l]),
-      .mac_coef (mac_coef_q[l]),
-      .s_mode   (s_mode_q[l]),
-      .x        (x_q[l]),
-      .y        (y_q[l]),
-      .c        (c_q[l]),
-      .s        (s_q[l]),
-      .result   (lane_result[l]),
-      .acc      (lane_acc[l])
+      .clk         (clk),
+      .rst         (rst),
+      .en          (lane_en_q[l]),
+      .accumulate  (accumulate_q[l]),
+      .first       (first_q[l]),
+      .operand_x   (operand_x_q[l]),
+      .conjugate_x (conjugate_x_q[l]),
+      .x           (x_q[l]),
+      .y           (y_q[l]),
+      .c           (c_q[l]),
+      .sine_re     (sine_re_q[l]),
+      .sine_im     (sine_im_q[l]),
+      .result      (lane_result[l]),
+      .acc         (lane_acc[l])
     );
   end
 

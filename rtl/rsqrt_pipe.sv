@@ -1,15 +1,18 @@
 // Reciprocal square root of an unsigned integer in seven stages. The operand
 // is normalized to 32 bits by an even shift, a 64-entry seed table gives the
-// start value and two Newton steps refine it, the first taking the square of
-// its seed from a second table to save a stage. The outputs give
-// 1/sqrt(m) = y * 2^-(16+q), and y and q are undefined when zero is set.
+// start value (a second table its square) and two Newton steps of one multiply
+// per stage refine it to 1/sqrt(m) = y * 2^-(16+q). y and q are undefined when
+// zero is set, and replace puts replace_y and replace_q out in their place.
 module rsqrt_pipe #(
   parameter int WIDTH = 48
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] m,
-  output logic [16:0]      y,
-  output logic [4:0]       q,
+  input  logic             replace,
+  input  logic [17:0]      replace_y,
+  input  logic [5:0]       replace_q,
+  output logic [17:0]      y,
+  output logic [5:0]       q,
   output logic [17:0]      mn18,
   output logic             zero
 );
@@ -37,30 +40,45 @@ module rsqrt_pipe #(
     74234, 72944, 71698, 70492, 69327, 68200, 67109, 66053
   };
 
-  localparam logic [18:0] THREE = 19'd196608;
+  // t3 = 3*65536 - (p >> 18) is (T3_BASE - p) >> 18, so one carry chain does both
+  localparam logic signed [37:0] T3_BASE = (38'sd196608 <<< 18) + 38'sd262143;
 
-  // stage 1: even bit length
-  logic [5:0] length;
+  // stage 1: bit length, rounded up to an even number as 2*q
+  // q counts bit pairs up to the highest one that is not zero, and upper
+  // tells whether that pair's upper bit is set, which picks the seed half.
+  localparam int PAIRS = (WIDTH + 1) / 2;
+
+  logic [2*PAIRS-1:0] padded;
+  logic [4:0] pairs;
+  logic upper;
   logic [WIDTH-1:0] m_1;
-  logic [5:0] shift_1;
+  logic [4:0] q_1;
+  logic [4:0] q_index_1;
+  logic upper_1;
 
   always_comb begin
-    length = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (m[i]) begin
-        length = 6'(i + 1);
+    padded = (2*PAIRS)'(m);
+    pairs = '0;
+    upper = 1'b0;
+    for (int k = 0; k < PAIRS; k++) begin
+      if (padded[2*k+1] || padded[2*k]) begin
+        pairs = 5'(k + 1);
+        upper = padded[2*k+1];
       end
     end
   end
 
+  // q_index_1 is a copy of q_1 for the seed index alone, to halve its load
   always_ff @(posedge clk) begin
     m_1 <= m;
-    shift_1 <= length + 6'(length[0]);
+    q_1 <= pairs;
+    q_index_1 <= pairs;
+    upper_1 <= upper;
   end
 
   // stage 2: normalize and look up the seed
   logic [WIDTH+31:0] scaled;
-  logic [31:0] normal;
+  logic [WIDTH+31:0] scaled_index;
   logic [5:0] index;
   logic [17:0] mn18_2;
   logic [16:0] y_2;
@@ -69,35 +87,35 @@ module rsqrt_pipe #(
   logic zero_2;
 
   always_comb begin
-    scaled = {m_1, 32'd0} >> shift_1;
-    normal = scaled[31:0];
-    if (normal[31]) begin
-      index = {1'b1, normal[30:26]};
+    scaled = {m_1, 32'd0} >> {q_1, 1'b0};
+    scaled_index = {m_1, 32'd0} >> {q_index_1, 1'b0};
+    if (upper_1) begin
+      index = {1'b1, scaled_index[30:26]};
     end else begin
-      index = {1'b0, normal[29:25]};
+      index = {1'b0, scaled_index[29:25]};
     end
   end
 
   always_ff @(posedge clk) begin
-    mn18_2 <= normal[31:14];
+    mn18_2 <= scaled[31:14];
     y_2 <= SEED[index];
     square_2 <= SEED_SQUARE[index];
-    q_2 <= shift_1[5:1];
-    zero_2 <= (shift_1 == 6'd0);
+    q_2 <= q_1;
+    zero_2 <= (q_1 == 5'd0);
   end
 
   // stage 3: first step, t3 = 3 - m*y*y
-  logic [35:0] product_3;
+  logic signed [37:0] product_3;
   logic [17:0] mn18_3;
   logic [16:0] y_3;
   logic [17:0] t3_3;
   logic [4:0] q_3;
   logic zero_3;
 
-  always_comb product_3 = mn18_2 * square_2;
+  always_comb product_3 = T3_BASE - 38'(mn18_2) * 38'(square_2);
 
   always_ff @(posedge clk) begin
-    t3_3 <= 18'(THREE - 19'(product_3[35:18]));
+    t3_3 <= product_3[35:18];
     mn18_3 <= mn18_2;
     y_3 <= y_2;
     q_3 <= q_2;
@@ -139,17 +157,17 @@ module rsqrt_pipe #(
   end
 
   // stage 6: second step, t3
-  logic [35:0] product_6;
+  logic signed [37:0] product_6;
   logic [17:0] mn18_6;
   logic [16:0] y_6;
   logic [17:0] t3_6;
   logic [4:0] q_6;
   logic zero_6;
 
-  always_comb product_6 = mn18_5 * square_5;
+  always_comb product_6 = T3_BASE - 38'(mn18_5) * 38'(square_5);
 
   always_ff @(posedge clk) begin
-    t3_6 <= 18'(THREE - 19'(product_6[35:18]));
+    t3_6 <= product_6[35:18];
     mn18_6 <= mn18_5;
     y_6 <= y_5;
     q_6 <= q_5;
@@ -162,9 +180,9 @@ module rsqrt_pipe #(
   always_comb product_7 = y_6 * t3_6;
 
   always_ff @(posedge clk) begin
-    y <= product_7[33:17];
+    y <= replace ? replace_y : 18'(product_7[33:17]);
+    q <= replace ? replace_q : 6'(q_6);
     mn18 <= mn18_6;
-    q <= q_6;
     zero <= zero_6;
   end
 

@@ -31,20 +31,45 @@ module tb_cmac_lane;
   elem_t result;
   wide_t acc;
 
+  // The datapath decodes the operation and applies the sine mode in its
+  // coefficient stage, so the lane sees these registers.
+  logic accumulate;
+  logic first;
+  logic operand_x;
+  logic conjugate_x;
+  logic negate_re;
+  logic negate_im;
+  logic signed [17:0] cosine;
+  logic signed [18:0] sine_re;
+  logic signed [18:0] sine_im;
+
+  always_comb begin
+    accumulate = drive.op == OP_MAC_FIRST || drive.op == OP_MAC;
+    first = drive.op == OP_MAC_FIRST;
+    operand_x = accumulate && !drive.mac_coef;
+    conjugate_x = operand_x && drive.mac_conj;
+    negate_re = !accumulate && drive.s_mode[1];
+    negate_im = negate_re ^ (accumulate ? drive.mac_conj : drive.s_mode[0]);
+    cosine = accumulate ? 18'sd0 : drive.c;
+    sine_re = negate_re ? -19'(drive.s.re) : 19'(drive.s.re);
+    sine_im = negate_im ? -19'(drive.s.im) : 19'(drive.s.im);
+  end
+
   cmac_lane dut (
-    .clk     (clk),
-    .rst     (rst),
-    .en      (drive.en),
-    .op      (drive.op),
-    .mac_conj(drive.mac_conj),
-    .mac_coef(drive.mac_coef),
-    .s_mode  (drive.s_mode),
-    .x       (drive.x),
-    .y       (drive.y),
-    .c       (drive.c),
-    .s       (drive.s),
-    .result  (result),
-    .acc     (acc)
+    .clk         (clk),
+    .rst         (rst),
+    .en          (drive.en),
+    .accumulate  (accumulate),
+    .first       (first),
+    .operand_x   ({2{operand_x}}),
+    .conjugate_x ({2{conjugate_x}}),
+    .x           (drive.x),
+    .y           (drive.y),
+    .c           (cosine),
+    .sine_re     (sine_re),
+    .sine_im     (sine_im),
+    .result      (result),
+    .acc         (acc)
   );
 
   always #5 clk = ~clk;
