@@ -12,3 +12,5 @@ EQUIVALENCE = tools/eqcheck.sh
 # The lines of the logs that the Makefile prints
 SYNTHESIS_SUMMARY = grep -h "FLOW-040"
 EQUIVALENCE_SUMMARY = grep -h "Verdict"
+# Four-state simulation of a testbench: FILE_LIST TOP [SEED] [PLUSARGS]
+SIMULATE = tools/simulate.sh
