@@ -26,7 +26,7 @@ export RTL_LIST := $(abspath $(B)/rtl.list)
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture ci FORCE
+.PHONY: synth floorplan place eqcheck early check-floorplan picture ci model-test unit xprop FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -93,8 +93,24 @@ picture: $(PLACED).odb
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(B)/picture.log 2>&1
 	@echo "picture: $(B)/placed.png"
 
+# Reference model, unit benches and the four-state reset test
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+unit:
+	SIMULATE=$(abspath $(SIMULATE)) bash tests/unit/run_arith.sh
+	bash tests/unit/run_datapath.sh
+	bash tests/unit/run_jobs_a.sh
+	bash tests/unit/run_jobs_b.sh
+	SIMULATE=$(abspath $(SIMULATE)) SEEDS="1 2" bash tests/unit/run_io.sh
+
+xprop:
+	SIMULATE=$(abspath $(SIMULATE)) bash tests/xprop/run.sh
+
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) model-test
+	$(MAKE) xprop
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) early

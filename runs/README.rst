@@ -1,0 +1,34 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something. Figures are at the
+slow corner (SS, 0.63 V, 100 C) unless a column says otherwise; placed timing
+uses ideal clocks and wires estimated from placement. The record of each run
+is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - 744cb10 (working copy)
+     - detailed placement
+     - 99,213 and 4,682 taps
+     - -6.8
+     - -6.8
+     - -8.5 (no hold repair yet)
+     - not routed
+     - not routed
+     - 13,142 and 9,337 of SRAMs
+     - ``p1_first_placement.rst``
