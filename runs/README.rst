@@ -32,3 +32,14 @@ is in the file named in the last column.
      - not routed
      - 13,142 and 9,337 of SRAMs
      - ``p1_first_placement.rst``
+   * - P2
+     - 35f66e1
+     - detailed placement
+     - 100,263 and 4,696 taps
+     - -5.8
+     - -12.6
+     - -8.5 (no hold repair yet)
+     - not routed
+     - not routed
+     - 13,246 and 9,337 of SRAMs
+     - ``p2_lane_and_rotation_timing.rst``
