@@ -858,3 +858,53 @@ count from west to east; each chain runs up one half of its strip and back
 down the other. The ``hclk`` flops form chain 8. The design has one level and
 is timed flat, so no timing crosses a hierarchy.
 
+Verification
+============
+
+The reference model in ``model/`` is the specification of every output bit.
+Its tests (``tests/test_model.py``) hold its accuracy against a
+floating-point SVD, check that no legal case saturates, check the tag, length
+and flush rules on small message sequences, and check that the committed
+vectors in ``tests/cases/`` equal what their generator makes.
+
+The top-level testbench (``tb/dalby_svd_tb.sv``) was written from this
+document and the interface document. It checks every output beat (data, tag,
+exponent, last) against the model's vectors, and ``ERROR``, ``DROPPED``,
+``GROUPS`` and ``LAST_SENT`` through the bus. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``last_workload``
+     - last node under sustained input; prints ``group_cycles``, an idle
+       window for power, and one measured merge
+   * - ``middle``
+     - middle node with chain factors arriving in every phase of a QR;
+       prints the largest ``merge_cycles``
+   * - ``first``, ``first_last``
+     - first node, and first and last node (1 to 7 layers, diagonal,
+       correlated, all-ones, zero and full-scale blocks)
+   * - ``stalls`` (two seeds)
+     - random and long back-pressure on ``cout_ready``, gaps on both inputs
+   * - ``errors``
+     - short and long blocks and chain messages, stale and early tags
+   * - ``registers``
+     - register map, reset values, every ERROR case, W1C and ``irq``, the
+       ``CTRL`` lock
+   * - ``enable``
+     - ``ENABLE`` cleared in mid-group, flush, ``CORE_IDLE`` and ``DROPPED``
+   * - ``resets`` (two seeds)
+     - each reset alone in mid-traffic and both together at minimum length,
+       from a random start, an access in the first cycle after each reset, a
+       core reset during a waiting read, and a reset from idle with the clock
+       gates closed
+
+Every unit has its own bench in ``tests/unit/`` against the model's
+arithmetic, and ``tests/xprop/`` runs the four-state reset test: from
+power-up, and from an idle first node with its clock gates closed over
+unknown data, no control output is unknown after the reset has acted. The
+merge's parameter loop is asserted at 24 cycles or less in every run, and the
+datapath asserts that no SRAM is read and written in one cycle.
+
