@@ -22,6 +22,9 @@ module chain_sink (
   int stall_left = 0;
   int run_left = 0;
   int pattern = ALWAYS;
+  int pause_after = -1;
+  int pause_cycles = 0;
+  int pause_left = 0;
   logic [31:0] random_state = 32'h2;
 
   logic previous_valid = 1'b0;
@@ -64,6 +67,12 @@ module chain_sink (
     run_left = 0;
   endtask
 
+  // One long stall on top of the pattern, starting after the given number of further transfers
+  task automatic pause(input int transfers, input int cycles);
+    pause_after = transfers;
+    pause_cycles = cycles;
+  endtask
+
   // In MIXED mode each message gets one of the other patterns.
   function automatic int pick_pattern();
     case (next_random() % 4)
@@ -75,27 +84,39 @@ module chain_sink (
   endfunction
 
   always @(negedge clk) begin
-    case (pattern)
-      ALWAYS: cout_ready = 1'b1;
-      RANDOM: cout_ready = (next_random() % 100) < ready_percent;
-      ALTERNATE: cout_ready = !cout_ready;
-      default: begin
-        if (stall_left > 0) begin
-          stall_left--;
-          cout_ready = 1'b0;
-        end else if (run_left > 0) begin
-          run_left--;
-          cout_ready = 1'b1;
-        end else begin
-          stall_left = 100 + next_random() % 700;
-          run_left = 1 + next_random() % 40;
-          cout_ready = 1'b0;
+    if (pause_after == 0) begin
+      pause_after = -1;
+      pause_left = pause_cycles;
+    end
+    if (pause_left > 0) begin
+      pause_left--;
+      cout_ready = 1'b0;
+    end else begin
+      case (pattern)
+        ALWAYS: cout_ready = 1'b1;
+        RANDOM: cout_ready = (next_random() % 100) < ready_percent;
+        ALTERNATE: cout_ready = !cout_ready;
+        default: begin
+          if (stall_left > 0) begin
+            stall_left--;
+            cout_ready = 1'b0;
+          end else if (run_left > 0) begin
+            run_left--;
+            cout_ready = 1'b1;
+          end else begin
+            stall_left = 100 + next_random() % 700;
+            run_left = 1 + next_random() % 40;
+            cout_ready = 1'b0;
+          end
         end
-      end
-    endcase
+      endcase
+    end
   end
 
   always @(posedge clk) begin
+    if (cout_valid === 1'b1 && cout_ready && pause_after > 0) begin
+      pause_after--;
+    end
     if (checks_on) begin
       if ($isunknown({cout_valid, cout_last})) begin
         fail("cout_valid or cout_last is unknown");

@@ -1024,6 +1024,7 @@ module dalby_svd_tb;
     watchdog_cycles = 120000;
     load_scenario(0, "last_workload");
     load_scenario(1, "middle");
+    load_scenario(2, "last_exponent");
     power_up();
     configure(scenario_first[0], scenario_last[0]);
     sink.set_mode(ALWAYS);
@@ -1053,6 +1054,15 @@ module dalby_svd_tb;
     merge_probe(1, 0);
     report_merges();
     check_counters("after the merge probe");
+
+    // Exponents that saturate, and a stall once the first result is in the transmitter. The next SVD ends
+    // during the stall, and its result must wait there without the one after it starting.
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_core_idle();
+    configure(1'b0, 1'b1);
+    sink.pause(4, 7000);
+    run_scenario(2, 40000);
+    check_counters("after the saturated exponents");
   endtask
 
   // Middle node. Block k and the chain factor of group k-1 arrive in each period, the factor at a delay that
@@ -1107,6 +1117,9 @@ module dalby_svd_tb;
     if (!scenario_first[0]) begin
       fail($sformatf("%s is not a first-node scenario", name));
     end
+    if (!scenario_last[0]) begin
+      load_scenario(1, "first_rounding");
+    end
     power_up();
     chain_forbidden = 1'b1;
     junk = {8'h5a, 4'h3, 1'b0, {8{32'h1234_5678}}};
@@ -1114,6 +1127,10 @@ module dalby_svd_tb;
     configure(scenario_first[0], scenario_last[0]);
     sink.set_mode(name == "first" ? RANDOM : ALWAYS, 60);
     channel.set_gaps(name == "first" ? 20 : 0);
+    // A first and last node finishes the next SVD while its first result is stalled in the transmitter.
+    if (scenario_last[0]) begin
+      sink.pause(4, 7000);
+    end
     active_scenario = 0;
     mark_segment(0);
     for (int i = 0; i < block_start[0].size(); i++) begin
@@ -1124,6 +1141,19 @@ module dalby_svd_tb;
     wait_cycles(200);
     check_against_model(0, 0);
     check_counters("at the end");
+
+    // factors that hang on a single rounding
+    if (!scenario_last[0]) begin
+      active_scenario = 1;
+      mark_segment(1);
+      for (int i = 0; i < block_start[1].size(); i++) begin
+        send_block(1, i);
+      end
+      wait_sources_empty(20000, 1'b1);
+      wait_results(20000);
+      check_against_model(1, 0);
+      check_counters("after the rounding blocks");
+    end
     if (chain.queued() != 1) begin
       fail("the chain beat was taken");
     end
@@ -1192,6 +1222,68 @@ module dalby_svd_tb;
     read_value(ERROR, value);
     if (value != 0 || irq !== 1'b0) begin
       fail("ERROR or irq did not clear");
+    end
+
+    error_across_bus_reset();
+    check_counters("after the bus resets");
+  endtask
+
+  // hresetn leaves the core, so an error event that the bus side has not yet taken when hresetn falls must
+  // reach ERROR after it. With its IRQ_ENABLE bit set, irq shows whether the event was taken. The delay from
+  // the short block to hresetn steps over that point.
+  task automatic error_across_bus_reset();
+    logic [31:0] value;
+    logic taken;
+    longint block_end;
+    longint deadline;
+    int pending_count;
+    int taken_count;
+    pending_count = 0;
+    taken_count = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      configure(1'b0, 1'b0);
+      write_expect(IRQ_ENABLE, BLOCK_LENGTH, OKAY);
+      block_end = last_block_cycle;
+      for (int i = 0; i < 3; i++) begin
+        channel.push({8'h90, i == 2, {8{next_random()}}});
+      end
+      while (last_block_cycle == block_end) begin
+        @(posedge clk);
+      end
+      repeat (delay) @(negedge hclk);
+
+      // hresetn for two hclk cycles, as bus_reset
+      @(negedge hclk);
+      taken = irq;
+      hresetn = 1'b0;
+      repeat (2) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      error_bits = '0;
+
+      if (taken) begin
+        taken_count++;
+        error_unknown = 3'b111;
+      end else begin
+        pending_count++;
+        deadline = cycle + 200;
+        do begin
+          read_value(ERROR, value);
+          if (cycle > deadline) begin
+            fail($sformatf("a block length error not yet taken at hresetn was lost (hresetn %0d hclk cycles after the block)",
+                           delay));
+          end
+        end while (!value[0]);
+        if (irq !== 1'b0) begin
+          fail("irq is high with IRQ_ENABLE cleared by hresetn");
+        end
+      end
+      wait_core_idle();
+      clear_errors();
+    end
+    $display("block length errors across hresetn: %0d pending, %0d taken before it", pending_count, taken_count);
+    if (pending_count == 0 || taken_count == 0) begin
+      fail("the delays did not step over the point where the bus side takes an error");
     end
   endtask
 

@@ -87,6 +87,18 @@ def last_workload():
     return {"LAST": 1}, [(blocks, chains)]
 
 
+def last_exponent():
+    generator = random.Random(109)
+    blocks = []
+    chains = []
+    for tag, exp in zip(tags_from(0xE0, 4), (15, 14, 9, 15)):
+        upstream = [gaussian_block(generator) for _ in range(3)]
+        factor, _ = model.chain_factor(upstream)
+        chains.append(model.factor_message(factor, tag, exp))
+        blocks.append(model.block_message(gaussian_block(generator), tag))
+    return {"LAST": 1}, [(blocks, chains)]
+
+
 def middle():
     generator = random.Random(102)
     review = upper_ones_block(0.35)
@@ -114,6 +126,20 @@ def first():
     local = [gaussian_block(generator) for _ in range(4)]
     local += [full_scale_block(generator), gaussian_block(generator, 0.02)]
     blocks = [model.block_message(block, tag) for tag, block in zip(tags_from(0x40, 6), local)]
+    return {"FIRST": 1}, [(blocks, [])]
+
+
+def first_rounding():
+    # Seeds picked by a search over the model. In the first three blocks the imaginary part of an update or of a
+    # dot product ends a few units from a rounding tie, and in the last three the rounding of the unit phase of
+    # a weak pivot B_00 decides an LSB of the factor.
+    local = [gaussian_block(random.Random(seed)) for seed in (116, 581, 933)]
+    for seed in (16, 57, 112):
+        generator = random.Random(seed)
+        block = gaussian_block(generator, 0.15)
+        block[0][0] = (generator.randint(100, 250), generator.randint(-60, 60))
+        local.append(block)
+    blocks = [model.block_message(block, tag) for tag, block in zip(tags_from(0x50, len(local)), local)]
     return {"FIRST": 1}, [(blocks, [])]
 
 
@@ -206,8 +232,10 @@ def enable():
 
 SCENARIOS = {
     "last_workload": last_workload,
+    "last_exponent": last_exponent,
     "middle": middle,
     "first": first,
+    "first_rounding": first_rounding,
     "first_last": first_last,
     "errors": errors,
     "stalls": stalls,
