@@ -110,7 +110,7 @@ xprop:
 ci:
 	$(MAKE) model-test
 	$(MAKE) xprop
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) early
