@@ -1,4 +1,4 @@
-# dalby_svd: synthesis, layout through placement, equivalence and checks
+# dalby_svd: synthesis, layout to GDS, equivalence and checks
 #
 # A stage runs again when the content of its inputs changes: each keeps a list
 # of their SHA-256 sums, rewritten only when it differs, and depends on that list.
@@ -23,15 +23,18 @@ export NETLIST := $(abspath $(B)/synth/dalby_svd.v)
 export SDC := $(abspath $(SDC))
 export RTL_LIST := $(abspath $(B)/rtl.list)
 
-STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place
+STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture ci model-test unit xprop FORCE
+.PHONY: synth floorplan place cts route final eqcheck early check-floorplan check-sram-clock picture picture-final ci model-test unit xprop FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(B)/floorplan.odb
 place: $(PLACED).odb
+cts: $(B)/cts.odb
+route: $(B)/route.odb
+final: $(B)/final.gds $(B)/sram_clock.txt
 eqcheck: $(B)/equivalence/passed
 
 # Sums of a stage's inputs
@@ -62,6 +65,10 @@ $(B)/power_grid.sums: $(B)/scan_swap.odb flow/power_grid.tcl flow/settings/power
 $(B)/global_place.sums: $(B)/power_grid.odb flow/global_place.tcl flow/settings/place.tcl
 $(B)/scan_stitch.sums: $(B)/global_place.odb flow/scan_stitch.tcl flow/settings/scan.tcl
 $(B)/detailed_place.sums: $(B)/scan_stitch.odb flow/detailed_place.tcl flow/settings/place.tcl
+$(B)/cts.sums: $(B)/detailed_place.odb flow/cts.tcl flow/settings/place.tcl flow/settings/cts.tcl scripts/check_sram_clock.tcl
+$(B)/global_route.sums: $(B)/cts.odb flow/global_route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
+$(B)/route.sums: $(B)/global_route.odb flow/route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
+$(B)/final.sums: $(B)/route.odb flow/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl
 
 $(foreach stage,$(STAGES),$(B)/$(stage).sums): flow/libraries.tcl tools/pnr_stage.tcl tools/tools.mk $(SDC) FORCE
 	$(sums)
@@ -70,6 +77,14 @@ $(B)/%.odb: $(B)/%.sums
 	@echo "layout stage $*"
 	@FLOW_STAGE=$* /usr/bin/time -f "$* %e s" $(LAYOUT_STAGE) > $(B)/$*.log 2>&1 || (grep -v "PPL-0070" $(B)/$*.log | tail -30; false)
 	@tail -1 $(B)/$*.log
+
+# GDS of the final layout, with the platform's layer map and the cells' layouts
+$(B)/stream.sums: $(B)/final.odb flow/stream_gds.py FORCE
+	$(sums)
+
+$(B)/final.gds: $(B)/stream.sums
+	LAYOUT_DEF=$(B)/final.def LAYOUT_GDS=$@ klayout -b -r flow/stream_gds.py > $(B)/stream.log 2>&1 || (tail -20 $(B)/stream.log; false)
+	@tail -1 $(B)/stream.log
 
 # Equivalence of the placed netlist with the RTL
 $(B)/equivalence.sums: $(B)/rtl.list $(RTL) $(PLACED).odb $(EQUIVALENCE) FORCE
@@ -92,6 +107,20 @@ picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PICTURE=$(B)/placed.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(B)/picture.log 2>&1
 	@echo "picture: $(B)/placed.png"
+
+# Checks of the routed design
+# The SRAM clock window, timed afresh by OpenROAD on its own extraction
+check-sram-clock: $(B)/sram_clock.txt
+
+$(B)/sram_clock.txt: $(B)/stream.sums scripts/check_sram_clock.tcl
+	LAYOUT_DEF=$(B)/final.def SRAM_CLOCK_REPORT=$@ \
+	  openroad -exit -no_init scripts/check_sram_clock.tcl > $(B)/sram_clock.log 2>&1 || (tail -30 $(B)/sram_clock.log; false)
+	@tail -1 $@
+
+picture-final: $(B)/final.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final.def LAYOUT_PICTURE=$(B)/final.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(B)/picture_final.log 2>&1
+	@echo "picture: $(B)/final.png"
 
 # Reference model, unit benches and the four-state reset test
 model-test:

@@ -849,7 +849,7 @@ sits, is held to 60% density during global placement.
 The chain pins sit on M4, two tracks apart, centred on ``u_cq`` (west) and
 ``u_vs`` (east), at the same heights bit for bit. The channel pins are on the
 north edge, and the AHB, clock, reset and test pins on the south edge with
-``clk`` at its centre. Signals route on M1 to M7. The power grid uses M1 and
+``clk`` at its centre. Signals route on M1 to M7 (M1 for pin access only). The power grid uses M1 and
 M2 rails, M5 and M6 strap pairs every 5.4 um that cross the SRAMs' M4 supply,
 and 1.6 um M8 and M9 straps every 21.6 um; M9 carries the supply pins.
 
@@ -857,6 +857,19 @@ The ``clk`` flops form eight scan chains, cut into eight strips of equal
 count from west to east; each chain runs up one half of its strip and back
 down the other. The ``hclk`` flops form chain 8. The design has one level and
 is timed flat, so no timing crosses a hierarchy.
+
+Clock trees and routing
+-----------------------
+
+Every port that switches meets a buffer. The register trees of ``clk`` and
+``hclk`` use regular-Vt buffers, with 30 ps of skew and 60 ps of slew at SS.
+The SRAM clock pins take a branch of their own from the ``clk`` port: a
+repeater every 100 um on M6 and M7, a buffer at each column's middle SRAM and
+one beside each pin. Delay stages at the branch's or the register tree's root
+put the SRAM clocks 100 to 150 ps ahead of the registers' mean at SS and at
+least 45 ps ahead at FF, because the SRAM's clock-to-output is the same at
+both corners while the tree slows at SS. Signals route on M2 to M7, with M1
+for pin access only; M8 and M9 carry power.
 
 Verification
 ============

@@ -1,10 +1,14 @@
 include = "signoff/dalby_svd.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D build=build/NAME judges another
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/dalby_svd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/dalby_svd.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

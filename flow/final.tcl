@@ -1,0 +1,68 @@
+# Fill, the end checks, and the layout for sign-off
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/final.tcl
+source $::env(FLOW_DIR)/../scripts/check_sram_clock.tcl
+
+read_db $::env(FLOW_BUILD)/route.odb
+read_clocked_constraints
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Router's checker on the filled layout
+set reports $::env(FLOW_BUILD)
+drt::check_drc -output_file $reports/final.drc.rpt
+set found [open $reports/final.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $found]]
+close $found
+if {$markers > 0} {
+  error "final: $markers markers of the router's checker ($reports/final.drc.rpt)"
+}
+
+# scan_en tree: its buffers and the most pins that one of its nets drives
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set scan_buffers 0
+set scan_fanout 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    incr loads
+    set inst [$pin getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      incr scan_buffers
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set scan_fanout [expr {max($scan_fanout, $loads)}]
+}
+
+# Supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/final.$net.errors.txt
+}
+
+save_stage final
+
+# Timing on extracted wires, after the database is written (the extraction
+# drops the router's patches)
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/final.spef
+read_spef $reports/final.spef
+check_constraints $reports/final.check_setup.txt
+report_checks -path_delay max -scene slow -group_path_count 10 -format full_clock_expanded > $reports/final.setup.txt
+report_checks -path_delay min -scene fast -group_path_count 10 -format full_clock_expanded > $reports/final.hold.txt
+report_clock_skew > $reports/final.skew.txt
+# The SRAM clock window is held where sign-off's extraction and timer read
+# the layout (check-sram-clock in the Makefile). This extraction reads the
+# leads about 10 ps longer, so here they are only reported.
+set outside [check_sram_clock $reports/final.sram_clock.txt]
+write_summary final [dict create router_markers $markers scan_en_buffers $scan_buffers scan_en_fanout $scan_fanout \
+                     sram_leads_outside [llength $outside]]

@@ -1,0 +1,30 @@
+# Detailed route
+set timing_corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+source $::env(FLOW_DIR)/settings/cts.tcl
+source $::env(FLOW_DIR)/settings/route.tcl
+
+read_db $::env(FLOW_BUILD)/global_route.odb
+read_clocked_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set reports $::env(FLOW_BUILD)
+detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "route: $violations violations are left after detailed routing ($reports/route.drc.rpt)"
+}
+
+save_stage route
+
+# Timing on extracted wires. The extraction drops the router's patches, so it
+# comes after the database is written.
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/route.spef
+read_spef $reports/route.spef
+check_constraints $reports/route.check_setup.txt
+report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded > $reports/route.setup.txt
+report_checks -path_delay min -scene fast -group_path_count 5 -format full_clock_expanded > $reports/route.hold.txt
+write_summary route [dict create router_violations $violations]

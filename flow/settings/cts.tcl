@@ -1,0 +1,35 @@
+# Clock tree
+
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Register trees of clk and hclk (ps). Regular-Vt buffers only, so that the
+# tree slows down with the registers from corner to corner.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_slew 60
+# Estimates price clock wires as M5; trunks go on M4 to M7
+set clock_wire_layer M5
+set clock_layers M4-M7
+
+# SRAM branch from the clk port: a repeated line to each column, a buffer at the
+# middle SRAM's clock pin height, and one buffer beside each clock pin
+set sram_line_buffer BUFx12f_ASAP7_75t_R
+set sram_column_buffer BUFx16f_ASAP7_75t_R
+set sram_leaf_buffer BUFx16f_ASAP7_75t_R
+# The middle SRAM's pin sits by the column buffer; a smaller leaf there waits
+# for the outer two, which lie 90 um away
+set sram_middle_leaf_buffer BUFx8_ASAP7_75t_R
+set sram_line_step 100.0
+set sram_branch_layers M6-M7
+# Delay stages at the root of the branch, or of the register tree, leave the
+# most margin to the SRAM clock window. Estimates on the placement see the
+# SRAM clocks further ahead than OpenROAD does on the extracted layout, by
+# about these amounts at each corner (ps, run P3).
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set sram_estimate_bias {slow 22 fast 16}
+set sram_delay_most 12
+
+# Repair behind the tree (ps)
+set setup_margin 0
+set hold_margin 15
