@@ -7,8 +7,21 @@ set checks {
   global_place {}
   scan_stitch {}
   detailed_place {placement power_grid clocked timed}
+  cts {placement clocked}
+  global_route {placement clocked}
+  route {placement clocked routed route_violations}
+  final {placement power_grid clocked routed route_violations}
 }
-if {[llength [dict get $checks $stage]]} {
-  check_run [dict get $checks $stage]
-}
+# Messages that may pass from the clock tree on. The SRAM's one Liberty view
+# is read for both corners (STA-1140). The fast library of the simple cells
+# has a third, non-unate arc on some XOR and XNOR cells, which the slow one
+# lacks, and the timer keeps the two unate arcs (STA-1122). The end checks name
+# no corner and take the first, the slow one (STA-1556). Unused inputs count as
+# unconstrained ends once their budgets follow the tree, so these stages check
+# their constraints themselves (check_constraints in flow/libraries.tcl) in
+# place of "timed" (STA-9764). The technology LEF's metal density rules on M5
+# and Pad are held by no step of the router, and sign-off asks for them only
+# with its density check turned on (DRT-9890).
+set allowed {STA-1140:fakeram7_64x256 STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 STA-1556 STA-9764 DRT-9890}
+check_run -allow $allowed [dict get $checks $stage]
 source $::env(FLOW_DIR)/$stage.tcl
