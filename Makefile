@@ -145,3 +145,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) picture
+
+# Our own checks of the routed layout
+include checks.mk

@@ -921,3 +921,51 @@ unknown data, no control output is unknown after the reset has acted. The
 merge's parameter loop is asserted at 24 cycles or less in every run, and the
 datapath asserts that no SRAM is read and written in one cycle.
 
+Checks of our own
+-----------------
+
+Sign-off covers most checks. Our own short scripts cover the rest, each a make
+target that fails on a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Bar
+   * - scan shift
+     - ``check-scan``
+     - every chain shifts a pseudo-random pattern, with the inversion its
+       netlist gives, after its own length
+   * - SLVT share
+     - ``check-slvt``
+     - at most 35% of the cells
+   * - idle power
+     - ``check-power``
+     - idle at most 15% of full-load standard-cell power at TT, from the
+       gate-level activity of the ``last_workload`` run over its windows
+   * - clock skew
+     - ``check-skew``
+     - port registers within 5% of the period or 30 ps of their clock's mean
+       arrival, at SS and FF
+   * - crossbar
+     - ``check-crossbar``
+     - every read-register to operand-register pair meets setup in one cycle
+       at SS, with no exception
+   * - chain between two nodes
+     - ``check-chain``
+     - clock to ``cout`` (derated 5%) plus ``cin`` setup at most
+       1,000 - 30 - 50 ps, and clock to ``cout`` less ``cin`` hold at least
+       10 + 50 ps, at SS and FF
+   * - SRAM clock window
+     - ``make final``
+     - SRAM clocks 100 to 150 ps ahead of the registers' mean at SS, at
+       least 45 ps at FF
+   * - floorplan
+     - ``check-floorplan``
+     - utilization, outline, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+
+We allow 50 ps of skew between the clock ports of two abutted nodes, and the
+chip's top must keep their mean register arrivals within it.
+

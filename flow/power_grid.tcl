@@ -17,14 +17,15 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M8 M9} {
+foreach layer {M5 M6 M7 M8 M9} {
   lassign [set strap_[string tolower $layer]] width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m8
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m6_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAMs

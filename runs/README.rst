@@ -43,3 +43,36 @@ is in the file named in the last column.
      - not routed
      - 13,246 and 9,337 of SRAMs
      - ``p2_lane_and_rotation_timing.rst``
+   * - P3
+     - 35f66e1
+     - routed, filled, GDS
+     - 107,247
+     - +11.5 (extracted)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 router markers
+     - 15,769
+     - ``p3_clock_tree_and_route.rst``
+   * - P4
+     - 35f66e1
+     - whole sign-off of P3
+     - 107,247
+     - +15.7 (sign-off)
+     - 0
+     - +10.8 at FF
+     - 0
+     - 242 deck markers in 2 rules
+     - 15,769
+     - ``p4_first_signoff.rst``
+   * - P5
+     - 35f66e1
+     - routed, filled, GDS; deck only
+     - 107,244
+     - +14.3 (flow's extraction)
+     - 0
+     - +13.0 at FF
+     - 0
+     - 0 judged markers
+     - 15,805
+     - ``p5_power_grid_vias.rst``

@@ -35,12 +35,6 @@ modes = ["func"]
 reason = "rst_n is asynchronous and passes a two-stage synchronizer into clk and another into hclk"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages take their scan inputs, so rst_n reaches no register"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.ctrl[0]", "u_ahb_regs.read_req", "u_ahb_regs.error_ack"]
 reason = "CTRL.ENABLE, the snapshot request and the error acknowledges each pass a two-stage synchronizer into clk"
@@ -59,3 +53,8 @@ reason = "FIRST and LAST are static while ENABLE is 1; the core loads them when 
 scheme = "qualified"
 from = ["u_reg_bridge.snap_groups", "u_reg_bridge.snap_dropped", "u_reg_bridge.snap_last_sent"]
 reason = "the snapshot is held while the acknowledge is up, and the bus side reads it after its synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "test_mode"]
+reason = "htrans[0] only tells NONSEQ from SEQ, which the slave serves alike; every register holds at most three bits, so hwdata[31:3] is never stored; test_mode has no function in the block, because every clock gate's test enable follows scan_en"

@@ -1,0 +1,63 @@
+# Our own checks of the routed layout in $(B), beside the sign-off command's
+
+CHECKS ?= $(B)/checks
+PARASITICS ?= $(abspath $(B)/final.spef)
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+CHECK_TARGETS := check-scan check-slvt check-power check-skew check-crossbar check-chain
+.PHONY: checks $(CHECK_TARGETS)
+
+checks: $(CHECK_TARGETS)
+
+# Routed layout, as the open tools read it
+ROUTED_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(abspath $(B)/final.def) \
+  SDC=$(abspath constraints/dalby_svd.func.sdc) PARASITICS=$(PARASITICS)
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+# Cell models of the routed netlist, for the gate-level runs
+$(CHECKS)/cells.v: $(B)/final.gds $(B)/final.v scripts/cell_models.py scripts/netlist.py tb/models/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(B)/final.v $@ --platform $(PLATFORM_DIR) \
+	  --clock-gate tb/models/ICGx1_ASAP7_75t_R.sv --macro fakeram7_64x256
+
+# Scan shift through every chain
+check-scan: $(CHECKS)/cells.v
+	python3 scripts/check_scan_shift.py --netlist $(B)/final.v \
+	  --models $(CHECKS)/cells.v tb/models/fakeram7_64x256.sv --bench tb/scan_shift_tb.sv \
+	  --simulate $(SIMULATE) --out $(CHECKS)/scan
+
+# SLVT share of the cells
+check-slvt: $(B)/final.gds
+	python3 scripts/check_slvt_share.py --netlist $(B)/final.v --platform $(PLATFORM_DIR)
+
+# Idle against full-load power, from the testbench's workload run on the routed netlist
+check-power: $(CHECKS)/cells.v
+	@mkdir -p $(CHECKS)/power
+	@printf '%s\n' tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RTL) $(BENCH_FILES) > $(CHECKS)/power/rtl.f
+	@printf '%s\n' $(CHECKS)/cells.v tb/models/fakeram7_64x256.sv $(B)/final.v $(BENCH_FILES) > $(CHECKS)/power/gate.f
+	python3 scripts/check_idle_power.py --netlist $(B)/final.v --def $(B)/final.def --spef $(PARASITICS) \
+	  --rtl $(CHECKS)/power/rtl.f --gate $(CHECKS)/power/gate.f --simulate $(SIMULATE) --activity $(GATE_ACTIVITY) \
+	  --platform $(PLATFORM_DIR) --sdc constraints/dalby_svd.func.sdc --out $(CHECKS)/power
+
+# Clock insertion delay and skew at the registers, slow and fast corners
+check-skew: $(B)/final.gds
+	@mkdir -p $(CHECKS)
+	$(ROUTED_TIMING) CLOCK_SKEW_REPORT=$(abspath $(CHECKS)/clock_skew.txt) \
+	  $(OPENROAD) scripts/check_clock_skew.tcl > $(CHECKS)/clock_skew.log 2>&1 || (tail -20 $(CHECKS)/clock_skew.log; false)
+	@cat $(CHECKS)/clock_skew.txt
+
+# Read registers to lane operand registers in one cycle at the slow corner
+check-crossbar: $(B)/final.gds
+	@mkdir -p $(CHECKS)
+	$(ROUTED_TIMING) CROSSBAR_REPORT=$(abspath $(CHECKS)/crossbar.txt) \
+	  $(OPENROAD) scripts/check_crossbar_path.tcl > $(CHECKS)/crossbar.log 2>&1 || (tail -20 $(CHECKS)/crossbar.log; false)
+	@cat $(CHECKS)/crossbar.txt
+
+# Chain paths between two abutted nodes, from the block's timing views at each corner
+$(CHECKS)/dalby_svd_%.lib: $(B)/final.gds scripts/chain_timing_view.tcl scripts/routed_timing.tcl
+	@mkdir -p $(@D)
+	$(ROUTED_TIMING) VIEW_CORNER=$* TIMING_VIEW=$(abspath $@) \
+	  $(OPENROAD) scripts/chain_timing_view.tcl > $(CHECKS)/view_$*.log 2>&1 || (tail -20 $(CHECKS)/view_$*.log; false)
+
+check-chain: $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
+	python3 scripts/check_chain_budget.py --slow $(CHECKS)/dalby_svd_slow.lib --fast $(CHECKS)/dalby_svd_fast.lib
