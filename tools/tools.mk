@@ -14,3 +14,5 @@ SYNTHESIS_SUMMARY = grep -h "FLOW-040"
 EQUIVALENCE_SUMMARY = grep -h "Verdict"
 # Four-state simulation of a testbench: FILE_LIST TOP [SEED] [PLUSARGS]
 SIMULATE = tools/simulate.sh
+# Gate-level run of a testbench with its switching activity: FILE_LIST TOP SCOPE FROM_NS TO_NS SAIF [PLUSARGS]
+GATE_ACTIVITY = tools/gate_activity.sh
