@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is the ceiling
+# planned synthesized cells: 94,731 measured at 4 lanes, against the
+# requirements' estimate of about 50,000 placed cells
 cells = 100000
 
 [limits]
@@ -90,3 +91,10 @@ max = 6144
 [[goal]]
 figure = "bench_max_merge_cycles"
 max = 640
+
+# outline frozen with the RTL: die 232.74 x 232.74 um, core 228.42 x 228.42 um,
+# from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 54167.0
+max = 54169.0
