@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=enable",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=resets +seed=5 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

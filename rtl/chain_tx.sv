@@ -129,11 +129,24 @@ module chain_tx #(
   assign msg_sent = was_valid & !cout_valid & cout_last & !rst;
   assign idle = count == '0 & !cout_valid;
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(push & count == COUNT_BITS'(DEPTH)))
         else $error("chain transmitter pushed while full");
     end
   end
+`endif
 
 endmodule

@@ -86,6 +86,4 @@ module coef_file
     end
   end
 
-  param_index_check: assert property (@(posedge clk) write_param |-> !write_index[3]);
-
 endmodule

@@ -499,17 +499,34 @@ module datapath
   assign vs_addr = write_vs ? write.wr_vs_addr : uop.rd_b_addr;
   assign vs_wdata = wb_q;
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   // A job must never read an SRAM in the cycle in which an earlier
   // micro-operation writes it, because the write would silently win.
-  wb0_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  wb0_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(read_wb0 && write_wb0));
-  wb1_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  wb1_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(read_wb1 && write_wb1));
-  vs_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  vs_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(read_vs && write_vs));
-  read_a_ram_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_a_ram_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     read_a |-> uop.rd_a_ram != 2'd3);
-  read_b_ram_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_b_ram_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     read_b |-> uop.rd_b_ram != 2'd3);
+
+  // The parameter file has eight entries, so a parameter write never takes an index above 7.
+  param_index_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    rot_resp.valid && rot_resp.tag.dest == RDEST_PARAM |-> !rot_resp.tag.index[3]);
+`endif
 
 endmodule

@@ -527,12 +527,24 @@ module job_merge
   //--------------------------------------------------------------------------
   // checks
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   // Both inputs of every GIVENS must be the values that just left the lanes.
-  givens_pair_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  givens_pair_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     crit_rc |-> y_pending);
-  givens_order_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  givens_order_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     crit_rl |-> !y_pending);
-  exponent_ready_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  exponent_ready_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     d1_valid && (d1_kind == KIND_RC_SHIFT || d1_kind == KIND_RL_SHIFT) |-> norm_results == 4'd8 && !norm_seen);
 
   // Rotation-parameter loop: the age of the Rc and Rl inputs of each engine's
@@ -576,8 +588,9 @@ module job_merge
     end
   end
 
-  loop_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  loop_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     first_pipe[ST_LANE-1] |->
       age_rc[first_engine[ST_LANE-1]] <= 6'(LOOP_LIMIT) && age_rl[first_engine[ST_LANE-1]] <= 6'(LOOP_LIMIT));
+`endif
 
 endmodule

@@ -750,16 +750,29 @@ module job_qr
     rot_req.qd = req_qd;
   end
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   // The frame times assume four lanes and the latencies of the package.
   lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 18 && ST_RESULT == 6);
 
   // Requests are spaced by the frame, so no two sources meet.
-  request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $onehot0({result_valid && result_tag == TAG_SIGMA, house_a_resp && !last_step,
               capture_pipe[2].valid && capture_pipe[2].hu}));
 
   // The exponent is final before the scaling pass reads it.
-  exponent_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  exponent_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     phase == PHASE_PRE && cyc == PRE_SCALE |-> !norm_check);
+`endif
 
 endmodule

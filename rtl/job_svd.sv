@@ -724,16 +724,29 @@ module job_svd
     rot_req.e = req_e;
   end
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   // The frame assumes four lanes and the latencies of the package.
   lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 18 && ST_RESULT == 6);
 
   // The frame keeps the four request sources apart.
-  request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $onehot0({red_valid && red_tag[7:2] == {JOB_SVD, KIND_GRAM_CROSS, 1'b0}, givens_resp,
               result_valid && result_tag[7:2] == {JOB_SVD, KIND_XY, 1'b0}, capture_pipe[2].valid}));
 
   // MAG results never meet a timed uop.
-  mag_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  mag_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     mag_resp |-> phase == PHASE_TAIL && cyc > V_LAST);
+`endif
 
 endmodule

@@ -246,9 +246,21 @@ module message_receiver #(
 
   assign idle = !beat & position == '0 & !discard & count == '0 & used == '0;
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   // protocol checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(beat & count == COUNT_BITS'(FIFO_DEPTH)))
         else $error("receiver FIFO overflow");
       assert (!(take & first_beat & used == 4'(SLOTS)))
@@ -257,5 +269,6 @@ module message_receiver #(
         else $error("release with no complete message");
     end
   end
+`endif
 
 endmodule

@@ -123,11 +123,24 @@ module rotation_param
                 negative_power(req.x.im), negative_power(req.x.re)};
   end
 
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (req.valid && req.op == ROP_HU) begin
+    if (rst === 1'b0 && reset_seen && req.valid && req.op == ROP_HU) begin
       assert (req.qd != 6'd0);
     end
   end
+`endif
 
   // stage 1: bit length of the largest part
   // Only GIVENS normalizes by it. A negative part is inverted, its magnitude

@@ -633,15 +633,28 @@ module sequencer
   //--------------------------------------------------------------------------
   // checks
 
-  one_release_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks wait until the reset has acted. From an arbitrary power-up state
+  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // hold their start values until then. The flag is level-sensitive, so a clock
+  // that is gated off during the reset does not keep it low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always_latch begin
+    if (rst === 1'b1) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  one_release_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(local_alloc && local_count == 2'(LOCAL_SLOTS)));
-  free_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  free_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     local_free |-> local_count != '0);
-  jobs_quiet_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  jobs_quiet_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !jobs_clock_enable |-> !(qr_uop_valid || merge_uop_valid || svd_uop_valid || send_uop_valid
       || qr_rot_req.valid || merge_rot_req.valid || svd_rot_req.valid || qr_done || merge_done
       || svd_done || send_done || qr_yielded || svd_yielded));
-  chain_release_check: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  chain_release_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     chain_free |-> fac_avail);
+`endif
 
 endmodule
