@@ -12,7 +12,7 @@ says so.
    :header-rows: 1
    :widths: 5 30 8 30 27
 
-   * - #
+   * - Item
      - Failing case
      - Severity
      - Fix

@@ -85,7 +85,7 @@ cycle on two E operands x and y from its operand registers and on the broadcast
 coefficients, a real c and a complex s (both K).
 
 ``ROT(c, s', x, y)``
-   z = c*x + s'*y, exact in Q30, and the result is ``satE(rnd(z, 16))``. The
+   z = c\*x + s'\*y, exact in Q30, and the result is ``satE(rnd(z, 16))``. The
    effective sine s' is s, conj(s), -s or -conj(s), as the job selects. With
    c = 65536 and s' = 0 the result is x unchanged.
 
@@ -147,7 +147,7 @@ y against x::
 2. Normalize both by one shift: k = bitlen(M) - 16, xn = x >> k and
    yn = y >> k (arithmetic, floor; a negative k shifts left). Every part of
    xn and yn then lies in [-2^16, 2^16).
-3. nx = |xn|^2, n = nx + |yn|^2, (yg, qg) = RSQ(n).
+3. nx = \|xn\|^2, n = nx + \|yn\|^2, (yg, qg) = RSQ(n).
 4. If nx = 0, the unit phase is ph = 65536 and the magnitude a = 0. Otherwise
    (yh, qh) = RSQ(nx), ph = satK(rnd(xn*yh, qh)) (complex, each part) and
    a = rnd(mn18(nx)*yh, 34 - qh) (the magnitude of xn in its own units, with
@@ -171,8 +171,8 @@ Q14) and ``D2`` (W, real)::
     v0   = x0 + rnd(ph*alpha, 17)
     D2   = sigma + 4*(|v0|^2 - nx0)                 (W, Q30, exact)
 
-D2 is the squared norm of the Householder vector as rounded, so u = v/|v|
-keeps unit norm for columns of every size. A D2 built from alpha and |x0|
+D2 is the squared norm of the Householder vector as rounded, so u = v/\|v\|
+keeps unit norm for columns of every size. A D2 built from alpha and \|x0\|
 instead lets small columns scale their neighbours by up to several hundred LSB.
 HOUSE_A expects sigma < 2^32, so that v0 fits its 17 bits.
 
@@ -182,7 +182,7 @@ HOUSE_A expects sigma < 2^32, so that v0 fits its 17 bits.
 ``u = satK(rnd(e*yd, qd - 1))``, for e = v0 (the top row) or e = A_ik (the
 rows below).
 
-``MAG(x)`` returns the magnitude of an element: with n = |x|^2 (Q28),
+``MAG(x)`` returns the magnitude of an element: with n = \|x\|^2 (Q28),
 ``satE(rnd(mn18(n)*y, 34 - q))`` for (y, q) = RSQ(n), and 0 for n = 0.
 
 Jobs
@@ -195,7 +195,7 @@ QR of a channel block
 
 The block B is 16 rows (antennas) by 8 columns (layers) of Es.
 
-1. Norm pass. N_j = sum over the 16 rows of |B_ij|^2 (Q28, exact) for each of
+1. Norm pass. N_j = sum over the 16 rows of \|B_ij\|^2 (Q28, exact) for each of
    the 8 columns. The local exponent el is the smallest e >= 0 with
    ``64*N_j < 63 * 2^28 * 4^e`` for every j, so that every scaled column norm
    stays below 1 - 2^-6.
@@ -203,7 +203,7 @@ The block B is 16 rows (antennas) by 8 columns (layers) of Es.
    element (el is at most 4 for any 16-bit input).
 3. Column steps k = 0 to 7, each on rows k to 15 of A:
 
-   a. sigma = sum over i >= k of |A_ik|^2 (W); x0 = A_kk.
+   a. sigma = sum over i >= k of \|A_ik\|^2 (W); x0 = A_kk.
    b. HOUSE_A(sigma, x0) gives R_kk, v0 and D2; HOUSE_B(D2) gives (yd, qd).
    c. u_k = HU(v0, yd, qd) and u_i = HU(A_ik, yd, qd) for i > k.
    d. For each column j > k: w_j = sum over i >= k of conj(u_i)*A_ij (W), and
@@ -262,7 +262,7 @@ local factor when it is also the first node.
 3. For each pair of a step, all from the values at the start of the step,
    with a = R_pp, b = R_pq, c0 = R_qp and d = R_qq:
 
-   a. Gram: alpha = |a|^2 + |c0|^2, gamma = |b|^2 + |d|^2,
+   a. Gram: alpha = \|a\|^2 + \|c0\|^2, gamma = \|b\|^2 + \|d\|^2,
       beta = conj(a)*b + conj(c0)*d (all W, exact).
    b. (c2, s2, -) = GIVENS(gamma - alpha, 2*conj(beta)).
    c. (cv, sv, -) = GIVENS(65536 + c2, conj(s2)), both K inputs promoted to W
@@ -656,7 +656,7 @@ through the model and compare them with a floating-point SVD of the stacked
 deviation 0.3):
 
 * the singular values are within 1.6e-3 of the largest one (median 7.7e-4);
-* max |V^H V - I| is at most 7.6e-4;
+* max \|V^H V - I\| is at most 7.6e-4;
 * ||H^H H v_i - sigma_i^2 v_i|| is at most 2.4e-3 of sigma_max^2.
 
 The model's tests hold 2e-3, 1e-3 and 3e-3. At a deviation of 0.01 the block
@@ -890,7 +890,9 @@ of sites and rows), and a 2.16 um margin makes a 232.74 um die.
      - 228.42
      - 228.42
      - 52,175.7
-     - 1.0 The six SRAMs stand in two
+     - 1.0
+
+The six SRAMs stand in two
 columns at the west and east core edges, flush with the edge, with their pin
 edges facing the centre (``MY`` in the west, ``R0`` in the east): the ingest
 SRAMs at the top near the channel pins, the working banks in the middle, and
