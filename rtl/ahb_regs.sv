@@ -1,6 +1,7 @@
 // AHB-Lite register file on hclk.
-// Bus-side registers answer with no wait state, and a read takes its data from the registers'
-// next values, so that it sees a write in the data phase beside it. A read of a core-owned
+// Bus-side registers answer with no wait state, except a CTRL write, which takes one so that its
+// value can be checked against the CTRL lock from a register. A read takes its data from the
+// registers' next values, so that it sees a write in the data phase beside it. A read of a core-owned
 // register asks the core for a snapshot with a four-phase handshake, then holds the captured
 // value three more cycles and answers ERROR if the synchronized core reset shows up meanwhile.
 module ahb_regs (
@@ -72,6 +73,9 @@ module ahb_regs (
   // data phase state
   logic write_phase;
   logic [2:0] write_index;
+  logic ctrl_wait;
+  logic ctrl_decide;
+  logic [2:0] ctrl_data;
   logic [7:0] ctrl_allowed;
   logic error_first;
   logic error_second;
@@ -88,8 +92,9 @@ module ahb_regs (
   logic refused;
   logic status_idle_next;
   logic [7:0] ctrl_allowed_next;
-  logic ctrl_write;
+  logic ctrl_start;
   logic ctrl_refused;
+  logic ctrl_commit;
   logic commit;
   logic core_read_abort;
   logic [2:0] error_event;
@@ -134,10 +139,12 @@ module ahb_regs (
   assign core_owned = index >= REG_GROUPS;
   assign refused = hsize != 3'b010 | haddr[1:0] != 2'b00 | !mapped | (hwrite & read_only) | (!hwrite & core_owned & core_rst);
 
-  // CTRL lock. The answer to a CTRL write depends on hwdata, which arrives
-  // in the data phase, and must come in that same cycle, so we work out in
-  // the address phase which of the eight values may be written. Only a
-  // lookup lies between hwdata and hreadyout and hresp.
+  // CTRL lock. The answer to a CTRL write depends on hwdata, which arrives in
+  // the data phase. The fabric merges hreadyout into hready for every master
+  // and slave, so no input may reach our response without a register. A CTRL
+  // write therefore waits one cycle. ctrl_wait holds hreadyout low in the
+  // first data-phase cycle, hwdata[2:0] is captured at its end, and the next
+  // cycle answers from the captured value and the table of allowed values.
   assign status_idle_next = idle_sync & !core_rst & holdoff_next == '0;
 
   always_comb begin
@@ -152,12 +159,13 @@ module ahb_regs (
     end
   end
 
-  assign ctrl_write = write_phase & write_index == REG_CTRL;
-  assign ctrl_refused = ctrl_write & !ctrl_allowed[hwdata[2:0]];
-  assign commit = write_phase & !ctrl_refused;
+  assign ctrl_start = start & !refused & hwrite & index == REG_CTRL;
+  assign ctrl_refused = ctrl_decide & !ctrl_allowed[ctrl_data];
+  assign ctrl_commit = ctrl_decide & ctrl_allowed[ctrl_data];
+  assign commit = write_phase;
 
   // responses
-  assign hreadyout = !(error_first | core_read | ctrl_refused);
+  assign hreadyout = !(error_first | core_read | ctrl_wait | ctrl_refused);
   assign hresp = error_first | error_second | ctrl_refused;
 
   // register updates
@@ -168,14 +176,14 @@ module ahb_regs (
     error_next = error | error_event;
     irq_enable_next = irq_enable;
     holdoff_next = idle_holdoff - {2'd0, idle_holdoff != '0};
+    if (ctrl_commit) begin
+      ctrl_next = ctrl_data;
+      if (ctrl[0] & !ctrl_data[0]) begin
+        holdoff_next = IDLE_HOLDOFF;
+      end
+    end
     if (commit) begin
       case (write_index)
-        REG_CTRL: begin
-          ctrl_next = hwdata[2:0];
-          if (ctrl[0] & !hwdata[0]) begin
-            holdoff_next = IDLE_HOLDOFF;
-          end
-        end
         REG_ERROR: begin
           error_next = (error & ~hwdata[2:0]) | error_event;
         end
@@ -280,12 +288,20 @@ module ahb_regs (
     if (rst) begin
       write_phase <= 1'b0;
       write_index <= '0;
+      ctrl_wait <= 1'b0;
+      ctrl_decide <= 1'b0;
+      ctrl_data <= '0;
       ctrl_allowed <= '0;
       error_first <= 1'b0;
       error_second <= 1'b0;
     end else begin
-      write_phase <= start & !refused & hwrite;
+      write_phase <= start & !refused & hwrite & !ctrl_start;
       write_index <= index;
+      ctrl_wait <= ctrl_start;
+      ctrl_decide <= ctrl_wait;
+      if (ctrl_wait) begin
+        ctrl_data <= hwdata[2:0];
+      end
       ctrl_allowed <= ctrl_allowed_next;
       error_first <= (start & refused) | core_read_abort;
       error_second <= error_first | ctrl_refused;

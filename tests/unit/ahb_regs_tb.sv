@@ -27,6 +27,7 @@ module ahb_regs_tb;
     logic [1:0] trans;
     logic select;
     logic [31:0] wdata;
+    logic [31:0] wdata_late;
   } request_t;
 
   typedef struct {
@@ -35,6 +36,7 @@ module ahb_regs_tb;
     logic resp;
     logic [31:0] rdata;
     int waits;
+    int plain_waits;
     longint sample_time;
     longint end_time;
   } result_t;
@@ -237,15 +239,23 @@ module ahb_regs_tb;
   logic data_resp = 1'b0;
   logic [31:0] data_rdata;
   int data_waits = 0;
+  int data_plain_waits = 0;
   longint rst_n_fall_time = 0;
   longint bus_release_time = 0;
 
   function automatic int submit(input logic [11:0] addr, input logic write, input logic [31:0] wdata, input logic [2:0] size, input logic [1:0] trans, input logic select);
+    return submit_late(addr, write, wdata, wdata, size, trans, select);
+  endfunction
+
+  // A wdata_late other than wdata breaks the rule that hwdata holds through
+  // wait states: the master drives it from the second data-phase cycle on, to
+  // show which cycle the slave takes hwdata from.
+  function automatic int submit_late(input logic [11:0] addr, input logic write, input logic [31:0] wdata, input logic [31:0] wdata_late, input logic [2:0] size, input logic [1:0] trans, input logic select);
     request_t request;
-    request = '{addr: addr, write: write, size: size, trans: trans, select: select, wdata: wdata};
+    request = '{addr: addr, write: write, size: size, trans: trans, select: select, wdata: wdata, wdata_late: wdata_late};
     requests.push_back(request);
     queue_ids.push_back(submitted);
-    results[submitted] = '{done: 1'b0, aborted: 1'b0, resp: 1'b0, rdata: '0, waits: 0, sample_time: 0, end_time: 0};
+    results[submitted] = '{done: 1'b0, aborted: 1'b0, resp: 1'b0, rdata: '0, waits: 0, plain_waits: 0, sample_time: 0, end_time: 0};
     submitted++;
     return submitted - 1;
   endfunction
@@ -264,6 +274,7 @@ module ahb_regs_tb;
       addr_id = -1;
       data_id = -1;
       data_waits = 0;
+      data_plain_waits = 0;
       data_resp = 1'b0;
     end else if (hready_seen) begin
       if (data_id >= 0) begin
@@ -271,10 +282,12 @@ module ahb_regs_tb;
         results[data_id].resp = data_resp;
         results[data_id].rdata = data_rdata;
         results[data_id].waits = data_waits;
+        results[data_id].plain_waits = data_plain_waits;
         results[data_id].end_time = $time;
       end
       data_id = -1;
       data_waits = 0;
+      data_plain_waits = 0;
       data_resp = 1'b0;
       if (addr_id >= 0) begin
         if (issued[addr_id].select && issued[addr_id].trans[1]) begin
@@ -308,7 +321,13 @@ module ahb_regs_tb;
       hwrite = below(2) == 0;
       hsize = 3'(below(8));
     end
-    hwdata = data_id >= 0 ? issued[data_id].wdata : next();
+    if (data_id < 0) begin
+      hwdata = next();
+    end else if (data_waits == 0) begin
+      hwdata = issued[data_id].wdata;
+    end else begin
+      hwdata = issued[data_id].wdata_late;
+    end
 
     #1;
     hresetn_seen = hresetn;
@@ -331,6 +350,9 @@ module ahb_regs_tb;
     if (data_id >= 0 && hresp) begin
       data_resp = 1'b1;
     end
+    if (data_id >= 0 && !hreadyout && !hresp) begin
+      data_plain_waits++;
+    end
     data_rdata = hrdata;
     if (addr_id >= 0 && hreadyout && hresetn) begin
       results[addr_id].sample_time = $time;
@@ -350,15 +372,32 @@ module ahb_regs_tb;
     result = results[id];
   endtask
 
+  // A CTRL write takes one wait state, then OKAY, or ERROR in its two cycles.
+  // Every other write takes none.
+  task automatic write_timing_expect(input logic [11:0] addr, input result_t result, input string what);
+    int waits_wanted;
+    int plain_wanted;
+    string response;
+    response = result.resp ? "ERROR" : "OKAY";
+    if (addr == ADDR_CTRL) begin
+      waits_wanted = result.resp ? 2 : 1;
+      plain_wanted = 1;
+    end else begin
+      waits_wanted = result.resp ? 1 : 0;
+      plain_wanted = 0;
+    end
+    if (result.waits != waits_wanted || result.plain_waits != plain_wanted) begin
+      fail($sformatf("%s: %s write to %03h took %0d wait states, %0d of them without ERROR; expected %0d and %0d", what, response, addr, result.waits, result.plain_waits, waits_wanted, plain_wanted));
+    end
+  endtask
+
   task automatic write_expect(input logic [11:0] addr, input logic [31:0] wdata, input logic error_wanted, input string what);
     result_t result;
     transfer(addr, 1'b1, wdata, WORD, result);
     if (result.resp != error_wanted) begin
       fail($sformatf("%s: write of %08h to %03h answered %s", what, wdata, addr, result.resp ? "ERROR" : "OKAY"));
     end
-    if (!result.resp && result.waits != 0) begin
-      fail($sformatf("%s: write to %03h took %0d wait states", what, addr, result.waits));
-    end
+    write_timing_expect(addr, result, what);
   endtask
 
   task automatic read_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
@@ -388,6 +427,9 @@ module ahb_regs_tb;
     transfer(addr, write, next(), size, result);
     if (!result.resp) begin
       fail($sformatf("%s: %s of %03h size %0d answered OKAY", what, write ? "write" : "read", addr, size));
+    end
+    if (result.waits != 1 || result.plain_waits != 0) begin
+      fail($sformatf("%s: ERROR to a %s of %03h took %0d wait states, %0d of them without ERROR", what, write ? "write" : "read", addr, result.waits, result.plain_waits));
     end
   endtask
 
@@ -534,11 +576,16 @@ module ahb_regs_tb;
       if (results[write_id].resp || results[read_id].resp || results[read_id].rdata != 32'h5) begin
         fail("read right behind a write does not see it");
       end
+      write_timing_expect(ADDR_IRQ_ENABLE, results[write_id], "write with a read behind it");
       write_id = submit(ADDR_CTRL, 1'b1, 32'h4, WORD, NONSEQ, 1'b1);
       read_id = submit(ADDR_CTRL, 1'b0, '0, WORD, NONSEQ, 1'b1);
       wait_done(read_id);
       if (results[write_id].resp || results[read_id].resp || results[read_id].rdata != 32'h4) begin
         fail("CTRL read right behind a write does not see it");
+      end
+      write_timing_expect(ADDR_CTRL, results[write_id], "CTRL write with a read behind it");
+      if (results[read_id].waits != 0) begin
+        fail($sformatf("CTRL read right behind a write took %0d wait states", results[read_id].waits));
       end
       write_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL clear");
       write_expect(ADDR_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE clear");
@@ -639,10 +686,70 @@ module ahb_regs_tb;
       if (results[clear_id].resp || !results[set_id].resp) begin
         fail("pipelined clear and set of ENABLE not answered OKAY then ERROR");
       end
+      write_timing_expect(ADDR_CTRL, results[clear_id], "pipelined clear of ENABLE");
+      write_timing_expect(ADDR_CTRL, results[set_id], "pipelined set of ENABLE");
       wait_status(32'h2, "idle after clearing ENABLE");
       write_expect(ADDR_CTRL, 32'h5, 1'b0, "enable again");
     end
     write_expect(ADDR_CTRL, 32'h4, 1'b0, "cleanup");
+    wait_status(32'h2, "cleanup");
+    write_expect(ADDR_CTRL, 32'h0, 1'b0, "cleanup");
+  endtask
+
+  // The CTRL lock judges hwdata as it stands in the first data-phase cycle,
+  // and that value is the one written. The master drives another value in
+  // the wait state, whose verdict is the opposite or whose value differs.
+  task automatic test_ctrl_sampling();
+    int id;
+    int read_id;
+    core_busy = 1'b0;
+    wait_status(32'h2, "idle");
+    write_expect(ADDR_CTRL, 32'h3, 1'b0, "enable as first node");
+
+    // allowed value, then a refused one (FIRST cleared while enabled)
+    id = submit_late(ADDR_CTRL, 1'b1, 32'h3, 32'h1, WORD, NONSEQ, 1'b1);
+    wait_done(id);
+    if (results[id].resp) begin
+      fail("CTRL write of an allowed value answered ERROR after a refused value in its wait state");
+    end
+    write_timing_expect(ADDR_CTRL, results[id], "allowed value, then a refused one");
+    read_expect(ADDR_CTRL, 32'h3, "allowed value, then a refused one");
+
+    // refused value, then an allowed one (ENABLE cleared)
+    id = submit_late(ADDR_CTRL, 1'b1, 32'h1, 32'h2, WORD, NONSEQ, 1'b1);
+    wait_done(id);
+    if (!results[id].resp) begin
+      fail("CTRL write of a refused value answered OKAY after an allowed value in its wait state");
+    end
+    write_timing_expect(ADDR_CTRL, results[id], "refused value, then an allowed one");
+    read_expect(ADDR_CTRL, 32'h3, "refused value, then an allowed one");
+    cfg_expect(1'b1, 1'b1, 1'b0, "core after a refused CTRL write");
+
+    // two allowed values: the first is written
+    id = submit_late(ADDR_CTRL, 1'b1, 32'h2, 32'h3, WORD, NONSEQ, 1'b1);
+    wait_done(id);
+    if (results[id].resp) begin
+      fail("CTRL write clearing ENABLE answered ERROR");
+    end
+    write_timing_expect(ADDR_CTRL, results[id], "two allowed values");
+    read_expect(ADDR_CTRL, 32'h2, "two allowed values");
+    cfg_expect(1'b0, 1'b1, 1'b0, "core after clearing ENABLE");
+
+    // a read right behind a refused CTRL write sees the old value
+    core_busy = 1'b1;
+    wait_status(32'h0, "core busy");
+    id = submit(ADDR_CTRL, 1'b1, 32'h3, WORD, NONSEQ, 1'b1);
+    read_id = submit(ADDR_CTRL, 1'b0, '0, WORD, NONSEQ, 1'b1);
+    wait_done(read_id);
+    if (!results[id].resp || results[read_id].resp || results[read_id].rdata != 32'h2) begin
+      fail($sformatf("CTRL read right behind a refused write gave %08h", results[read_id].rdata));
+    end
+    write_timing_expect(ADDR_CTRL, results[id], "refused write with a read behind it");
+    if (results[read_id].waits != 0) begin
+      fail($sformatf("CTRL read right behind a refused write took %0d wait states", results[read_id].waits));
+    end
+
+    core_busy = 1'b0;
     wait_status(32'h2, "cleanup");
     write_expect(ADDR_CTRL, 32'h0, 1'b0, "cleanup");
   endtask
@@ -870,6 +977,7 @@ module ahb_regs_tb;
         if (results[id].resp) begin
           fail("CTRL write in the first cycle after hresetn answered ERROR");
         end
+        write_timing_expect(ADDR_CTRL, results[id], "CTRL write in the first cycle after hresetn");
         read_expect(ADDR_CTRL, 32'h6, "CTRL after hresetn");
         write_expect(ADDR_CTRL, 32'h0, 1'b0, "cleanup");
       end
@@ -929,6 +1037,8 @@ module ahb_regs_tb;
     test_error_responses();
     $display("ahb_regs_tb: CTRL lock");
     test_ctrl_lock();
+    $display("ahb_regs_tb: CTRL write sampling");
+    test_ctrl_sampling();
     $display("ahb_regs_tb: errors and irq");
     test_errors_and_irq();
     $display("ahb_regs_tb: counter reads");
