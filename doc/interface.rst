@@ -281,10 +281,40 @@ ERROR response is two cycles long (``hresp`` = 1 with ``hreadyout`` = 0, then
 ``hresp`` = 1 with ``hreadyout`` = 1) and changes no register. IDLE and BUSY
 transfers get a zero-wait OKAY.
 
-Registers on the bus side answer with no wait state. A read of a core-owned
-register crosses into the core through a four-phase request and acknowledge
-handshake and inserts up to 8 wait states. No such request is raised within
-five ``hclk`` cycles of either reset.
+Registers on the bus side answer with no wait state, except a write to
+``CTRL``, which takes exactly one. In that wait state ``hreadyout`` and
+``hresp`` are both 0. The register file takes ``hwdata`` at the end of it,
+checks the value against the rules in section Configuration, and answers in
+the next cycle. ``hwdata`` must be held through the wait state, as AHB-Lite
+requires, and only its value in the first data-phase cycle is used. A read of
+a core-owned register crosses into the core through a four-phase request and
+acknowledge handshake and inserts up to 8 wait states. No such request is
+raised within five ``hclk`` cycles of either reset.
+
+The data phase of each kind of transfer, one cycle a step, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - (``hreadyout``, ``hresp``) in each data-phase cycle
+   * - read of a bus-side register, write other than to ``CTRL``, IDLE,
+       BUSY
+     - (1, 0)
+   * - write to ``CTRL``, accepted
+     - (0, 0), (1, 0)
+   * - write to ``CTRL``, refused by the rules of section Configuration
+     - (0, 0), (0, 1), (1, 1)
+   * - any transfer refused in its address phase (size, alignment, address,
+       read-only register, core-owned register during a core reset)
+     - (0, 1), (1, 1)
+   * - read of a core-owned register
+     - (0, 0) up to 8 times, then (1, 0), or (0, 1), (1, 1) if the core reset
+       arrives
+
+``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` come from registers through
+gates only. No input reaches them in the same cycle, so the fabric can merge
+``hreadyout`` into ``hready`` for every master and slave.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +393,9 @@ finished is finished in the mode in which it was accepted.
 A write to ``CTRL`` gets an ERROR response, and changes nothing, when it would
 change ``FIRST`` or ``LAST`` while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or
 would set ``ENABLE`` while ``CORE_IDLE`` is 0. Clearing ``ENABLE`` is always
-accepted. ``CORE_IDLE`` reads 0 for seven ``hclk`` cycles after a write that
+accepted. The written value is the one on ``hwdata`` in the wait state, and it
+is judged against ``CTRL`` and ``CORE_IDLE`` as they stand at the end of the
+wait state. ``CORE_IDLE`` reads 0 for seven ``hclk`` cycles after a write that
 clears ``ENABLE``, until the core's answer to the new value has come back, so
 a write that sets ``ENABLE`` again within that time gets ERROR.
 
@@ -419,6 +451,10 @@ Outcomes where requests meet
    * - A write to ``CTRL`` while the core is busy
      - ERROR if it changes ``FIRST`` or ``LAST`` or sets ``ENABLE``; clearing
        ``ENABLE`` is accepted.
+   * - A read of a bus-side register whose address phase lies beside the last
+       data-phase cycle of a write to that register
+     - The read returns the written value, or the old value if the write
+       ended with ERROR.
    * - A read of a core-owned register while the core is in reset
      - ERROR.
    * - ``rst_n`` falls while a read of a core-owned register waits

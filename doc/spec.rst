@@ -775,9 +775,18 @@ in the mode in which it was accepted. ``STATUS.CORE_IDLE`` reads 0 for seven
 the new value has come back. A CTRL write that sets ``ENABLE`` in that time
 gets ERROR.
 
-The answer to a CTRL write depends on ``hwdata``, so ``hwdata[2:0]`` reaches
-``hreadyout`` and ``hresp`` through a lookup of eight values prepared in the
-address phase. This is the block's one path from input to output.
+The answer to a CTRL write depends on ``hwdata``, which arrives in the data
+phase. The fabric merges ``hreadyout`` into ``hready`` for every master and
+slave and expects each slave's response to come from a register, so a CTRL
+write takes one wait state. A register set in the address phase holds
+``hreadyout`` low in the first data-phase cycle, and ``hwdata[2:0]`` is
+registered at the end of that cycle together with the verdicts of all eight
+values, which are worked out from ``CTRL`` and ``CORE_IDLE`` as they will stand
+in the next cycle. That cycle answers from these two registers. An allowed
+value gets OKAY and is written at the end of the cycle, and a refused one gets
+the two-cycle ERROR response and changes nothing. Every other transfer keeps
+its timing, so no input of the block reaches an output without passing a
+register.
 
 Clocks, resets and modes
 ========================
@@ -965,7 +974,7 @@ exponent, last) against the model's vectors, and ``ERROR``, ``DROPPED``,
      - short and long blocks and chain messages, stale and early tags
    * - ``registers``
      - register map, reset values, every ERROR case, W1C and ``irq``, the
-       ``CTRL`` lock
+       ``CTRL`` lock, and the wait states of writes
    * - ``enable``
      - ``ENABLE`` cleared in mid-group, flush, ``CORE_IDLE`` and ``DROPPED``
    * - ``resets`` (two seeds)
