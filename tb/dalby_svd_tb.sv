@@ -805,6 +805,20 @@ module dalby_svd_tb;
     end
   endtask
 
+  // A CTRL write takes one wait state before its answer; a refused one then
+  // adds the first ERROR cycle.
+  task automatic write_waits_expect(input logic [11:0] address, input logic [31:0] data, input int response,
+                                    input int waits);
+    logic [31:0] unused;
+    int seen;
+    int seen_waits;
+    bus.transfer(1'b1, address, 3'd2, data, unused, seen, seen_waits);
+    if (seen != response || seen_waits != waits) begin
+      fail($sformatf("write of 0x%08h to 0x%03h ended with response %0d after %0d wait states, not %0d after %0d",
+                     data, address, seen, seen_waits, response, waits));
+    end
+  endtask
+
   task automatic read_expect(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask = 32'hffff_ffff);
     logic [31:0] value;
     int response;
@@ -1336,6 +1350,20 @@ module dalby_svd_tb;
     write_expect(ERROR, 32'hffff_ffff, OKAY);
     read_expect(ERROR, 32'h0);
 
+    // wait states of writes
+    write_waits_expect(IRQ_ENABLE, 32'h5, OKAY, 0);
+    write_waits_expect(ERROR, 32'h7, OKAY, 0);
+    write_waits_expect(CTRL, LAST, OKAY, 1);
+    read_expect(CTRL, LAST);
+    write_waits_expect(CTRL, FIRST, OKAY, 1);
+    read_expect(CTRL, FIRST);
+    bus.pipelined_pair(1'b1, CTRL, 32'h0, 1'b0, CTRL, 32'h0, read_first, response_first, read_second,
+                       response_second);
+    if (response_second != OKAY || read_second != 32'h0) begin
+      fail($sformatf("a CTRL read right behind a CTRL write gave 0x%08h (response %0d)", read_second, response_second));
+    end
+    write_waits_expect(IRQ_ENABLE, 32'h0, OKAY, 0);
+
     // sizes, alignment and unmapped addresses
     for (int size = 0; size < 8; size++) begin
       if (size != 2) begin
@@ -1346,6 +1374,11 @@ module dalby_svd_tb;
         bus.transfer(1'b0, ID, 3'(size), 32'h0, value, response, waits);
         if (response != ERROR_RESPONSE) begin
           fail($sformatf("a read of size %0d did not end with ERROR", size));
+        end
+        bus.transfer(1'b1, CTRL, 3'(size), ENABLE, value, response, waits);
+        if (response != ERROR_RESPONSE || waits != 1) begin
+          fail($sformatf("a CTRL write of size %0d ended with response %0d after %0d wait states", size, response,
+                         waits));
         end
       end
     end
@@ -1477,11 +1510,11 @@ module dalby_svd_tb;
     error_bits = '0;
 
     // CTRL rules while the core holds a local factor and ENABLE is 1
-    write_expect(CTRL, ENABLE | FIRST, ERROR_RESPONSE);
-    write_expect(CTRL, ENABLE | LAST, ERROR_RESPONSE);
+    write_waits_expect(CTRL, ENABLE | FIRST, ERROR_RESPONSE, 2);
+    write_waits_expect(CTRL, ENABLE | LAST, ERROR_RESPONSE, 2);
     read_expect(CTRL, ENABLE);
     // clearing ENABLE drops the local factor; then FIRST may change
-    write_expect(CTRL, 32'h0, OKAY);
+    write_waits_expect(CTRL, 32'h0, OKAY, 1);
     wait_core_idle();
     flushed();
     check_counters("after the flush");
