@@ -10,6 +10,7 @@ set checks {
   cts {placement clocked}
   global_route {placement clocked}
   route {placement clocked routed route_violations}
+  eco {placement clocked routed route_violations}
   final {placement power_grid clocked routed route_violations}
   abstract {}
 }
