@@ -26,10 +26,10 @@ export NETLIST := $(abspath $(B)/synth/dalby_svd.v)
 export SDC := $(abspath $(SDC))
 export RTL_LIST := $(abspath $(B)/rtl.list)
 
-STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route final
+STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route final eqcheck early check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
+.PHONY: synth floorplan place cts route eco final eqcheck early check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -37,6 +37,7 @@ floorplan: $(B)/floorplan.odb
 place: $(PLACED).odb
 cts: $(B)/cts.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 final: $(B)/final.gds $(B)/sram_clock.txt
 eqcheck: $(B)/equivalence/passed
 
@@ -71,7 +72,8 @@ $(B)/detailed_place.sums: $(B)/scan_stitch.odb flow/detailed_place.tcl flow/sett
 $(B)/cts.sums: $(B)/detailed_place.odb flow/cts.tcl flow/settings/place.tcl flow/settings/cts.tcl scripts/check_sram_clock.tcl
 $(B)/global_route.sums: $(B)/cts.odb flow/global_route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
 $(B)/route.sums: $(B)/global_route.odb flow/route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
-$(B)/final.sums: $(B)/route.odb flow/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl
+$(B)/eco.sums: $(B)/route.odb flow/eco.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl
+$(B)/final.sums: $(B)/eco.odb flow/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl
 
 $(foreach stage,$(STAGES),$(B)/$(stage).sums): flow/libraries.tcl tools/pnr_stage.tcl tools/tools.mk $(SDC) FORCE
 	$(sums)

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings/final.tcl
 source $::env(FLOW_DIR)/../scripts/check_sram_clock.tcl
 
-read_db $::env(FLOW_BUILD)/route.odb
+read_db $::env(FLOW_BUILD)/eco.odb
 read_clocked_constraints
 
 # Fill
