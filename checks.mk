@@ -5,7 +5,7 @@ PARASITICS ?= $(abspath $(B)/final.spef)
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
 CHECK_TARGETS := check-scan check-slvt check-power check-skew check-crossbar check-chain
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-views
 
 checks: $(CHECK_TARGETS)
 
@@ -61,3 +61,11 @@ $(CHECKS)/dalby_svd_%.lib: $(B)/final.gds scripts/chain_timing_view.tcl scripts/
 
 check-chain: $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
 	python3 scripts/check_chain_budget.py --slow $(CHECKS)/dalby_svd_slow.lib --fast $(CHECKS)/dalby_svd_fast.lib
+
+# The hand-off views as the chip's top reads them, against a sign-off output of the same layout.
+# It reads sign-off's timing, so it is not one of the checks that run before sign-off.
+SIGNOFF_OUT ?= build/signoff/full
+
+check-views: $(B)/dalby_svd.lef $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
+	python3 scripts/check_views.py --lef $(B)/dalby_svd.lef --slow $(CHECKS)/dalby_svd_slow.lib \
+	  --fast $(CHECKS)/dalby_svd_fast.lib --def $(B)/final.def --platform $(PLATFORM_DIR) --signoff $(SIGNOFF_OUT)
