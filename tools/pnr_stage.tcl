@@ -26,4 +26,13 @@ set checks {
 # with its density check turned on (DRT-9890).
 set allowed {STA-1140:fakeram7_64x256 STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 STA-1556 STA-9764 DRT-9890}
 check_run -allow $allowed [dict get $checks $stage]
+# The router's own commands that the flow's scripts reach by these names.
+# Nets kept to a range of routing layers
+proc net_routing_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+# Detailed routing, with the router's own time bound in seconds
+proc detailed_route_bounded {drc_report seconds} {
+  detailed_route -output_drc $drc_report -droute_time_limit $seconds
+}
 source $::env(FLOW_DIR)/$stage.tcl
