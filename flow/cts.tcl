@@ -121,7 +121,7 @@ odb::dbNet_destroy $sram_clock
 create_ndr -name sram_branch -width $sram_branch_width -spacing $sram_branch_spacing
 foreach net [$block getNets] {
   if {[regexp {^sram_clock_(root|west|east)} [$net getName]]} {
-    set_net_routing -layers $sram_branch_layers [get_nets [$net getName]]
+    net_routing_layers $sram_branch_layers [get_nets [$net getName]]
     assign_ndr -ndr sram_branch -net [$net getName]
   }
 }

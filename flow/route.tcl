@@ -10,7 +10,7 @@ read_clocked_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $::env(FLOW_BUILD)
-detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
+detailed_route_bounded $reports/route.drc.rpt $route_time_limit
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "route: $violations violations are left after detailed routing ($reports/route.drc.rpt)"
