@@ -3,11 +3,14 @@
 # Starting utilization: cells, counted at their scan flops' size, and macros over the core
 set core_utilization 0.46
 # Core height over width; at most 1.2
-set core_aspect 1.0
-# Outline frozen at RTL freeze: the core that 46% gave for RTL 367fbd5, a
-# whole number of sites wide and of rows high
-set frozen_core_width 228.42
-set frozen_core_height 228.42
+set core_aspect 0.995
+# Outline frozen at RTL freeze: the area that 46% gave for RTL 367fbd5
+# (die 54,167.6 um2), a whole number of sites wide and of rows high. The die
+# is 233.28 um wide, a whole number of tracks of every vertical layer (M1 and
+# M3 36 nm, M5 48 nm, M7 64 nm) and of sites, so that abutted nodes keep
+# their north and south pins on the tracks of the chip's grid.
+set frozen_core_width 228.96
+set frozen_core_height 227.88
 # Die edge to core edge, in um (8 rows, 40 sites)
 set core_margin_x 2.16
 set core_margin_y 2.16
