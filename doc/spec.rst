@@ -465,10 +465,8 @@ uses it. Stages count from the issue cycle t.
        at its own address, and reduction sums valid
 
 A read register keeps its value until the next read on its port, so one row
-can feed several micro-operations. Each lane operand takes one of the 16
-elements of the two read registers (0 to 7 from port A, 8 to 15 from port B)
-through a single multiplexer. The read registers sit at the west and east
-macros, so this crossing is wire-bound and gets no other logic.
+can feed several micro-operations. The operand crossbar is described
+at the end of this section.
 
 Each lane picks its own coefficient entry: a parameter-file entry (c and s),
 a u-file entry (c = 65536 and s from the entry) or the immediate
@@ -499,6 +497,78 @@ The datapath has its own clock gate. It is open in every cycle with a
 micro-operation or a rotation request, for ``LAT_ROT`` + 1 cycles after the
 last one, and while the core is in reset. The SRAM clocks are never gated,
 because ingest and chain writes go on while the datapath sleeps.
+
+Operand crossbar and write-back register
+----------------------------------------
+
+The operand crossbar (``operand_crossbar``) takes the 16 elements of the two
+read registers to the 8 lane operand registers. Sources 0 to 7 are elements 0
+to 7 of ``rd_a_q`` (port A), and sources 8 to 15 are those of ``rd_b_q``
+(port B). Each operand register is loaded in every cycle from one 16:1
+multiplexer of 32-bit elements, with no load enable and no other logic,
+because the read registers sit at the west and east macros and the crossing
+is wire-bound. The crossing joins 512 register bits to 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``x_sel[l]``
+     - 4 bits for each lane
+     - source of operand x of lane l, port in bit 3 and element in bits 2 to 0
+   * - ``y_sel[l]``
+     - 4 bits for each lane
+     - source of operand y of lane l, coded the same way
+
+The selects are fields of the micro-operation. The running job sets them
+from its frame, the sequencer's job multiplexer passes them on, and the
+datapath delays them to ``ST_XBAR``. Both operands of a lane may take the
+same source, as in the norm and sigma passes, the scaling pass and the
+shift-ins.
+
+The crossbar does not reach the write-back register. Lane l writes its
+result into slot ``wb_slot[l]``, and a job can add one element of its own
+(``wb_ext_data``) in each micro-operation, which carries the W elements,
+R_kk, the diagonal of V = I and the singular values. In every schedule a lane
+result goes to the slot of the column that its x operand came from. Some
+units take read-register elements without the crossbar. The chain
+transmitter takes a whole read register, the QR takes x0 and the HU inputs
+of column k, and the SVD takes the diagonal for MAG.
+
+The requirements (dalby-svd requirements, section Function) also give the
+crossbar the row pairing of the merge and the row and column exchanges of
+the Jacobi sweeps. In this design both are made by SRAM addresses and
+operand selects, and no element changes place:
+
+* Merge. Engine k in wave t reads row k of Rc from ``u_wb0`` word 24 + k on
+  port A and row i = t - k of Rl from ``u_wb1`` word 24 + i on port B in the
+  same cycle. Each lane takes one column j from both rows (x from port A for
+  the Rc update and from port B for the Rl update), and each row is written
+  back to its own word.
+* SVD. The four pairs of a step come from a fixed table (section QR and SVD
+  schedules). R is kept in both banks, so row p is read on port A and row q
+  on port B in one cycle, and the selects pick columns p and q for the Gram
+  products, x' and y', the column update and the V update. Every rotated
+  element is written to its own row and column. Orderings that bring each
+  pair together by exchanging rows and columns between neighbouring
+  processors need no exchange here, because every column of both rows is one
+  select away.
+
+Three passes take rows through the lanes with c = ``c_imm`` and s = 0. These
+are the QR's scaling pass (c = 2^(16-el)), the merge's shift-ins
+(c = 2^(16-(e-ec)) and 2^(16-(e-el))) and the SVD's shift-in (c = 32768).
+The SVD's shift-in always halves and rounds. The other two are plain copies
+when their shift is zero, and only these copies could use a direct path from
+the read registers to the write-back register. Such a path would save no
+cycle in the schedules as built. The QR's frame and the merge's slot map
+must also serve a nonzero shift, which needs the lane's rounding. The
+merge's shift-ins use engine slots that are idle in those frames, the frame
+length of 23 cycles is set by the parameter loop, and the first shift-in of
+each row hands Rc_kk or Rl_ik to the rotation-parameter unit as a lane
+result. A QR frame that depended on the exponent could save at most 16
+cycles of the scaling pass when el = 0, and no limit needs them.
 
 
 Sequencer
