@@ -80,8 +80,20 @@ set gap [expr {($core_height - 3 * $sram_height) / 2}]
 if {$gap < $macro_gap_min} {
   error [format "floorplan: %.2f um between SRAMs in a column, less than %.2f" $gap $macro_gap_min]
 }
-set rows_top [expr {floor(($core_height - $sram_height) / $row_height)}]
-set rows_middle [expr {round(($core_height - $sram_height) / 2 / $row_height)}]
+# An SRAM's pins lie on M4 tracks only where it stands a whole number of
+# M4 pitches above the bottom one, so each height is a multiple of the rows
+# that span a whole number of both.
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set row_dbu [$site getHeight]
+set m4_pitch_dbu [[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitchY]
+set row_step [expr {$m4_pitch_dbu / [gcd $row_dbu $m4_pitch_dbu]}]
+set rows_top [expr {$row_step * floor(($core_height - $sram_height) / $row_height / $row_step)}]
+set rows_middle [expr {$row_step * round(($core_height - $sram_height) / 2 / $row_height / $row_step)}]
 set heights [list [expr {$core_lly + $rows_top * $row_height}] [expr {$core_lly + $rows_middle * $row_height}] $core_lly]
 
 foreach name $macro_west y $heights {
