@@ -4,6 +4,8 @@
 # Each recipe reads its inputs from the variables exported by the Makefile.
 
 SYNTHESIZE = gatesyn tools/synth.tcl
+# The same synthesis keeping every module, into a given folder, for counting cells by unit
+SYNTHESIZE_UNITS = tools/synth_units.sh
 # --no-guess turns what the router would drop or guess, such as a constraint that
 # matches nothing, into an error; tools/pnr_stage.tcl names each stage's end checks.
 LAYOUT_STAGE = laypnr --no-guess -threads $(FLOW_THREADS) -exit tools/pnr_stage.tcl
