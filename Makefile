@@ -29,7 +29,7 @@ export RTL_LIST := $(abspath $(B)/rtl.list)
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route eco final eqcheck early check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
+.PHONY: synth floorplan place cts route eco final eqcheck early cells-by-unit check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -112,6 +112,14 @@ picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PICTURE=$(B)/placed.png \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(B)/picture.log 2>&1
 	@echo "picture: $(B)/placed.png"
+
+# Cells, area and flip-flops by unit in the synthesized, placed and routed
+# netlists; a second synthesis that keeps the modules gives the units
+cells-by-unit: $(B)/final.gds
+	rm -rf $(B)/synth_units
+	python3 scripts/cells_by_unit.py --layout $(B) --netlist $(NETLIST) --rtl-list $(RTL_LIST) \
+	  --synthesize-units "$(abspath $(SYNTHESIZE_UNITS))" --variant $(B)/synth_units --threads $(FLOW_THREADS) \
+	  --out $(B)/cells_by_unit
 
 # Checks of the routed design
 # The SRAM clock window, timed afresh by OpenROAD on its own extraction
