@@ -754,6 +754,166 @@ module ahb_regs_tb;
     write_expect(ADDR_CTRL, 32'h0, 1'b0, "cleanup");
   endtask
 
+  // ---------------------------------------------------------------------
+  // CTRL lock as a whole: every written value against every CTRL value,
+  // with the core idle and busy
+  function automatic logic ctrl_accepted(input logic [2:0] ctrl, input logic [2:0] value, input logic idle);
+    if (value == ctrl) begin
+      return 1'b1;
+    end
+    if (ctrl[0]) begin
+      return value[2:1] == ctrl[2:1];
+    end
+    return idle;
+  endfunction
+
+  task automatic ctrl_setup(input logic [2:0] ctrl, input logic idle);
+    logic [31:0] current;
+    core_busy = 1'b0;
+    wait_status(32'h2, "setup idle");
+    read_value(ADDR_CTRL, current);
+    if (current[0]) begin
+      write_expect(ADDR_CTRL, current & 32'h6, 1'b0, "setup clear ENABLE");
+      wait_status(32'h2, "setup after clearing ENABLE");
+    end
+    write_expect(ADDR_CTRL, {29'd0, ctrl & 3'b110}, 1'b0, "setup mode");
+    if (ctrl[0]) begin
+      write_expect(ADDR_CTRL, {29'd0, ctrl}, 1'b0, "setup ENABLE");
+    end
+    if (!idle) begin
+      core_busy = 1'b1;
+      wait_status(32'h0, "setup busy");
+    end
+  endtask
+
+  task automatic test_ctrl_table();
+    int accepted = 0;
+    int refused = 0;
+    for (int idle = 0; idle < 2; idle++) begin
+      for (int ctrl = 0; ctrl < 8; ctrl++) begin
+        for (int value = 0; value < 8; value++) begin
+          logic want;
+          string what;
+          want = ctrl_accepted(3'(ctrl), 3'(value), 1'(idle));
+          what = $sformatf("CTRL %0d, CORE_IDLE %0d, write %0d", ctrl, idle, value);
+          ctrl_setup(3'(ctrl), 1'(idle));
+          write_expect(ADDR_CTRL, 32'(value), !want, what);
+          read_expect(ADDR_CTRL, want ? 32'(value) : 32'(ctrl), what);
+          if (want) begin
+            accepted++;
+          end else begin
+            refused++;
+          end
+        end
+      end
+    end
+    core_busy = 1'b0;
+    $display("ahb_regs_tb: CTRL table: %0d writes accepted, %0d refused", accepted, refused);
+    ctrl_setup(3'd0, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // CORE_IDLE hold-off: k idle transfers between the answer cycle of a
+  // write and the next address phase
+  task automatic idle_transfers(input int count);
+    int id;
+    for (int i = 0; i < count; i++) begin
+      id = submit(ADDR_ID, 1'b0, '0, WORD, IDLE, 1'b1);
+    end
+  endtask
+
+  task automatic test_idle_holdoff();
+    int first_id;
+    int second_id;
+    longint distance;
+    core_busy = 1'b0;
+    for (int k = 0; k < 10; k++) begin
+      // STATUS read whose address phase is k cycles after the answer cycle of the clear
+      ctrl_setup(3'd1, 1'b1);
+      wait_status(32'h2, "before the clear");
+      first_id = submit(ADDR_CTRL, 1'b1, 32'h0, WORD, NONSEQ, 1'b1);
+      idle_transfers(k);
+      second_id = submit(ADDR_STATUS, 1'b0, '0, WORD, NONSEQ, 1'b1);
+      wait_done(second_id);
+      distance = (results[second_id].sample_time - results[first_id].sample_time) / hclk_period;
+      if (distance != k + 2) begin
+        fail($sformatf("hold-off: STATUS address phase %0d cycles after the clear's, not %0d", distance, k + 2));
+      end
+      if (results[first_id].resp || results[second_id].resp || results[second_id].rdata != (k < 7 ? 32'h0 : 32'h2)) begin
+        fail($sformatf("hold-off: STATUS read %0d cycles after the answer cycle of a clear gave %08h", k, results[second_id].rdata));
+      end
+
+      // write that sets ENABLE again, its address phase k cycles after the answer cycle
+      ctrl_setup(3'd1, 1'b1);
+      wait_status(32'h2, "before the clear");
+      first_id = submit(ADDR_CTRL, 1'b1, 32'h0, WORD, NONSEQ, 1'b1);
+      idle_transfers(k);
+      second_id = submit(ADDR_CTRL, 1'b1, 32'h1, WORD, NONSEQ, 1'b1);
+      wait_done(second_id);
+      if (results[first_id].resp || results[second_id].resp != (k < 6)) begin
+        fail($sformatf("hold-off: ENABLE set %0d cycles after the answer cycle of a clear answered %s", k, results[second_id].resp ? "ERROR" : "OKAY"));
+      end
+      write_timing_expect(ADDR_CTRL, results[second_id], "set behind a clear");
+    end
+
+    // neither a write that leaves ENABLE at 0 nor a refused one starts the hold-off
+    ctrl_setup(3'd0, 1'b1);
+    wait_status(32'h2, "before a write of 0");
+    first_id = submit(ADDR_CTRL, 1'b1, 32'h0, WORD, NONSEQ, 1'b1);
+    second_id = submit(ADDR_STATUS, 1'b0, '0, WORD, NONSEQ, 1'b1);
+    wait_done(second_id);
+    if (results[first_id].resp || results[second_id].rdata != 32'h2) begin
+      fail($sformatf("hold-off: STATUS right behind a write of 0 with ENABLE at 0 gave %08h", results[second_id].rdata));
+    end
+    ctrl_setup(3'd1, 1'b1);
+    wait_status(32'h2, "before a refused write");
+    first_id = submit(ADDR_CTRL, 1'b1, 32'h2, WORD, NONSEQ, 1'b1);
+    second_id = submit(ADDR_STATUS, 1'b0, '0, WORD, NONSEQ, 1'b1);
+    wait_done(second_id);
+    if (!results[first_id].resp || results[second_id].rdata != 32'h2) begin
+      fail($sformatf("hold-off: STATUS right behind a refused write gave %08h", results[second_id].rdata));
+    end
+    ctrl_setup(3'd0, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // hresetn low at the end of the wait state or of the answer cycle of a
+  // CTRL write: the write is lost and the slave answers (1, 0) meanwhile
+  task automatic test_ctrl_bus_reset();
+    for (int late = 0; late < 2; late++) begin
+      int id;
+      ctrl_setup(3'd0, 1'b1);
+      wait_status(32'h2, "before the write");
+      id = submit(ADDR_CTRL, 1'b1, 32'h3, WORD, NONSEQ, 1'b1);
+      if (late == 0) begin
+        wait (u_regs.ctrl_wait === 1'b1);
+        #100;
+      end else begin
+        wait (u_regs.ctrl_decide === 1'b1);
+        #100;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail("CTRL write not answered OKAY in the cycle before hresetn");
+        end
+      end
+      hresetn = 1'b0;
+      repeat (2) begin
+        @(posedge hclk);
+        #100;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("hreadyout %b, hresp %b while hresetn is low", hreadyout, hresp));
+        end
+      end
+      hresetn = 1'b1;
+      bus_release_time = $time;
+      wait_done(id);
+      if (!results[id].aborted) begin
+        fail("CTRL write was not abandoned by hresetn");
+      end
+      read_expect(ADDR_CTRL, 32'h0, late == 0 ? "hresetn at the end of the wait state" : "hresetn at the end of the answer cycle");
+      cfg_expect(1'b0, 1'b0, 1'b0, "core after a CTRL write cut by hresetn");
+    end
+  endtask
+
   task automatic test_errors_and_irq();
     logic [31:0] value;
     int coincident = 0;
@@ -1039,6 +1199,12 @@ module ahb_regs_tb;
     test_ctrl_lock();
     $display("ahb_regs_tb: CTRL write sampling");
     test_ctrl_sampling();
+    $display("ahb_regs_tb: CTRL table");
+    test_ctrl_table();
+    $display("ahb_regs_tb: CORE_IDLE hold-off");
+    test_idle_holdoff();
+    $display("ahb_regs_tb: CTRL write and hresetn");
+    test_ctrl_bus_reset();
     $display("ahb_regs_tb: errors and irq");
     test_errors_and_irq();
     $display("ahb_regs_tb: counter reads");
