@@ -281,40 +281,55 @@ ERROR response is two cycles long (``hresp`` = 1 with ``hreadyout`` = 0, then
 ``hresp`` = 1 with ``hreadyout`` = 1) and changes no register. IDLE and BUSY
 transfers get a zero-wait OKAY.
 
-Registers on the bus side answer with no wait state, except a write to
-``CTRL``, which takes exactly one. In that wait state ``hreadyout`` and
-``hresp`` are both 0. The register file takes ``hwdata`` at the end of it,
-checks the value against the rules in section Configuration, and answers in
-the next cycle. ``hwdata`` must be held through the wait state, as AHB-Lite
-requires, and only its value in the first data-phase cycle is used. A read of
-a core-owned register crosses into the core through a four-phase request and
-acknowledge handshake and inserts up to 8 wait states. No such request is
-raised within five ``hclk`` cycles of either reset.
+Registers on the bus side answer with no wait state, except for a write to
+``CTRL``. A ``CTRL`` write that passes the address-phase checks has one wait
+state, the first cycle of its data phase, in which ``hreadyout`` and ``hresp``
+are both 0. The register file takes ``hwdata[2:0]`` at the end of the wait
+state and checks it against the rules of section Configuration. The next
+cycle, the answer cycle, ends an accepted write with OKAY, or is the first
+cycle of the ERROR response of a refused one, so a refused write holds
+``hreadyout`` low for two cycles. Only ``hwdata`` in the wait state is used;
+AHB-Lite has the master hold it through the data phase anyway. A ``CTRL``
+write that fails an address-phase check, a byte write to 0x004 for example,
+is refused there like any other transfer and has no wait state.
 
-The data phase of each kind of transfer, one cycle a step, is:
+A read of a core-owned register crosses into the core through a four-phase
+request and acknowledge handshake and inserts up to 8 wait states. No such
+request is raised within five ``hclk`` cycles of either reset.
+
+The outputs in each cycle, one cycle a step, are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Transfer
-     - (``hreadyout``, ``hresp``) in each data-phase cycle
-   * - read of a bus-side register, write other than to ``CTRL``, IDLE,
-       BUSY
+   * - Case
+     - (``hreadyout``, ``hresp``) in each cycle
+   * - no data phase of ours: ``hsel`` 0, an IDLE or BUSY transfer, or an
+       address phase that waits while ``hready`` is 0
      - (1, 0)
-   * - write to ``CTRL``, accepted
+   * - data phase of a read of a bus-side register, or of a write other than
+       to ``CTRL``
+     - (1, 0)
+   * - data phase of a write to ``CTRL``, accepted
      - (0, 0), (1, 0)
-   * - write to ``CTRL``, refused by the rules of section Configuration
+   * - data phase of a write to ``CTRL``, refused by the rules of section
+       Configuration
      - (0, 0), (0, 1), (1, 1)
-   * - any transfer refused in its address phase (size, alignment, address,
-       read-only register, core-owned register during a core reset)
+   * - data phase of any transfer refused in its address phase (size,
+       alignment, address, read-only register, core-owned register during a
+       core reset), a ``CTRL`` write included
      - (0, 1), (1, 1)
-   * - read of a core-owned register
+   * - data phase of a read of a core-owned register
      - (0, 0) up to 8 times, then (1, 0), or (0, 1), (1, 1) if the core reset
        arrives
+   * - ``hresetn`` low
+     - (1, 0) from the first ``hclk`` edge at which ``hresetn`` is low until
+       it rises; a transfer in progress is abandoned (section Resets)
 
-``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` come from registers through
-gates only. No input reaches them in the same cycle, so the fabric can merge
-``hreadyout`` into ``hready`` for every master and slave.
+No input of the node, ``hresetn`` included, reaches ``hreadyout``, ``hresp``,
+``hrdata`` or ``irq`` without passing a flip-flop: the four come from
+registers through gates only. The fabric can therefore merge ``hreadyout``
+into ``hready`` for every master and slave.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +392,11 @@ gates only. No input reaches them in the same cycle, so the fabric can merge
      - [7:0] tag and [11:8] exponent of the last message sent
 
 ``irq`` is 1 while any ``ERROR`` bit is 1 together with its ``IRQ_ENABLE``
-bit. Unused bits read as 0 and ignore writes.
+bit. Unused bits read as 0 and ignore writes. The Reset column gives the
+values after both resets, while the bus side still sees the core reset. A
+reset of one domain alone is described in section Resets. In this document,
+"``CORE_IDLE`` in cycle n" is the value that a ``STATUS`` read whose address
+phase is cycle n returns.
 
 Configuration
 -------------
@@ -390,14 +409,61 @@ send), drops the local and chain factors left without a partner (each counts
 in ``DROPPED``), and then reports ``STATUS.CORE_IDLE``. Every group that is
 finished is finished in the mode in which it was accepted.
 
-A write to ``CTRL`` gets an ERROR response, and changes nothing, when it would
-change ``FIRST`` or ``LAST`` while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or
-would set ``ENABLE`` while ``CORE_IDLE`` is 0. Clearing ``ENABLE`` is always
-accepted. The written value is the one on ``hwdata`` in the wait state, and it
-is judged against ``CTRL`` and ``CORE_IDLE`` as they stand at the end of the
-wait state. ``CORE_IDLE`` reads 0 for seven ``hclk`` cycles after a write that
-clears ``ENABLE``, until the core's answer to the new value has come back, so
-a write that sets ``ENABLE`` again within that time gets ERROR.
+A write to ``CTRL`` is judged as a whole. Its value, ``hwdata[2:0]`` in the
+wait state, is compared with ``CTRL`` and with ``CORE_IDLE`` in the wait state,
+and the write is either done in full or refused with ERROR and changes
+nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTRL.ENABLE``
+     - ``CORE_IDLE``
+     - Written value
+     - Outcome
+   * - 1
+     - 0 or 1
+     - same ``FIRST`` and ``LAST``, ``ENABLE`` 1
+     - OKAY, ``CTRL`` unchanged
+   * - 1
+     - 0 or 1
+     - same ``FIRST`` and ``LAST``, ``ENABLE`` 0
+     - OKAY, ``ENABLE`` falls and the ``CORE_IDLE`` hold-off starts
+   * - 1
+     - 0 or 1
+     - ``FIRST`` or ``LAST`` changed
+     - ERROR
+   * - 0
+     - 1
+     - any
+     - OKAY, written
+   * - 0
+     - 0
+     - equal to ``CTRL``
+     - OKAY, ``CTRL`` unchanged
+   * - 0
+     - 0
+     - any other
+     - ERROR
+
+A value equal to ``CTRL`` is always accepted, and so is a write that clears
+``ENABLE`` and keeps ``FIRST`` and ``LAST``. A write that clears ``ENABLE`` and
+changes the mode at once is refused while ``ENABLE`` is 1: with ``CTRL`` at
+0b011 (``ENABLE`` and ``FIRST``), a write of 0b000 gets ERROR. Software clears
+``ENABLE`` alone, waits for ``CORE_IDLE``, and then writes the new mode, with
+``ENABLE`` or without it.
+
+``CORE_IDLE`` reads 0 in the answer cycle of an accepted write that changes
+``ENABLE`` from 1 to 0 and in the six cycles after it, whatever the core's
+state. From the seventh cycle after the answer cycle on it shows the core's
+state again, which by then has answered the new value of ``ENABLE``. Only
+such a write starts the hold-off: a write that leaves ``ENABLE`` at 0, a
+refused write and a bus reset do not. Because the verdict takes ``CORE_IDLE``
+in the wait state, which follows the address phase, a write that sets
+``ENABLE`` gets ERROR when its address phase lies in the answer cycle of the
+clearing write or in the five cycles after it, and a ``STATUS`` read returns
+``CORE_IDLE`` = 0 when its address phase lies in that answer cycle or in the
+six cycles after it.
 
 Resets
 ======
@@ -427,6 +493,60 @@ is open. ``hresetn`` is synchronous to ``hclk`` and is used with no
 synchronizer, so the bus slave is out of reset in the first ``hclk`` cycle
 after ``hresetn`` rises and an access in that cycle is served normally.
 
+The bus side sees the core reset through its own two-stage synchronizer:
+``STATUS.CORE_RESET`` is 1 from the second or third ``hclk`` edge after
+``rst_n`` falls to the second or third edge after it rises. ``STATUS`` and the
+``CTRL`` lock around each reset are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - ``CORE_RESET``
+     - ``CORE_IDLE``
+     - ``CTRL``
+   * - core reset seen by the bus side
+     - 1
+     - 0
+     - kept; a write is judged with ``CORE_IDLE`` 0, so only a write that
+       keeps ``FIRST`` and ``LAST`` and does not set ``ENABLE`` is accepted
+   * - after ``CORE_RESET`` falls
+     - 0
+     - 0 until the core's idle state has crossed into ``hclk``, then the
+       core's state
+     - kept; judged against that ``CORE_IDLE``
+   * - ``hresetn`` low
+     - not read, as masters start no transfer in reset
+     - not read
+     - cleared at the first edge at which ``hresetn`` is low
+   * - first cycles after ``hresetn`` alone
+     - the core reset as it stands
+     - the core's state as synchronized, from the first cycle, with no
+       hold-off
+     - 0; a write is judged against that ``CORE_IDLE``
+
+The core sets its idle state two ``clk`` cycles after its own reset ends, and
+that state then passes a two-stage synchronizer into ``hclk``. ``STATUS``
+therefore reads 0x0 for a few cycles between 0x1 and 0x2 after a core reset,
+and the number of cycles depends on the phase between the clocks. It never
+reads 0x3. The synchronizers from the core are not reset by ``hresetn``, so
+after a bus reset alone ``CORE_IDLE`` shows the core as it is at once.
+
+A bus reset clears ``ENABLE`` but does not start the hold-off of section
+Configuration, and it ends one that runs. A channel block or chain message
+that the core starts to take in the last ``clk`` cycles before it sees
+``ENABLE`` fall can therefore be missing from ``CORE_IDLE`` in the first cycles
+after ``hresetn`` rises, and a write that sets ``ENABLE`` with a new mode in
+those cycles is accepted although the core is busy. Software that sets
+``ENABLE`` after a bus reset reads ``CORE_IDLE`` with an address phase no
+earlier than the seventh cycle after ``hresetn`` rises, as the hold-off would
+make it do after a write.
+
+A transfer whose address phase, wait state or answer cycle ends at an edge at
+which ``hresetn`` is low is abandoned. A ``CTRL`` write is then not done:
+``CTRL`` is 0 after the reset even when the answer cycle showed OKAY, and a
+refused write's ERROR response ends after its first cycle.
+
 Outcomes where requests meet
 ============================
 
@@ -449,8 +569,26 @@ Outcomes where requests meet
      - The group finishes in its mode if its partner is held, else it is
        dropped (section Configuration).
    * - A write to ``CTRL`` while the core is busy
-     - ERROR if it changes ``FIRST`` or ``LAST`` or sets ``ENABLE``; clearing
-       ``ENABLE`` is accepted.
+     - ERROR if it changes ``FIRST`` or ``LAST`` or sets ``ENABLE``, also
+       when it clears ``ENABLE`` at the same time. A write that only clears
+       ``ENABLE``, or writes the value that ``CTRL`` holds, is accepted
+       (section Configuration).
+   * - Two ``CTRL`` writes back to back, the address phase of the second in
+       the answer cycle of the first
+     - The second is judged against ``CTRL`` as the first leaves it and
+       against ``CORE_IDLE`` in its own wait state. After a first write that
+       clears ``ENABLE``, a second that sets it gets ERROR.
+   * - A ``STATUS`` read whose address phase is the answer cycle of a
+       ``CTRL`` write
+     - ``CORE_IDLE`` is 0 if the write is accepted and changes ``ENABLE``
+       from 1 to 0, and otherwise is as in any other cycle.
+   * - The core reset reaches the bus side during a ``CTRL`` write
+     - The write is judged with ``CORE_IDLE`` in its wait state, which is 0
+       when ``CORE_RESET`` is already 1 there. A verdict taken before the core
+       reset arrived stands. ``CTRL`` survives the core reset either way.
+   * - ``hresetn`` during a ``CTRL`` write
+     - The write is abandoned and ``CTRL`` is 0 after the reset, also when
+       ``hresetn`` is first low in the answer cycle (section Resets).
    * - A read of a bus-side register whose address phase lies beside the last
        data-phase cycle of a write to that register
      - The read returns the written value, or the old value if the write
