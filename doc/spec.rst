@@ -361,9 +361,11 @@ Bank map by job:
   and writes rows below k to the other bank, its W row to word 16 of that bank
   (read back once on the other port before the update pass), and the finished
   row k to the local factor slot in ``u_wb1``.
-* Merge: Rc from ``u_cq`` on port A, Rl from a ``u_wb1`` slot on port B;
-  updated Rc rows go to ``u_wb0`` rows 24 to 31, updated Rl rows to ``u_wb1``
-  rows 24 to 31.
+* Merge: the norm pass and the shift-ins read Rc from ``u_cq`` on port A
+  and Rl from its ``u_wb1`` slot on port B. Shifted and rotated Rc rows go to
+  ``u_wb0`` rows 24 to 31 and Rl rows to ``u_wb1`` rows 24 to 31, and the
+  rotations read them back from there, Rc row k from ``u_wb0`` word 24 + k
+  on port A and Rl row i from ``u_wb1`` word 24 + i on port B.
 * SVD: R in both ``u_wb0`` and ``u_wb1`` rows 32 to 39, every row written to
   both banks in one cycle, so that any two rows are read in one cycle (p on A,
   q on B); V in ``u_vs``, read and written in alternate cycles.
@@ -501,41 +503,157 @@ because ingest and chain writes go on while the datapath sleeps.
 Operand crossbar and write-back register
 ----------------------------------------
 
+The requirements (dalby-svd requirements, section Function) name a 16-by-16
+crossbar between the SRAM read registers and the lane operand and write-back
+registers. We build its operand half, 16 sources to the 2 x LANES lane
+operand registers, and no path from the read registers to the write-back
+register, for the reasons at the end of this section.
+
 The operand crossbar (``operand_crossbar``) takes the 16 elements of the two
-read registers to the 8 lane operand registers. Sources 0 to 7 are elements 0
-to 7 of ``rd_a_q`` (port A), and sources 8 to 15 are those of ``rd_b_q``
-(port B). Each operand register is loaded in every cycle from one 16:1
-multiplexer of 32-bit elements, with no load enable and no other logic,
-because the read registers sit at the west and east macros and the crossing
-is wire-bound. The crossing joins 512 register bits to 256.
+read registers to the lane operand registers, 8 at the four lanes built.
+Sources 0 to 7 are elements 0 to 7 of ``rd_a_q`` (port A), and sources 8 to
+15 are those of ``rd_b_q`` (port B). Each operand register is loaded in every
+cycle from one 16:1 multiplexer of 32-bit elements, with no load enable and no
+other logic, because the read registers sit at the west and east macros and
+the crossing is wire-bound. The crossing joins 512 register bits to
+64 x LANES, 256 at four lanes. The schedules are built for four lanes: the
+merge stops elaboration for any other LANES, and the QR and the SVD assert
+LANES = 4 in simulation.
+
+The micro-operation fields that move elements between registers are:
 
 .. list-table::
    :header-rows: 1
 
    * - Field
      - Width
+     - Stage
      - Meaning
    * - ``x_sel[l]``
      - 4 bits for each lane
-     - source of operand x of lane l, port in bit 3 and element in bits 2 to 0
+     - ``ST_XBAR``
+     - source of operand x of lane l, port in bit 3 and element in bits 2
+       to 0
    * - ``y_sel[l]``
      - 4 bits for each lane
+     - ``ST_XBAR``
      - source of operand y of lane l, coded the same way
+   * - ``tx_push``, ``tx_port_b``, ``tx_last``
+     - 1 bit each
+     - ``ST_XBAR``
+     - push the read register of port A or B, whole, to the chain
+       transmitter, with the last-beat flag
+   * - ``wb_clear``
+     - 1 bit
+     - ``ST_RESULT``
+     - clear all eight slots of the write-back register first
+   * - ``wb_en[l]``
+     - 1 bit for each lane
+     - ``ST_RESULT``
+     - lane l writes its result
+   * - ``wb_slot[l]``
+     - 3 bits for each lane
+     - ``ST_RESULT``
+     - the slot that lane l writes
+   * - ``wb_ext_en``
+     - 1 bit
+     - ``ST_RESULT``
+     - the job writes one element of its own, after the lanes
+   * - ``wb_ext_slot``
+     - 3 bits
+     - ``ST_RESULT``
+     - the slot of that element
+   * - ``wb_ext_data``
+     - 32 bits (one E)
+     - ``ST_RESULT``
+     - the element: a W element, R_kk, a diagonal element of V = I or a
+       singular value
+   * - ``wr_wb0``, ``wr_wb1``, ``wr_vs`` with a 6-bit word address each
+     - 1 + 6 bits each
+     - ``ST_WRITE``
+     - write the write-back register, whole, to that word
 
 The selects are fields of the micro-operation. The running job sets them
 from its frame, the sequencer's job multiplexer passes them on, and the
-datapath delays them to ``ST_XBAR``. Both operands of a lane may take the
-same source, as in the norm and sigma passes, the scaling pass and the
-shift-ins.
+datapath delays them to the stage that uses them. Both operands of a lane may
+take the same source, as in the norm and sigma passes, the scaling pass and
+the shift-ins.
 
-The crossbar does not reach the write-back register. Lane l writes its
-result into slot ``wb_slot[l]``, and a job can add one element of its own
-(``wb_ext_data``) in each micro-operation, which carries the W elements,
-R_kk, the diagonal of V = I and the singular values. In every schedule a lane
-result goes to the slot of the column that its x operand came from. Some
-units take read-register elements without the crossbar. The chain
-transmitter takes a whole read register, the QR takes x0 and the HU inputs
-of column k, and the SVD takes the diagonal for MAG.
+The crossbar does not reach the write-back register. In every schedule an
+enabled lane writes the slot of the column that its x operand came from, so
+``wb_slot[l]`` equals ``x_sel[l][2:0]`` wherever ``wb_en[l]`` is set. No
+assertion checks this. A monitor added to a copy of the datapath for the
+design review saw it hold in all 258,269 lane writes of the twelve bench
+runs.
+
+A row write takes all eight slots, because the SRAMs have no write mask, and
+a slot that no source has written since the last row write keeps its old
+value. The jobs use ``wb_clear`` as follows:
+
+* QR. The scaling pass fills all eight slots with its two micro-operations
+  a row. The working rows and the W row of column step k are fresh in the
+  columns above k only, and keep stale values in the slots of column k and
+  below, which no later step reads. The first micro-operation of each factor
+  row k sets ``wb_clear``, R_kk comes as the external element and the lanes
+  fill columns k + 1 to 7, so the factor is 0 below the diagonal. Row 7 is
+  R_77 alone, after a clear.
+* Merge. The first micro-operation of every row write sets ``wb_clear``. The
+  lanes then write columns k to 7 of Rc row k, columns k to 7 of Rl row i in
+  a rotation and columns i to 7 in its shift-in, so both factors are 0 below
+  the diagonal.
+* SVD. The first micro-operation of each shift-in row sets ``wb_clear`` and
+  the lanes write the columns from the diagonal on. Each row of V = I is a
+  clear and one external element. The column, row and V updates fill all
+  eight slots with their two micro-operations a row. The first singular
+  value clears the register, and every MAG result writes its own slot.
+* Send. The send writes nothing.
+
+No assertion checks the clears, and the bit-exact comparison of every output
+beat with the model covers two of them. On copies of the RTL made for the
+design review, leaving out the clear of the QR's factor rows made the run
+``first`` fail, and leaving out the clear of the SVD's shift-in made
+``first_last`` fail. Leaving out every clear of the merge still passed
+``middle`` and ``last_workload``. In the merge a slot below the diagonal last
+held an element of an Rl row that a rotation had zeroed, and in those runs
+all of these came out exactly 0. The merge's clears matter only where such an
+element rounds to a value other than 0, and no run shows that case.
+
+Four paths take read-register elements without the crossbar, each in one
+cycle at ``ST_XBAR``, the crossbar's own stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Source
+     - Select
+     - Sink
+   * - chain transmitter
+     - ``rd_a_q`` or ``rd_b_q``, all 256 bits
+     - ``tx_port_b``
+     - the transmitter's four-row store (``u_chain_tx``), which feeds the
+       ``cout_data`` registers
+   * - QR, x0 of column step k
+     - element k of the read register of the step's bank (``rd_a_q`` for
+       even k, ``rd_b_q`` for odd k), from the sigma pass's read of row k
+     - k and the bank, registers of the QR
+     - ``x0_q`` in the QR, the x0 of HOUSE_A
+   * - QR, HU inputs of column step k
+     - element k of rows k + 1 to 15, same port
+     - as for x0
+     - the QR's rotation-request register (the HU operand)
+   * - SVD, diagonal for MAG
+     - element i of ``rd_a_q`` (row i of R, ``u_wb0`` word 32 + i)
+     - i, delayed from the read
+     - the SVD's rotation-request register (the MAG operand)
+
+``check-crossbar`` covers the read-register to operand-register pairs only,
+and none of these four paths has a check of its own. They are single-cycle
+``clk`` paths with no exception in the SDC, so sign-off's setup timing at SS
+and hold timing at SS and FF cover them as they cover every register path.
+The transmitter path takes a whole read register, from the west column's
+register as well, to the store behind the east edge's ``cout`` registers. We
+did not take the slack of these paths apart from the rest.
 
 The requirements (dalby-svd requirements, section Function) also give the
 crossbar the row pairing of the merge and the row and column exchanges of
@@ -561,14 +679,15 @@ are the QR's scaling pass (c = 2^(16-el)), the merge's shift-ins
 (c = 2^(16-(e-ec)) and 2^(16-(e-el))) and the SVD's shift-in (c = 32768).
 The SVD's shift-in always halves and rounds. The other two are plain copies
 when their shift is zero, and only these copies could use a direct path from
-the read registers to the write-back register. Such a path would save no
-cycle in the schedules as built. The QR's frame and the merge's slot map
-must also serve a nonzero shift, which needs the lane's rounding. The
-merge's shift-ins use engine slots that are idle in those frames, the frame
-length of 23 cycles is set by the parameter loop, and the first shift-in of
-each row hands Rc_kk or Rl_ik to the rotation-parameter unit as a lane
-result. A QR frame that depended on the exponent could save at most 16
-cycles of the scaling pass when el = 0, and no limit needs them.
+the read registers to the write-back register. In the frames as built such a
+path saves no cycle. The QR's frame and the merge's slot map must also serve
+a nonzero shift, which needs the lane's rounding. The merge's shift-ins use
+engine slots that are idle in those frames, the frame length of 23 cycles is
+set by the parameter loop, and the first shift-in of each row hands Rc_kk or
+Rl_ii to the rotation-parameter unit as a lane result. A QR frame shortened
+for el = 0 would save at most 16 of its 1,084 cycles, because the scaling
+pass takes 32 micro-operations at two a row against 16 at a whole row each,
+and no limit needs them.
 
 
 Sequencer
@@ -840,23 +959,51 @@ back, and holds it three more cycles. The read answers ERROR if the
 synchronized core reset appears at any point, and otherwise takes up to
 8 wait states (measured). The core takes ``FIRST`` and ``LAST`` only when its synchronized
 ``ENABLE`` rises and keeps them until the next rise, so every group finishes
-in the mode in which it was accepted. ``STATUS.CORE_IDLE`` reads 0 for seven
-``hclk`` cycles after a write clears ``ENABLE``, until the core's answer to
-the new value has come back. A CTRL write that sets ``ENABLE`` in that time
-gets ERROR.
+in the mode in which it was accepted, as long as ``ENABLE`` rises again only
+when the core holds nothing.
+
+That is the job of ``STATUS.CORE_IDLE`` and the ``CTRL`` lock (interface
+document, section Configuration). ``CORE_IDLE`` is the second stage of the
+``core_idle`` synchronizer, forced to 0 while the synchronized core reset is 1
+and while the hold-off counter runs. An accepted write that changes
+``ENABLE`` from 1 to 0 loads the counter with 7 at the end of its answer
+cycle. ``CORE_IDLE`` is taken from the counter's next value, so it reads 0 in
+the answer cycle and the six cycles after it. The first wait state or read
+that the hold-off lets through reads the value that the synchronizer's first
+stage took 12.5 ns after ``CTRL`` changed. The core's idle register falls
+within about 6 ns of the change, even for a block that the core takes at the
+last moment: two or three ``clk`` edges for the ``ENABLE`` synchronizer, one
+for ``cfg_enable``, one for a beat that the receiver's ready, decided a cycle
+ahead, still admits, and one for the idle register. ``hresetn`` clears
+``CTRL`` and the counter, so it starts no hold-off, and a block taken in the
+same last moment can be missing from ``CORE_IDLE`` in the first cycles after
+a bus reset (interface document, section Resets).
 
 The answer to a CTRL write depends on ``hwdata``, which arrives in the data
 phase. The fabric merges ``hreadyout`` into ``hready`` for every master and
 slave and expects each slave's response to come from a register, so a CTRL
-write takes one wait state. A register set in the address phase holds
-``hreadyout`` low in the first data-phase cycle, and ``hwdata[2:0]`` is
-registered at the end of that cycle together with the verdicts of all eight
-values, which are worked out from ``CTRL`` and ``CORE_IDLE`` as they will stand
-in the next cycle. That cycle answers from these two registers. An allowed
-value gets OKAY and is written at the end of the cycle, and a refused one gets
-the two-cycle ERROR response and changes nothing. Every other transfer keeps
-its timing, so no input of the block reaches an output without passing a
-register.
+write takes one wait state. ``ctrl_wait``, set at the end of the address
+phase, holds ``hreadyout`` low in the wait state. In the wait state the
+verdicts of all eight values are worked out from ``CTRL`` and from
+``CORE_IDLE`` in that cycle (the synchronizer's second stage, the
+synchronized core reset and the counter's next value, exactly what a
+``STATUS`` read in that cycle returns). At its end they are registered in
+``ctrl_allowed``, together with ``hwdata[2:0]`` in ``ctrl_data``. The answer
+cycle selects the verdict of the registered value. An allowed value gets OKAY
+and is written at the end of the cycle, and a refused one gets the two-cycle
+ERROR response and changes nothing. No other transfer can start while
+``hreadyout`` is low, so ``CTRL`` does not change between the wait state and
+the answer cycle. Only ``hresetn`` can, and it wins over the write.
+
+``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` come from flip-flops through
+gates only, and ``hresetn`` is a synchronous reset, so no input of the block
+reaches these four outputs without passing a flip-flop. No check of ours
+looks for such a path. Sign-off's timing would time one against the 220 ps
+that the two 1,125 ps AHB budgets and 30 ps of uncertainty leave of the
+2,500 ps ``hclk`` period, but it does not flag a path that meets this. A
+fan-in query on the register file's RTL, run once for the design review,
+found no input in the fan-in of any output of ``ahb_regs``; it found
+``hwdata`` when ``hresp`` was made to depend on it.
 
 Clocks, resets and modes
 ========================
