@@ -288,8 +288,8 @@ are both 0. The register file takes ``hwdata[2:0]`` at the end of the wait
 state and checks it against the rules of section Configuration. The next
 cycle, the answer cycle, ends an accepted write with OKAY, or is the first
 cycle of the ERROR response of a refused one, so a refused write holds
-``hreadyout`` low for two cycles. Only ``hwdata`` in the wait state is used;
-AHB-Lite has the master hold it through the data phase anyway. A ``CTRL``
+``hreadyout`` low for two cycles. Only ``hwdata`` in the wait state is used,
+and AHB-Lite has the master hold it through the data phase anyway. A ``CTRL``
 write that fails an address-phase check, a byte write to 0x004 for example,
 is refused there like any other transfer and has no wait state.
 
@@ -324,7 +324,7 @@ The outputs in each cycle, one cycle a step, are:
        arrives
    * - ``hresetn`` low
      - (1, 0) from the first ``hclk`` edge at which ``hresetn`` is low until
-       it rises; a transfer in progress is abandoned (section Resets)
+       it rises. A transfer in progress is abandoned (section Resets).
 
 No input of the node, ``hresetn`` included, reaches ``hreadyout``, ``hresp``,
 ``hrdata`` or ``irq`` without passing a flip-flop: the four come from
@@ -508,13 +508,13 @@ The bus side sees the core reset through its own two-stage synchronizer:
    * - core reset seen by the bus side
      - 1
      - 0
-     - kept; a write is judged with ``CORE_IDLE`` 0, so only a write that
+     - Kept. A write is judged with ``CORE_IDLE`` 0, so only a write that
        keeps ``FIRST`` and ``LAST`` and does not set ``ENABLE`` is accepted
    * - after ``CORE_RESET`` falls
      - 0
      - 0 until the core's idle state has crossed into ``hclk``, then the
        core's state
-     - kept; judged against that ``CORE_IDLE``
+     - Kept, and a write is judged against that ``CORE_IDLE``
    * - ``hresetn`` low
      - not read, as masters start no transfer in reset
      - not read
@@ -523,7 +523,7 @@ The bus side sees the core reset through its own two-stage synchronizer:
      - the core reset as it stands
      - the core's state as synchronized, from the first cycle, with no
        hold-off
-     - 0; a write is judged against that ``CORE_IDLE``
+     - 0, and a write is judged against that ``CORE_IDLE``
 
 The core sets its idle state two ``clk`` cycles after its own reset ends, and
 that state then passes a two-stage synchronizer into ``hclk``. ``STATUS``

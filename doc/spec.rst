@@ -1002,7 +1002,7 @@ looks for such a path. Sign-off's timing would time one against the 220 ps
 that the two 1,125 ps AHB budgets and 30 ps of uncertainty leave of the
 2,500 ps ``hclk`` period, but it does not flag a path that meets this. A
 fan-in query on the register file's RTL, run once for the design review,
-found no input in the fan-in of any output of ``ahb_regs``; it found
+found no input in the fan-in of any output of ``ahb_regs``. It found
 ``hwdata`` when ``hresp`` was made to depend on it.
 
 Clocks, resets and modes
