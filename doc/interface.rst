@@ -457,8 +457,8 @@ changes the mode at once is refused while ``ENABLE`` is 1: with ``CTRL`` at
 ``ENABLE`` from 1 to 0 and in the six cycles after it, whatever the core's
 state. From the seventh cycle after the answer cycle on it shows the core's
 state again, which by then has answered the new value of ``ENABLE``. Only
-such a write starts the hold-off: a write that leaves ``ENABLE`` at 0, a
-refused write and a bus reset do not. Because the verdict takes ``CORE_IDLE``
+such a write and a bus reset (section Resets) start the hold-off: a write
+that leaves ``ENABLE`` at 0 and a refused write do not. Because the verdict takes ``CORE_IDLE``
 in the wait state, which follows the address phase, a write that sets
 ``ENABLE`` gets ERROR when its address phase lies in the answer cycle of the
 clearing write or in the five cycles after it, and a ``STATUS`` read returns
@@ -521,8 +521,8 @@ The bus side sees the core reset through its own two-stage synchronizer:
      - cleared at the first edge at which ``hresetn`` is low
    * - first cycles after ``hresetn`` alone
      - the core reset as it stands
-     - the core's state as synchronized, from the first cycle, with no
-       hold-off
+     - 0 until the hold-off that the reset starts has run out, then the
+       core's state as synchronized
      - 0, and a write is judged against that ``CORE_IDLE``
 
 The core sets its idle state two ``clk`` cycles after its own reset ends, and
@@ -532,15 +532,15 @@ and the number of cycles depends on the phase between the clocks. It never
 reads 0x3. The synchronizers from the core are not reset by ``hresetn``, so
 after a bus reset alone ``CORE_IDLE`` shows the core as it is at once.
 
-A bus reset clears ``ENABLE`` but does not start the hold-off of section
-Configuration, and it ends one that runs. A channel block or chain message
-that the core starts to take in the last ``clk`` cycles before it sees
-``ENABLE`` fall can therefore be missing from ``CORE_IDLE`` in the first cycles
-after ``hresetn`` rises, and a write that sets ``ENABLE`` with a new mode in
-those cycles is accepted although the core is busy. Software that sets
-``ENABLE`` after a bus reset reads ``CORE_IDLE`` with an address phase no
-earlier than the seventh cycle after ``hresetn`` rises, as the hold-off would
-make it do after a write.
+A bus reset clears ``ENABLE`` as an accepted write of 0 would, and it starts
+the hold-off of section Configuration in the same way: the hold-off counter
+is loaded in every cycle in which ``hresetn`` is low and runs down after it
+rises. A channel block or chain message that the core starts to take in the
+last ``clk`` cycles before it sees ``ENABLE`` fall therefore shows in
+``CORE_IDLE`` before the hold-off ends, and a write that changes the mode or
+sets ``ENABLE`` in the first cycles after ``hresetn`` rises gets ERROR.
+Software waits for ``CORE_IDLE`` after a bus reset, as it does after clearing
+``ENABLE``.
 
 A transfer whose address phase, wait state or answer cycle ends at an edge at
 which ``hresetn`` is low is abandoned. A ``CTRL`` write is then not done:

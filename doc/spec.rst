@@ -975,9 +975,10 @@ within about 6 ns of the change, even for a block that the core takes at the
 last moment: two or three ``clk`` edges for the ``ENABLE`` synchronizer, one
 for ``cfg_enable``, one for a beat that the receiver's ready, decided a cycle
 ahead, still admits, and one for the idle register. ``hresetn`` clears
-``CTRL`` and the counter, so it starts no hold-off, and a block taken in the
-same last moment can be missing from ``CORE_IDLE`` in the first cycles after
-a bus reset (interface document, section Resets).
+``CTRL`` as a write of 0 would and loads the counter in every cycle in which
+it is low, so a bus reset starts the same hold-off, and a block taken in the
+same last moment shows in ``CORE_IDLE`` before the hold-off ends (interface
+document, section Resets).
 
 The answer to a CTRL write depends on ``hwdata``, which arrives in the data
 phase. The fabric merges ``hreadyout`` into ``hready`` for every master and

@@ -196,12 +196,15 @@ module ahb_regs (
     end
   end
 
+  // A bus reset clears ENABLE as a write of 0 would, so it starts the same
+  // hold-off: the core may still take a block in the cycles before it sees
+  // ENABLE fall, and CORE_IDLE must not show it idle meanwhile.
   always_ff @(posedge hclk) begin
     if (rst) begin
       ctrl <= '0;
       error <= '0;
       irq_enable <= '0;
-      idle_holdoff <= '0;
+      idle_holdoff <= IDLE_HOLDOFF;
       irq <= 1'b0;
       error_ack <= '0;
     end else begin

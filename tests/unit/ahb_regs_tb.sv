@@ -1131,13 +1131,18 @@ module ahb_regs_tb;
           fail($sformatf("core-owned read in the first cycle after hresetn gave %08h", results[id].rdata));
         end
       end else begin
+        // the bus reset starts the CORE_IDLE hold-off, so a mode change in
+        // its first cycle is refused, and accepted once the hold-off is over
         id = submit(ADDR_CTRL, 1'b1, 32'h6, WORD, NONSEQ, 1'b1);
         wait_done(id);
         first_cycle_expect(id, "CTRL write");
-        if (results[id].resp) begin
-          fail("CTRL write in the first cycle after hresetn answered ERROR");
+        if (!results[id].resp) begin
+          fail("mode change in the first cycle after hresetn answered OKAY during the CORE_IDLE hold-off");
         end
         write_timing_expect(ADDR_CTRL, results[id], "CTRL write in the first cycle after hresetn");
+        read_expect(ADDR_CTRL, 32'h0, "CTRL after a refused write behind hresetn");
+        wait_status(32'h2, "after the hold-off behind hresetn");
+        write_expect(ADDR_CTRL, 32'h6, 1'b0, "mode change after the hold-off");
         read_expect(ADDR_CTRL, 32'h6, "CTRL after hresetn");
         write_expect(ADDR_CTRL, 32'h0, 1'b0, "cleanup");
       end
