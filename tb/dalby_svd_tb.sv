@@ -1049,12 +1049,21 @@ module dalby_svd_tb;
     if (count < 10) begin
       fail("fewer than ten groups, so no steady state to measure");
     end
-    // The node reduces up to three blocks ahead of their merges, so the window
-    // ends four results before the input runs out and holds as many reduced
-    // blocks at its end as at its start.
-    span = result_cycles[count - 4] - result_cycles[1];
-    $display("results 1 to %0d took %0d cycles", count - 4, span);
-    $display("FIGURE group_cycles %0d", span / (count - 5));
+    // The node reduces up to three blocks ahead of their merges. Once the
+    // input has run out it only merges, runs SVDs and sends, and its results
+    // come faster, so the window ends five results before the last: every
+    // interval in it holds one QR, merge, SVD and send, and each is checked
+    // to be within 1% of their mean.
+    span = result_cycles[count - 5] - result_cycles[1];
+    $display("results 1 to %0d took %0d cycles", count - 5, span);
+    for (int i = 2; i <= count - 5; i++) begin
+      if (100 * (result_cycles[i] - result_cycles[i - 1]) * (count - 6) > 101 * span
+          || 100 * (result_cycles[i] - result_cycles[i - 1]) * (count - 6) < 99 * span) begin
+        fail($sformatf("result %0d came %0d cycles after the one before, against a mean of %0d: no steady state",
+                       i, result_cycles[i] - result_cycles[i - 1], span / (count - 6)));
+      end
+    end
+    $display("FIGURE group_cycles %0d", span / (count - 6));
 
     // idle: no channel data, the chain quiet and the bus still
     $display("FIGURE idle_start_ns %0.1f", $realtime);
