@@ -20,16 +20,21 @@ set sram_leaf_buffer BUFx16f_ASAP7_75t_R
 # The middle SRAM's pin sits by the column buffer; a smaller leaf there waits
 # for the outer two, which lie 90 um away
 set sram_middle_leaf_buffer BUFx8_ASAP7_75t_R
-set sram_line_step 100.0
+# Repeaters every 50 um: with 100 um, the unrepeated wire made up so much of
+# the branch that its delay scaled less from corner to corner than the
+# register tree's, and the routed leads spread over 15 ps (run P11); at
+# 50 um they spread over 6 ps at SS and 10 ps at FF (run P13)
+set sram_line_step 50.0
 set sram_branch_layers M6-M7
 set sram_branch_width {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 set sram_branch_spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 # Delay stages at the root of the branch, or of the register tree, leave the
 # most margin to the SRAM clock window. Estimates on the placement see the
 # SRAM clocks further ahead than OpenROAD does on the extracted layout, by
-# about these amounts at each corner (ps, run P3).
+# about these amounts at each corner (ps; 24 to 29 at SS and 17 to 22 at FF
+# in run P13, the mean taken)
 set clock_delay_buffer BUFx4_ASAP7_75t_R
-set sram_estimate_bias {slow 22 fast 16}
+set sram_estimate_bias {slow 27 fast 20}
 set sram_delay_most 12
 
 # Repair behind the tree (ps)
