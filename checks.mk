@@ -30,14 +30,26 @@ check-scan: $(CHECKS)/cells.v
 check-slvt: $(B)/final.gds
 	python3 scripts/check_slvt_share.py --netlist $(B)/final.v --platform $(PLATFORM_DIR)
 
-# Idle against full-load power, from the testbench's workload run on the routed netlist
-check-power: $(CHECKS)/cells.v
-	@mkdir -p $(CHECKS)/power
-	@printf '%s\n' tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RTL) $(BENCH_FILES) > $(CHECKS)/power/rtl.f
-	@printf '%s\n' $(CHECKS)/cells.v tb/models/fakeram7_64x256.sv $(B)/final.v $(BENCH_FILES) > $(CHECKS)/power/gate.f
-	python3 scripts/check_idle_power.py --netlist $(B)/final.v --def $(B)/final.def --spef $(PARASITICS) \
-	  --rtl $(CHECKS)/power/rtl.f --gate $(CHECKS)/power/gate.f --simulate $(SIMULATE) --activity $(GATE_ACTIVITY) \
-	  --platform $(PLATFORM_DIR) --sdc constraints/dalby_svd.func.sdc --out $(CHECKS)/power
+# Workload and idle windows of the testbench's last_workload run, as it prints
+# them on the RTL, and the routed netlist's gate-level activity in each
+POWER := $(CHECKS)/power
+
+$(POWER)/windows.txt: scripts/window_activity.py $(firstword $(SIMULATE)) $(RTL) $(BENCH_FILES) \
+  tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RTL) $(BENCH_FILES) > $(POWER)/rtl.f
+	python3 scripts/window_activity.py windows --rtl $(POWER)/rtl.f --simulate $(SIMULATE) --out $@
+
+$(POWER)/workload.saif $(POWER)/idle.saif: $(POWER)/%.saif: $(POWER)/windows.txt $(CHECKS)/cells.v \
+  scripts/window_activity.py scripts/netlist.py $(firstword $(GATE_ACTIVITY))
+	@printf '%s\n' $(CHECKS)/cells.v tb/models/fakeram7_64x256.sv $(B)/final.v $(BENCH_FILES) > $(POWER)/gate_$*.f
+	python3 scripts/window_activity.py activity $* --windows $< --netlist $(B)/final.v --gate $(POWER)/gate_$*.f \
+	  --activity $(GATE_ACTIVITY) --platform $(PLATFORM_DIR) --out $@
+
+# Idle against full-load power
+check-power: $(POWER)/workload.saif $(POWER)/idle.saif
+	python3 scripts/check_idle_power.py --windows $(POWER)/windows.txt --def $(B)/final.def --spef $(PARASITICS) \
+	  --platform $(PLATFORM_DIR) --sdc constraints/dalby_svd.func.sdc --out $(POWER)
 
 # Clock insertion delay and skew at the registers, slow and fast corners
 check-skew: $(B)/final.gds
