@@ -5,7 +5,7 @@ PARASITICS ?= $(abspath $(B)/final.spef)
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
 CHECK_TARGETS := check-scan check-slvt check-power check-skew check-crossbar check-chain
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks power-reports $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
 
@@ -50,6 +50,17 @@ $(POWER)/workload.saif $(POWER)/idle.saif: $(POWER)/%.saif: $(POWER)/windows.txt
 check-power: $(POWER)/workload.saif $(POWER)/idle.saif
 	python3 scripts/check_idle_power.py --windows $(POWER)/windows.txt --def $(B)/final.def --spef $(PARASITICS) \
 	  --platform $(PLATFORM_DIR) --sdc constraints/dalby_svd.func.sdc --out $(POWER)
+
+# Idle and full-load power reports, with the clock network by branch
+$(POWER)/clock_tree.txt: $(POWER)/workload.saif $(POWER)/idle.saif $(B)/final.gds scripts/clock_branch_power.tcl \
+  constraints/dalby_svd.func.sdc
+	$(ROUTED_TIMING) SAIF_SCOPE=dalby_svd CLOCK_TREE_REPORT=$(abspath $@) \
+	  POWER_WINDOWS="workload $(abspath $(POWER)/workload.saif) idle $(abspath $(POWER)/idle.saif)" \
+	  $(OPENROAD) scripts/clock_branch_power.tcl > $(POWER)/clock_tree.log 2>&1 || (tail -20 $(POWER)/clock_tree.log; false)
+
+power-reports: $(POWER)/clock_tree.txt
+	python3 scripts/power_reports.py --tree $< --windows $(POWER)/windows.txt --limits signoff/dalby_svd.limits.toml \
+	  --out $(POWER)
 
 # Clock insertion delay and skew at the registers, slow and fast corners
 check-skew: $(B)/final.gds
