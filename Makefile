@@ -153,22 +153,108 @@ ci:
 # Our own checks of the routed layout
 include checks.mk
 
-# Hand-off views of the routed block: GDS, LEF abstract, netlist, SPEF,
-# Liberty at SS and FF (each written in a session of its own), and the SDC
+# Hand-off views of the routed block, each file listed with what made it in
+# $(HANDOFF)/MANIFEST.rst: GDS, LEF abstract, netlist, SPEF, Liberty and SDC at
+# SS and FF, and the reference model with its vectors. HANDOFF_RUN names the
+# run in the SDC headers and the manifest.
 HANDOFF := $(B)/handoff
+HANDOFF_WORK := $(B)/handoff_work
+HANDOFF_RUN ?= unrecorded
+HANDOFF_CORNERS := ss ff
+# Idle and full-load power reports with their activity: the files that their
+# target makes go here, and the hand-off copies them into power/
+HANDOFF_POWER_REPORTS ?=
+
+view_corner = $(if $(filter ss,$(1)),slow,fast)
+corner_name = $(if $(filter ss,$(1)),SS,FF)
+# The clock gates' test enable is held at 1 in shift mode (scripts/extracted_timing.tcl)
+CLOCK_GATES_OPEN_func := 0
+CLOCK_GATES_OPEN_shift := 1
+# The kit's extraction rules hold one model, which sign-off takes at every
+# corner, so both corners extract alike
+EXTRACTION_MODEL_ss := 0
+EXTRACTION_MODEL_ff := 0
+EXTRACTED_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(abspath $(B)/final.def)
 
 $(B)/dalby_svd.lef: $(B)/final.gds flow/abstract.tcl
 	FLOW_STAGE=abstract $(LAYOUT_STAGE) > $(B)/abstract.log 2>&1 || (tail -20 $(B)/abstract.log; false)
 
-handoff: $(B)/final.gds $(B)/dalby_svd.lef $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
-	@mkdir -p $(HANDOFF)
+# Checkout and run, rewritten only when they change, for the SDC headers
+$(HANDOFF_WORK)/checkout.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "$(HANDOFF_RUN)" "$$(git describe --always --dirty --abbrev=12)" "$$(git rev-parse HEAD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SPEF at each corner
+$(HANDOFF_WORK)/dalby_svd_%.spef: $(B)/final.gds scripts/extract_spef.tcl
+	@mkdir -p $(@D)
+	$(EXTRACTED_TIMING) EXTRACTION_CORNER=$(call view_corner,$*) EXTRACTION_MODEL=$(EXTRACTION_MODEL_$*) \
+	  SPEF=$(abspath $@) SPEF_RECORD=$(abspath $@).txt \
+	  $(OPENROAD) scripts/extract_spef.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/extract_$*.log; false)
+
+# For each mode and corner: the stand-alone SDC with the port slacks under its
+# source, the port slacks under the stand-alone SDC and their comparison, and
+# the Liberty view written from it
+define handoff_mode_corner
+$(HANDOFF_WORK)/dalby_svd_$(1)_$(2).sdc: $(HANDOFF_WORK)/dalby_svd_$(2).spef $(HANDOFF_WORK)/checkout.txt constraints/dalby_svd.$(1).sdc \
+    scripts/standalone_sdc.tcl scripts/extracted_timing.tcl
+	$(EXTRACTED_TIMING) VIEW_CORNER=$(call view_corner,$(2)) VIEW_MODE=$(1) CLOCK_GATES_OPEN=$(CLOCK_GATES_OPEN_$(1)) \
+	  PARASITICS=$(abspath $(HANDOFF_WORK)/dalby_svd_$(2).spef) SOURCE_SDC=$(abspath constraints/dalby_svd.$(1).sdc) \
+	  SOURCE_NAME=constraints/dalby_svd.$(1).sdc LAYOUT_NAME=$(B)/final.def LAYOUT_SHA256=$$$$(sha256sum $(B)/final.def | cut -c1-64) \
+	  HANDOFF_RUN="$$$$(sed -n 1p $(HANDOFF_WORK)/checkout.txt)" COMMIT_DESCRIBE=$$$$(sed -n 2p $(HANDOFF_WORK)/checkout.txt) \
+	  COMMIT_SHA=$$$$(sed -n 3p $(HANDOFF_WORK)/checkout.txt) HANDOFF_SDC=$$(abspath $$@) \
+	  PORT_SLACKS=$(abspath $(HANDOFF_WORK)/$(1)_$(2).source_slacks.tsv) \
+	  $(OPENROAD) scripts/standalone_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; false)
+
+$(HANDOFF_WORK)/$(1)_$(2).handoff_slacks.tsv: $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).sdc scripts/port_slacks.tcl
+	$(EXTRACTED_TIMING) VIEW_CORNER=$(call view_corner,$(2)) CLOCK_GATES_OPEN=$(CLOCK_GATES_OPEN_$(1)) \
+	  PARASITICS=$(abspath $(HANDOFF_WORK)/dalby_svd_$(2).spef) CHECKED_SDC=$$(abspath $$<) PORT_SLACKS=$$(abspath $$@) \
+	  $(OPENROAD) scripts/port_slacks.tcl > $(HANDOFF_WORK)/slacks_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/slacks_$(1)_$(2).log; false)
+
+$(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt: $(HANDOFF_WORK)/$(1)_$(2).handoff_slacks.tsv scripts/compare_port_slacks.py
+	python3 scripts/compare_port_slacks.py --source $(HANDOFF_WORK)/$(1)_$(2).source_slacks.tsv --handoff $$< \
+	  --label "$(1) $(call corner_name,$(2))" --summary $$@
+
+$(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt scripts/timing_view.tcl
+	$(EXTRACTED_TIMING) VIEW_CORNER=$(call view_corner,$(2)) CLOCK_GATES_OPEN=$(CLOCK_GATES_OPEN_$(1)) \
+	  PARASITICS=$(abspath $(HANDOFF_WORK)/dalby_svd_$(2).spef) CHECKED_SDC=$(abspath $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).sdc) \
+	  TIMING_VIEW=$$(abspath $$@) VIEW_LIBRARY=dalby_svd_$(1)_$(2) \
+	  $(OPENROAD) scripts/timing_view.tcl > $(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)_$(2).log; false)
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_corner,$(mode),$(corner)))))
+
+# The shift mode takes the functional views while the two agree
+$(HANDOFF_WORK)/shift_views.txt: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(mode)_$(corner).lib)) \
+    scripts/compare_views.py
+	@rm -f $@
+	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/compare_views.py --summary $@ \
+	  $(HANDOFF_WORK)/dalby_svd_func_$(corner).lib $(HANDOFF_WORK)/dalby_svd_shift_$(corner).lib &&) true
+
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(corner).spef)
+HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_func_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(mode)_$(corner).sdc))
+HANDOFF_SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).sdc_check.txt))
+
+handoff: $(B)/final.gds $(B)/dalby_svd.lef $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC_CHECKS) \
+    $(HANDOFF_WORK)/shift_views.txt $(HANDOFF_POWER_REPORTS) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/reference $(HANDOFF)/power
 	cp $(B)/final.gds $(HANDOFF)/dalby_svd.gds
 	cp $(B)/dalby_svd.lef $(HANDOFF)/dalby_svd.lef
 	cp $(B)/final.v $(HANDOFF)/dalby_svd.v
-	cp $(B)/final.spef $(HANDOFF)/dalby_svd.spef
-	cp $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib $(HANDOFF)/
-	cp constraints/dalby_svd.func.sdc constraints/dalby_svd.shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+	cp $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF)/
+	git ls-files model tests/cases | xargs cp --parents -t $(HANDOFF)/reference
+	$(if $(HANDOFF_POWER_REPORTS),cp $(HANDOFF_POWER_REPORTS) $(HANDOFF)/power/,rmdir $(HANDOFF)/power)
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" \
+	  --describe $$(git describe --always --dirty --abbrev=12) --commit $$(git rev-parse HEAD) --layout $(B)/final.def \
+	  --made dalby_svd.gds flow/stream_gds.py final --made dalby_svd.lef flow/abstract.tcl handoff \
+	  --made dalby_svd.v flow/final.tcl final --made '*.spef' scripts/extract_spef.tcl handoff \
+	  --made '*.lib' scripts/timing_view.tcl handoff --made '*.sdc' scripts/standalone_sdc.tcl handoff \
+	  --made 'reference/*' 'copy of the checkout' handoff --made 'power/*' 'power report target' handoff \
+	  $(foreach spef,$(HANDOFF_SPEF),--spef $(HANDOFF)/$(notdir $(spef)) $(spef).txt) \
+	  $(foreach check,$(HANDOFF_SDC_CHECKS),--sdc-check $(check)) --view-check $(HANDOFF_WORK)/shift_views.txt \
+	  --power $(addprefix power/,$(notdir $(HANDOFF_POWER_REPORTS)))
+	@ls -l $(HANDOFF)
 
 # The whole sign-off of the routed layout in $(B), after our own checks
 signoff: final
