@@ -173,7 +173,7 @@ HANDOFF_RUN ?= unrecorded
 HANDOFF_CORNERS := ss ff
 # Idle and full-load power reports with their activity: the files that their
 # target makes go here, and the hand-off copies them into power/
-HANDOFF_POWER_REPORTS ?=
+HANDOFF_POWER_REPORTS ?= $(POWER_REPORTS) $(POWER)/windows.txt $(POWER)/workload.saif $(POWER)/idle.saif
 
 view_corner = $(if $(filter ss,$(1)),slow,fast)
 corner_name = $(if $(filter ss,$(1)),SS,FF)

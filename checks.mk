@@ -58,9 +58,13 @@ $(POWER)/clock_tree.txt: $(POWER)/workload.saif $(POWER)/idle.saif $(B)/final.gd
 	  POWER_WINDOWS="workload $(abspath $(POWER)/workload.saif) idle $(abspath $(POWER)/idle.saif)" \
 	  $(OPENROAD) scripts/clock_branch_power.tcl > $(POWER)/clock_tree.log 2>&1 || (tail -20 $(POWER)/clock_tree.log; false)
 
-power-reports: $(POWER)/clock_tree.txt
+POWER_REPORTS := $(POWER)/power_full_load.txt $(POWER)/power_idle.txt
+
+$(POWER_REPORTS) &: $(POWER)/clock_tree.txt scripts/power_reports.py signoff/dalby_svd.limits.toml
 	python3 scripts/power_reports.py --tree $< --windows $(POWER)/windows.txt --limits signoff/dalby_svd.limits.toml \
 	  --out $(POWER)
+
+power-reports: $(POWER_REPORTS)
 
 # Clock insertion delay and skew at the registers, slow and fast corners
 check-skew: $(B)/final.gds
