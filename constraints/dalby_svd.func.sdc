@@ -66,9 +66,13 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous reset
 # rst_n is asynchronous and only feeds the two reset synchronizers, so past its
-# port budget it is bounded by one clk period and has no hold check.
-set_input_delay {*}$core -max 500 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# port budget it is bounded by one clk period and has no hold check. No register
+# launches it, so its budget counts from the clock port's edge and not from
+# the registers' mean arrival: under set_max_delay -ignore_clock_latency a
+# budget on the mean arrival carries the tree's insertion delay into the path,
+# and the bound would shrink by each picosecond that the tree grows.
+set_input_delay -clock clk -max 500 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
