@@ -22,10 +22,14 @@ The Python reference model (``model/``) implements every rule below and is
 bit-exact to the RTL at the message level: the same inputs, configuration and
 order give the same output beats, tags, exponents and error flags.
 
-The RTL is frozen at commit 367fbd5, after the first full pass to GDS and
+The RTL was frozen at commit 367fbd5, after the first full pass to GDS and
 sign-off, together with the outline in section Constraints and floorplan. A
 later RTL change needs a reason from a report, a review or a failing test,
-named in the commit that makes it.
+named in the commit that makes it. Since the freeze: the assertions wait for
+their unit's reset (4d88fc4), a ``CTRL`` write takes one wait state and is
+decided from registered ``hwdata`` (9a0dd00), and a bus reset starts the
+``CORE_IDLE`` hold-off (7443fcf); the design review record lists the finding
+behind each.
 
 Number formats
 ==============
@@ -1097,8 +1101,17 @@ uncertainty and skew. ``rst_n`` and every crossing between ``clk`` and
 
 The outline was sized from the synthesized area at a starting utilization of
 46%, with flops counted at their scan flops' size, and frozen with the RTL:
-(14,653 + 9,337) um2 / 0.46 gives a square core of 228.42 um (a whole number
-of sites and rows), and a 2.16 um margin makes a 232.74 um die.
+(14,653 + 9,337) um2 / 0.46 gave a square core of 228.42 um and, with a
+2.16 um margin, a die of 54,167.9 um2. That area is the frozen figure, and
+the locked limits hold it as a goal on the die area (54,167 to 54,169 um2).
+Its shape was then set so that nodes abut on the chip's grid: a die of
+232.74 um was 4,848.75 M5 tracks wide, so the east node of two abutted nodes
+had its north and south pins 36 nm off the tracks, and the router found no
+access point on them (``check-views``). The die is now 233.28 um wide, a
+whole number of tracks of every vertical layer (M1 and M3 at 36 nm, M5 at
+48 nm, M7 at 64 nm, M8 and M9 at 80 nm) and of sites, and 232.2 um high, a
+whole number of rows. Each SRAM stands a whole number of M4 pitches above
+the core's bottom edge, so its pins stay on the tracks.
 
 .. list-table::
    :header-rows: 1
@@ -1109,15 +1122,15 @@ of sites and rows), and a 2.16 um margin makes a 232.74 um die.
      - Area (um2)
      - Aspect
    * - die
-     - 232.74
-     - 232.74
-     - 54,167.9
-     - 1.0
+     - 233.28
+     - 232.2
+     - 54,167.6
+     - 1.005
    * - core
-     - 228.42
-     - 228.42
-     - 52,175.7
-     - 1.0
+     - 228.96
+     - 227.88
+     - 52,175.4
+     - 1.005
 
 The six SRAMs stand in two
 columns at the west and east core edges, flush with the edge, with their pin
