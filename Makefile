@@ -16,6 +16,9 @@ RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["f
 endif
 SDC ?= constraints/dalby_svd.func.sdc
 SIGNOFF ?= signoff run signoff/dalby_svd.toml -j $(THREADS)
+# Hand-off views, and the files they are made from
+HANDOFF := $(B)/handoff
+HANDOFF_WORK := $(B)/handoff_work
 
 include tools/tools.mk
 
@@ -167,8 +170,6 @@ include checks.mk
 # $(HANDOFF)/MANIFEST.rst: GDS, LEF abstract, netlist, SPEF, Liberty and SDC at
 # SS and FF, and the reference model with its vectors. HANDOFF_RUN names the
 # run in the SDC headers and the manifest.
-HANDOFF := $(B)/handoff
-HANDOFF_WORK := $(B)/handoff_work
 HANDOFF_RUN ?= unrecorded
 HANDOFF_CORNERS := ss ff
 # Idle and full-load power reports with their activity: the files that their
@@ -204,7 +205,7 @@ $(HANDOFF_WORK)/dalby_svd_%.spef: $(B)/final.gds scripts/extract_spef.tcl
 
 # For each mode and corner: the stand-alone SDC with the port slacks under its
 # source, the port slacks under the stand-alone SDC and their comparison, and
-# the Liberty view written from it
+# the setup and hold Liberty views written from it
 define handoff_mode_corner
 $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).sdc: $(HANDOFF_WORK)/dalby_svd_$(2).spef $(HANDOFF_WORK)/checkout.txt constraints/dalby_svd.$(1).sdc \
     scripts/standalone_sdc.tcl scripts/extracted_timing.tcl
@@ -225,23 +226,32 @@ $(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt: $(HANDOFF_WORK)/$(1)_$(2).handoff_slack
 	python3 scripts/compare_port_slacks.py --source $(HANDOFF_WORK)/$(1)_$(2).source_slacks.tsv --handoff $$< \
 	  --label "$(1) $(call corner_name,$(2))" --summary $$@
 
-$(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt scripts/timing_view.tcl
+$(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib $(HANDOFF_WORK)/dalby_svd_$(1)_$(2)_early.lib &: $(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt \
+    scripts/timing_view.tcl scripts/early_view.py
 	$(EXTRACTED_TIMING) VIEW_CORNER=$(call view_corner,$(2)) CLOCK_GATES_OPEN=$(CLOCK_GATES_OPEN_$(1)) \
 	  PARASITICS=$(abspath $(HANDOFF_WORK)/dalby_svd_$(2).spef) CHECKED_SDC=$(abspath $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).sdc) \
-	  TIMING_VIEW=$$(abspath $$@) VIEW_LIBRARY=dalby_svd_$(1)_$(2) \
+	  TIMING_VIEW=$(abspath $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).timer.lib) VIEW_LIBRARY=dalby_svd_$(1)_$(2) \
+	  VIEW_ARRIVALS=$(abspath $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).arrivals.tsv) \
 	  $(OPENROAD) scripts/timing_view.tcl > $(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)_$(2).log; false)
+	python3 scripts/early_view.py --view $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).timer.lib \
+	  --arrivals $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).arrivals.tsv \
+	  --setup $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib --hold $(HANDOFF_WORK)/dalby_svd_$(1)_$(2)_early.lib \
+	  > $(HANDOFF_WORK)/early_$(1)_$(2).txt || (cat $(HANDOFF_WORK)/early_$(1)_$(2).txt; false)
+	@cat $(HANDOFF_WORK)/early_$(1)_$(2).txt
 endef
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_corner,$(mode),$(corner)))))
 
 # The shift mode takes the functional views while the two agree
-$(HANDOFF_WORK)/shift_views.txt: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(mode)_$(corner).lib)) \
+HANDOFF_VIEW_NAMES := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(corner)_early)
+
+$(HANDOFF_WORK)/shift_views.txt: $(foreach mode,func shift,$(foreach view,$(HANDOFF_VIEW_NAMES),$(HANDOFF_WORK)/dalby_svd_$(mode)_$(view).lib)) \
     scripts/compare_views.py
 	@rm -f $@
-	$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/compare_views.py --summary $@ \
-	  $(HANDOFF_WORK)/dalby_svd_func_$(corner).lib $(HANDOFF_WORK)/dalby_svd_shift_$(corner).lib &&) true
+	$(foreach view,$(HANDOFF_VIEW_NAMES),python3 scripts/compare_views.py --summary $@ \
+	  $(HANDOFF_WORK)/dalby_svd_func_$(view).lib $(HANDOFF_WORK)/dalby_svd_shift_$(view).lib &&) true
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(corner).spef)
-HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_func_$(corner).lib)
+HANDOFF_LIB := $(foreach view,$(HANDOFF_VIEW_NAMES),$(HANDOFF_WORK)/dalby_svd_func_$(view).lib)
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(mode)_$(corner).sdc))
 HANDOFF_SDC_CHECKS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).sdc_check.txt))
 
@@ -259,10 +269,11 @@ handoff: $(B)/final.gds $(B)/dalby_svd.lef $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HAND
 	  --describe $$(git describe --always --dirty --abbrev=12) --commit $$(git rev-parse HEAD) --layout $(B)/final.def \
 	  --made dalby_svd.gds flow/stream_gds.py final --made dalby_svd.lef flow/abstract.tcl handoff \
 	  --made dalby_svd.v flow/final.tcl final --made '*.spef' scripts/extract_spef.tcl handoff \
-	  --made '*.lib' scripts/timing_view.tcl handoff --made '*.sdc' scripts/standalone_sdc.tcl handoff \
+	  --made '*.lib' 'scripts/timing_view.tcl, scripts/early_view.py' handoff --made '*.sdc' scripts/standalone_sdc.tcl handoff \
 	  --made 'reference/*' 'copy of the checkout' handoff --made 'power/*' 'power report target' handoff \
 	  $(foreach spef,$(HANDOFF_SPEF),--spef $(HANDOFF)/$(notdir $(spef)) $(spef).txt) \
 	  $(foreach check,$(HANDOFF_SDC_CHECKS),--sdc-check $(check)) --view-check $(HANDOFF_WORK)/shift_views.txt \
+	  $(foreach corner,$(HANDOFF_CORNERS),--early-view $(HANDOFF_WORK)/early_func_$(corner).txt) \
 	  --power $(addprefix power/,$(notdir $(HANDOFF_POWER_REPORTS)))
 	@ls -l $(HANDOFF)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails unless two Liberty views of the block have the same pins, arcs and values."""
+"""Fails unless two Liberty views of the block have the same pins, supplies, arcs and values."""
 
 import argparse
 import re
@@ -7,7 +7,7 @@ import sys
 
 
 def arcs(path):
-    """Library name and {(pin, related pin, timing type, table): values}."""
+    """Library name and {(pin, related pin, timing type, table): values}; supplies under their pg_type."""
     found = {}
     library = None
     pin = related = kind = table = None
@@ -18,6 +18,12 @@ def arcs(path):
             elif match := re.match(r'\s*pin\("([^"]+)"\)', line):
                 pin, related, kind = match.group(1), None, None
                 found[(pin, None, None, None)] = ()
+            elif match := re.match(r'\s*pg_pin\("([^"]+)"\)', line):
+                pin, related, kind = match.group(1), None, None
+            elif match := re.match(r"\s*pg_type\s*:\s*(\w+)", line):
+                found[(pin, None, None, match.group(1))] = ()
+            elif match := re.match(r"\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE]+)\s*\)", line):
+                found[("voltage_map", match.group(1), None, None)] = (float(match.group(2)),)
             elif match := re.match(r'\s*related_pin\s*:\s*"([^"]+)"', line):
                 related = match.group(1)
             elif match := re.match(r"\s*timing_type\s*:\s*(\w+)", line):

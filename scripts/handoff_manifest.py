@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("SPEF", "RECORD"))
     parser.add_argument("--sdc-check", action="append", default=[], help="summary of a port slack comparison")
     parser.add_argument("--view-check", action="append", default=[], help="summary of a view comparison")
+    parser.add_argument("--early-view", action="append", default=[], help="summary of a hold view")
     parser.add_argument("--power", nargs="*", default=[], help="power reports in the folder")
     args = parser.parse_args()
 
@@ -123,7 +124,24 @@ def main():
     out += section("Timing views")
     out += ["The Liberty views are of the functional mode at SS and FF, each written by OpenROAD in a",
             "session of its own, from the hand-off SDC without its driving cells, which would otherwise",
-            "count into every arc. The scan shift mode needs no view of its own. Views written the same",
+            "count into every arc. Each corner has two views, which a chip's timing must pair by check:", ""]
+    out += table(["Check", "SS", "FF"], [
+        ["Setup, and every late path", "``dalby_svd_func_ss.lib``", "``dalby_svd_func_ff.lib``"],
+        ["Hold, and every early path", "``dalby_svd_func_ss_early.lib``", "``dalby_svd_func_ff_early.lib``"],
+    ])
+    out += ["The timer writes a view with one clock-to-output delay for each output, the latest path from",
+            "the clock port. A chip's hold analysis needs the earliest, so the hold view is the setup view",
+            "with each clock-to-output table moved by the difference between the early and the late arrival",
+            "that the same session measured at that output, for each clock and output edge. The late arrival",
+            "must reproduce the view's own table at the pin's load within 0.01 ps, or no view is written.",
+            "The setup and hold constraints and the clock tree delays are the same in both views: each",
+            "already takes the worst case of its own check. No view carries derates. The chip applies its",
+            "own on-chip variation to the block's arcs. VDD and VSS are ``pg_pin`` groups at the corner's",
+            "voltage, as the LEF's supply pins, and every signal pin names them as its related supplies.", ""]
+    for summary in args.early_view:
+        out.extend(f"* {line}" for line in lines(summary))
+    out.append("")
+    out += ["The scan shift mode needs no view of its own. Views written the same",
             "way from the shift SDC had the same pins, arcs and values as the functional ones, because",
             "a scan flop's checks on its data and scan inputs do not depend on scan_en, the clock gates",
             "pass the clock in both modes, scan_en and test_mode are held by case analysis in both, and",
