@@ -89,10 +89,14 @@ $(CHECKS)/dalby_svd_%.lib: $(B)/final.gds scripts/chain_timing_view.tcl scripts/
 check-chain: $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
 	python3 scripts/check_chain_budget.py --slow $(CHECKS)/dalby_svd_slow.lib --fast $(CHECKS)/dalby_svd_fast.lib
 
-# The hand-off views as the chip's top reads them, against a sign-off output of the same layout.
-# It reads sign-off's timing, so it is not one of the checks that run before sign-off.
+# The hand-off views as the chip's top reads them, against a sign-off output of the same layout:
+# setup from the setup views, hold from the hold views, at SS and FF. It reads sign-off's
+# timing, so it is not one of the checks that run before sign-off.
 SIGNOFF_OUT ?= build/signoff/full
 
-check-views: $(B)/dalby_svd.lef $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
-	python3 scripts/check_views.py --lef $(B)/dalby_svd.lef --slow $(CHECKS)/dalby_svd_slow.lib \
-	  --fast $(CHECKS)/dalby_svd_fast.lib --def $(B)/final.def --platform $(PLATFORM_DIR) --signoff $(SIGNOFF_OUT)
+check-views: $(B)/dalby_svd.lef $(foreach view,ss ss_early ff ff_early,$(HANDOFF_WORK)/dalby_svd_func_$(view).lib)
+	python3 scripts/check_views.py --lef $(B)/dalby_svd.lef --slow $(HANDOFF_WORK)/dalby_svd_func_ss.lib \
+	  --fast $(HANDOFF_WORK)/dalby_svd_func_ff.lib --slow-hold $(HANDOFF_WORK)/dalby_svd_func_ss_early.lib \
+	  --fast-hold $(HANDOFF_WORK)/dalby_svd_func_ff_early.lib --slow-sdc $(HANDOFF_WORK)/dalby_svd_func_ss.sdc \
+	  --fast-sdc $(HANDOFF_WORK)/dalby_svd_func_ff.sdc --def $(B)/final.def --platform $(PLATFORM_DIR) \
+	  --signoff $(SIGNOFF_OUT)

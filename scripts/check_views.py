@@ -358,6 +358,10 @@ class View:
         if len(cells) != 1:
             sys.exit(f"check_views: {path} holds {len(cells)} cells, not one")
         self.cell = cells[0].names[0]
+        self.voltages = {entry[0]: float(entry[1]) for entry in library.attributes.get("voltage_map", [])}
+        self.supplies = {pin.names[0]: {"type": pin.attributes.get("pg_type", [""])[0],
+                                        "voltage": pin.attributes.get("voltage_name", [""])[0]}
+                         for pin in cells[0].find("pg_pin")}
         self.pins = {}
         for pin in cells[0].find("pin") + [member for bus in cells[0].find("bus") for member in bus.find("pin")]:
             timings = []
@@ -438,7 +442,7 @@ def track_offset(value, tracks):
 
 # Part 0: the views belong to one layout
 
-def part_views(report, macro, layout, views, signoff_layout, def_path):
+def part_views(report, macro, layout, views, holds, signoff_layout, def_path):
     report.part("0. The views and the layout")
     die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     print(f"  LEF {macro.name} {um(macro.width):g} x {um(macro.height):g} um, DEF die {um(die_width):g} x "
@@ -453,17 +457,30 @@ def part_views(report, macro, layout, views, signoff_layout, def_path):
 
     signals = {name: pin for name, pin in macro.pins.items() if pin["use"] not in ("POWER", "GROUND")}
     supplies = set(macro.pins) - set(signals)
-    for corner, view in views.items():
-        print(f"  {corner} view {view.name}: cell {view.cell}, {view.voltage:g} V, {view.temperature:g} C, {len(view.pins)} pins")
+    roles = {"POWER": "primary_power", "GROUND": "primary_ground"}
+    for corner, view in [(f"{corner} setup", view) for corner, view in views.items()] + \
+            [(f"{corner} hold", view) for corner, view in holds.items()]:
+        print(f"  {corner} view {view.name}: cell {view.cell}, {view.voltage:g} V, {view.temperature:g} C, "
+              f"{len(view.pins)} pins, supplies " + ", ".join(
+                  f"{name} {supply['type']} at {view.voltages.get(supply['voltage'], float('nan')):g} V"
+                  for name, supply in sorted(view.supplies.items())))
         if view.cell != macro.name:
             report.fail(f"the {corner} view models {view.cell}, the LEF {macro.name}")
-        # A supply pin that the view lists as a plain pin with no arcs and no load changes no timing
-        listed = sorted(name for name in supplies & set(view.pins)
-                        if not view.pins[name]["timings"] and not view.pins[name]["capacitance"])
+        # The chip's tools join the LEF's supply pins to the view's pg_pin groups
+        listed = sorted(supplies & set(view.pins))
         if listed:
-            print(f"  note: the {corner} view lists {', '.join(listed)} as {view.pins[listed[0]]['direction']} pins "
-                  f"without arcs, where the LEF has supply pins")
-        only_view = sorted(set(view.pins) - set(signals) - set(listed))
+            report.fail(f"the {corner} view lists the supply pins {', '.join(listed)} as signal pins")
+        for name in sorted(supplies | set(view.supplies)):
+            supply = view.supplies.get(name)
+            expected = roles.get(macro.pins[name]["use"]) if name in macro.pins else None
+            voltage = view.voltages.get(supply["voltage"]) if supply else None
+            wanted = view.voltage if expected == "primary_power" else 0.0
+            if supply is None:
+                report.fail(f"the {corner} view has no pg_pin {name} ({expected} at {wanted:g} V)")
+            elif expected is None or supply["type"] != expected or voltage is None or abs(voltage - wanted) > 1e-6:
+                report.fail(f"the {corner} view's pg_pin {name} is {supply['type']} at {voltage} V, where the LEF has "
+                            f"{macro.pins[name]['use'] if name in macro.pins else 'no such pin'} at {wanted:g} V")
+        only_view = sorted(set(view.pins) - set(signals) - supplies)
         only_lef = sorted(set(signals) - set(view.pins))
         if only_view or only_lef:
             report.fail(f"the {corner} view and the LEF differ in pins (view only: {only_view[:4]}, LEF only: {only_lef[:4]})")
@@ -471,6 +488,31 @@ def part_views(report, macro, layout, views, signoff_layout, def_path):
                   if view.pins[name]["direction"].upper() != signals[name]["direction"].upper()]
         if turned:
             report.fail(f"{len(turned)} pins have another direction in the {corner} view ({', '.join(sorted(turned)[:4])})")
+    # A hold view differs from its setup view in its delays alone, which are no later
+    for corner, view in views.items():
+        hold = holds[corner]
+        if hold.voltage != view.voltage or hold.temperature != view.temperature or set(hold.pins) != set(view.pins):
+            report.fail(f"the {corner} hold view has other conditions or pins than the setup view")
+            continue
+        earlier = []
+        for name, pin in view.pins.items():
+            pairs = list(zip(pin["timings"], hold.pins[name]["timings"]))
+            if len(pin["timings"]) != len(hold.pins[name]["timings"]) or pin["capacitance"] != hold.pins[name]["capacitance"]:
+                report.fail(f"{name} has other arcs or load in the {corner} hold view")
+                continue
+            for late, early in pairs:
+                if (late["related"], late["type"]) != (early["related"], early["type"]):
+                    report.fail(f"{name} has other arcs in the {corner} hold view")
+                elif late["type"] in ("rising_edge", "falling_edge", "combinational"):
+                    for kind in ("cell_rise", "cell_fall"):
+                        shift = [a - b for a, b in zip(sum(late["tables"][kind][2], []), sum(early["tables"][kind][2], []))]
+                        if min(shift) < -0.01:
+                            report.fail(f"{name} from {late['related']} is later in the {corner} hold view")
+                        earlier.append(max(shift))
+                elif late["tables"] != early["tables"]:
+                    report.fail(f"the {late['type']} arc of {name} differs in the {corner} hold view")
+        print(f"  {corner} hold view: the setup view's pins, loads and checks, {len(earlier)} delay tables "
+              f"{min(earlier, default=0):.1f} to {max(earlier, default=0):.1f} ps earlier")
     if views["slow"].voltage >= views["fast"].voltage:
         report.fail(f"the slow view is at {views['slow'].voltage:g} V, the fast one at {views['fast'].voltage:g} V")
 
@@ -703,14 +745,15 @@ def part_obstructions(report, macro, layout, tech, signal_top):
 
 # Part 4: the chain between two nodes
 
-def part_chain(report, views, args):
+def part_chain(report, views, holds, args):
     report.part("4. The chain between two nodes, from the views")
     late = 1 + args.derate_pct / 100
     early = 1 - args.derate_pct / 100
     setup_budget = args.period_ps - args.setup_uncertainty_ps - args.skew_ps
     hold_need = args.hold_uncertainty_ps + args.skew_ps
-    print(f"  Setup: clock to output (derated {args.derate_pct:g}% late) plus setup at most {setup_budget:g} ps; hold: "
-          f"clock to output (derated {args.derate_pct:g}% early) less hold at least {hold_need:g} ps")
+    print(f"  Setup: clock to output (derated {args.derate_pct:g}% late) plus setup at most {setup_budget:g} ps, from "
+          f"the setup views; hold: clock to output (derated {args.derate_pct:g}% early) less hold at least "
+          f"{hold_need:g} ps, from the hold views")
     print("  Each output drives its partner pin alone across the shared edge, so its load is its own pin "
           "capacitance and the partner's, as the view's table counts it")
     print(f"  {'corner':<6} {'group':<10} {'pins':>4} {'setup ps':>9} {'slack':>7} {'hold ps':>8} {'slack':>7}  "
@@ -722,25 +765,27 @@ def part_chain(report, views, args):
                 report.fail(f"the {corner} view has no pin {source if source not in view.pins else sink}")
                 continue
             clocked = view.arc(source, "rising_edge")
+            clocked_early = holds[corner].arc(source, "rising_edge")
             setup = view.arc(sink, "setup_rising")
-            hold = view.arc(sink, "hold_rising")
-            if not (clocked and setup and hold):
+            hold = holds[corner].arc(sink, "hold_rising")
+            if not (clocked and clocked_early and setup and hold):
                 report.fail(f"{source} or {sink} lacks a clock-to-output, setup or hold arc in the {corner} view")
                 continue
             load = view.pins[source]["capacitance"] + view.pins[sink]["capacitance"]
             # A rising output is a rising input at the next node
-            setups, holds, sink_only = [], [], []
+            setups, hold_values, sink_only = [], [], []
             for edge in ("rise", "fall"):
                 delay = look_up(clocked["tables"][f"cell_{edge}"], load)
                 setups.append(late * delay + look_up(setup["tables"][f"{edge}_constraint"], 0))
-                holds.append(early * delay - look_up(hold["tables"][f"{edge}_constraint"], 0))
+                early_delay = look_up(clocked_early["tables"][f"cell_{edge}"], load)
+                hold_values.append(early * early_delay - look_up(hold["tables"][f"{edge}_constraint"], 0))
                 sink_only.append(late * look_up(clocked["tables"][f"cell_{edge}"], view.pins[sink]["capacitance"])
                                  + look_up(setup["tables"][f"{edge}_constraint"], 0))
             entry = worst.setdefault(group, {"pins": 0, "setup": -1e9, "hold": 1e9, "pair": "", "load": 0, "sink_only": 0})
             entry["pins"] += 1
             if max(setups) > entry["setup"]:
                 entry.update(setup=max(setups), pair=f"{source} to {sink}", load=load, sink_only=max(sink_only))
-            entry["hold"] = min(entry["hold"], min(holds))
+            entry["hold"] = min(entry["hold"], min(hold_values))
         for group, entry in worst.items():
             setup_slack = setup_budget - entry["setup"]
             hold_slack = entry["hold"] - hold_need
@@ -757,7 +802,7 @@ def part_chain(report, views, args):
 class Signoff:
     """Constraints, reference arrivals, register latencies and slacks of one sign-off timing corner, in ps."""
 
-    def __init__(self, folder, corner):
+    def __init__(self, folder, corner, handoff_sdc):
         base = Path(folder, "timing", "func", corner)
         self.corner = corner
         self.clocks = {}
@@ -790,11 +835,19 @@ class Signoff:
 
         # Reference arrivals: a setup path starts and ends its port delays at the late arrival of the
         # reference register, a hold path at the early one; the record keeps their mean
+        written = handoff_references(handoff_sdc)
         for clock, reference in self.references.items():
             late = arrivals(base / "setup.rpt", reference["pin"])
             early = arrivals(base / "hold.rpt", reference["pin"])
+            reference["source"] = "sign-off's paths"
             if late is None and early is None:
-                sys.exit(f"check_views: no path of the {corner} sign-off shows when {clock} reaches {reference['pin']}")
+                # Where no reported path shows the register, take the arrivals that the hand-off SDC
+                # was written with, if their mean is sign-off's
+                pin, early, late = written.get(clock, ("", None, None))
+                if pin != reference["pin"] or abs((early + late) / 2 - reference["mean"]) > 0.01:
+                    sys.exit(f"check_views: no path of the {corner} sign-off shows when {clock} reaches "
+                             f"{reference['pin']}, and {handoff_sdc} gives {pin} at {early}/{late} ps")
+                reference["source"] = f"the hand-off SDC, whose mean is sign-off's within 0.01 ps"
             reference["late"] = late if late is not None else 2 * reference["mean"] - early
             reference["early"] = early if early is not None else 2 * reference["mean"] - late
 
@@ -837,6 +890,19 @@ class Signoff:
         elif command == "set_driving_cell":
             for port in objects:
                 self.drives[port] = (flags["-lib_cell"], flags.get("-pin", ""), 1000 * float(flags.get("-input_transition_rise", 0)))
+
+
+def handoff_references(path):
+    """{clock: (register pin, early, late)} from the comments of a hand-off SDC, in ps."""
+    text = Path(path).read_text()
+    found = {}
+    for clock, pin, late, early in re.findall(
+            r"# Port delays on (\w+): the register nearest its mean arrival at \w+ is\n# (\S+), reached ([-\d.]+) ps "
+            r"late \(added\n# to -max\) and ([-\d.]+) ps early", text):
+        found[clock] = (pin, float(early), float(late))
+    if not found:
+        sys.exit(f"check_views: {path} names no reference register")
+    return found
 
 
 def arrivals(path, pin):
@@ -887,8 +953,8 @@ def port_kind(name):
     return next((kind for prefix, kind in PORT_KINDS.items() if name.startswith(prefix)), None)
 
 
-def compare_corner(signoff, view, drive):
-    """Rows (port, check, figure from sign-off, figure from the view, both-sided) at one corner."""
+def compare_corner(signoff, view, hold_view, drive):
+    """Rows (port, check, figure from sign-off, figure from the view the chip uses for it, both-sided) at one corner."""
     late, early = signoff.derate["late"], signoff.derate["early"]
     by_start = {}
     by_end = {}
@@ -927,7 +993,7 @@ def compare_corner(signoff, view, drive):
             continue
         if pin["direction"] == "input":
             setup = view.arc(name, "setup_rising")
-            hold = view.arc(name, "hold_rising")
+            hold = hold_view.arc(name, "hold_rising")
             if not setup:
                 continue
             clock = next(clock for clock, data in signoff.clocks.items() if data["port"] == setup["related"])
@@ -959,7 +1025,8 @@ def compare_corner(signoff, view, drive):
                 missing.append(f"{name} hold")
         elif pin["direction"] == "output":
             load = pin["capacitance"] + signoff.loads.get(name, 0.0)
-            for analysis, check, derate in (("max", "clock to output, late", late), ("min", "clock to output, early", early)):
+            for analysis, check, derate, used, pick in (("max", "clock to output, late", late, view, max),
+                                                         ("min", "clock to output, early", early, hold_view, min)):
                 visible = by_end.get((analysis, name))
                 if not visible:
                     missing.append(f"{name} {analysis}")
@@ -970,7 +1037,7 @@ def compare_corner(signoff, view, drive):
                 delay = signoff.delays[(name, analysis)]["value"]
                 if start in view.pins:
                     # A path from an input port runs through the block
-                    arc = view.arc(name, "combinational", start)
+                    arc = used.arc(name, "combinational", start)
                     if arc is None:
                         missing.append(f"{start} to {name}")
                         continue
@@ -979,28 +1046,29 @@ def compare_corner(signoff, view, drive):
                         figure = signoff.clocks[clock]["period"] - signoff.clocks[clock]["setup"] - delay - through - slack
                     else:
                         figure = slack + signoff.clocks[clock]["hold"] - delay - through
-                    equivalent = derate * (data_edge(start) + max(look_up(arc["tables"][f"cell_{edge}"], load)
-                                                                  for edge in ("rise", "fall")))
+                    equivalent = derate * (data_edge(start) + pick(look_up(arc["tables"][f"cell_{edge}"], load)
+                                                                   for edge in ("rise", "fall")))
                     rows.append((f"{start} to {name}", kind, check.replace("clock", "input"), figure, equivalent, True))
                     continue
-                arc = view.arc(name, "rising_edge", signoff.clocks[clock]["port"])
+                arc = used.arc(name, "rising_edge", signoff.clocks[clock]["port"])
                 if arc is None:
                     missing.append(f"{name} {analysis}")
                     continue
                 if analysis == "max":
                     figure = signoff.clocks[clock]["period"] + reference["late"] - signoff.clocks[clock]["setup"] - delay - slack
-                    arrival = max(look_up(arc["tables"][f"cell_{edge}"], load) for edge in ("rise", "fall"))
                 else:
                     figure = slack + reference["early"] + signoff.clocks[clock]["hold"] - delay
-                    arrival = min(look_up(arc["tables"][f"cell_{edge}"], load) for edge in ("rise", "fall"))
+                arrival = pick(look_up(arc["tables"][f"cell_{edge}"], load) for edge in ("rise", "fall"))
                 rows.append((name, kind, check, figure, derate * (arrival + clock_edge(clock)), True))
     return rows, missing
 
 
-def part_signoff(report, views, signoffs, drives, tolerance):
+def part_signoff(report, views, holds, signoffs, drives, tolerance):
     report.part("5. The views against the block's own sign-off timing")
     print(f"  Compared at each port, in ps: sign-off's figure, taken from its slack, its constraints and its reference "
-          f"arrivals, against the view's arc under sign-off's conditions (the port load added to the pin's own, "
+          f"arrivals, against the arc of the view that the chip uses for the check (the setup view for setup and "
+          f"late clock to output, the hold view for hold and early clock to output) under sign-off's conditions "
+          f"(the port load added to the pin's own, "
           f"sign-off's driving cells from the kit's tables, its derates on the arc and on the data and clock "
           f"delays that a setup or hold margin lumps together). Tolerance {tolerance:g} ps; the view must match "
           f"at the chain, channel and bus outputs, and at the bus inputs, whose worst register sign-off may not "
@@ -1009,8 +1077,9 @@ def part_signoff(report, views, signoffs, drives, tolerance):
         signoff = signoffs[corner]
         print(f"  {signoff.corner}: derates {signoff.derate['early']:g}/{signoff.derate['late']:g}, " + ", ".join(
             f"{clock} reaches {reference['pin']} at {reference['early']:.1f}/{reference['mean']:.1f}/"
-            f"{reference['late']:.1f} ps (early/mean/late)" for clock, reference in signoff.references.items()))
-        rows, missing = compare_corner(signoff, view, drives[corner])
+            f"{reference['late']:.1f} ps (early/mean/late, from {reference['source']})"
+            for clock, reference in signoff.references.items()))
+        rows, missing = compare_corner(signoff, view, holds[corner], drives[corner])
         groups = {}
         for name, kind, check, figure, equivalent, both in rows:
             groups.setdefault((kind, check), []).append((figure - equivalent, name, figure, equivalent, both))
@@ -1025,9 +1094,8 @@ def part_signoff(report, views, signoffs, drives, tolerance):
             outside = [entry for entry in entries if abs(entry[0]) > tolerance and (entry[4] or entry[0] > 0)]
             if outside:
                 worst = max(outside, key=lambda entry: abs(entry[0]))
-                single = "; the view has one arc for the late and the early path" if "early" in check else ""
                 report.fail(f"{signoff.corner} {kind} {check}: {len(outside)} ports beyond {tolerance:g} ps, "
-                            f"worst {worst[1]} by {worst[0]:+.1f} ps{single}")
+                            f"worst {worst[1]} by {worst[0]:+.1f} ps")
         chain_missing = [entry for entry in missing if port_kind(entry.split()[0]) == "chain"]
         if missing:
             print(f"    not compared, for want of a sign-off path: {len(missing)} ({', '.join(missing[:6])})")
@@ -1038,15 +1106,21 @@ def part_signoff(report, views, signoffs, drives, tolerance):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="the block's LEF abstract")
-    parser.add_argument("--slow", required=True, help="the block's Liberty view at the slow corner")
-    parser.add_argument("--fast", required=True, help="the block's Liberty view at the fast corner")
+    parser.add_argument("--slow", required=True, help="the block's setup view at the slow corner")
+    parser.add_argument("--fast", required=True, help="the block's setup view at the fast corner")
+    parser.add_argument("--slow-hold", required=True, help="the block's hold view at the slow corner")
+    parser.add_argument("--fast-hold", required=True, help="the block's hold view at the fast corner")
+    parser.add_argument("--slow-sdc", required=True, help="the hand-off SDC at the slow corner")
+    parser.add_argument("--fast-sdc", required=True, help="the hand-off SDC at the fast corner")
     parser.add_argument("--def", dest="layout", required=True, help="the routed layout the views were written from")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--signoff", required=True, help="a sign-off output folder of the same layout")
     parser.add_argument("--signal-top", default="M7", help="the highest layer that signals may use")
-    # The views were timed on the flow's extraction and sign-off on its own, which differ most on the
-    # chain ports' 35 um wires past the SRAMs: up to 11 ps there, against 2 ps at the channel ports
-    parser.add_argument("--tolerance-ps", type=float, default=12.0)
+    # The views are timed on the same extraction as sign-off, so what is left is this check's own
+    # model of sign-off's derates and driving cells: up to 3.3 ps on clock to output and 6.3 ps on
+    # the chain's setup and hold at SS (Makefile's hand-off run of the P11 layout). 8 ps keeps an arc
+    # that is 20 ps off at least 13.7 ps from sign-off at any port, so it fails.
+    parser.add_argument("--tolerance-ps", type=float, default=8.0)
     parser.add_argument("--period-ps", type=float, default=1000.0)
     parser.add_argument("--setup-uncertainty-ps", type=float, default=30.0)
     parser.add_argument("--hold-uncertainty-ps", type=float, default=10.0)
@@ -1054,7 +1128,7 @@ def main():
     parser.add_argument("--derate-pct", type=float, default=5.0)
     args = parser.parse_args()
 
-    needed = [args.lef, args.slow, args.fast, args.layout]
+    needed = [args.lef, args.slow, args.fast, args.slow_hold, args.fast_hold, args.slow_sdc, args.fast_sdc, args.layout]
     needed += [Path(args.signoff, "timing", "func", corner, name) for corner in CORNERS.values() for name in ("sta.tsv", "setup.rpt", "hold.rpt")]
     for path in needed:
         if not Path(path).exists():
@@ -1063,19 +1137,21 @@ def main():
     macro = read_abstract(args.lef)
     layout = read_layout(args.layout, tech)
     views = {"slow": View(args.slow), "fast": View(args.fast)}
+    holds = {"slow": View(args.slow_hold), "fast": View(args.fast_hold)}
     signoff_layout = Path(args.signoff, "layout", "final.def")
 
     report = Report()
-    part_views(report, macro, layout, views, signoff_layout if signoff_layout.exists() else None, args.layout)
+    part_views(report, macro, layout, views, holds, signoff_layout if signoff_layout.exists() else None, args.layout)
     if not signoff_layout.exists():
         report.fail(f"{signoff_layout} does not exist, so the sign-off output cannot be tied to the layout")
     part_abutment(report, macro, layout, tech)
     part_supply(report, macro, layout, tech)
     part_obstructions(report, macro, layout, tech, args.signal_top)
-    part_chain(report, views, args)
-    signoffs = {corner: Signoff(args.signoff, name) for corner, name in CORNERS.items()}
+    part_chain(report, views, holds, args)
+    sdcs = {"slow": args.slow_sdc, "fast": args.fast_sdc}
+    signoffs = {corner: Signoff(args.signoff, name, sdcs[corner]) for corner, name in CORNERS.items()}
     drives = {corner: Drive(args.platform, name) for corner, name in CORNERS.items()}
-    part_signoff(report, views, signoffs, drives, args.tolerance_ps)
+    part_signoff(report, views, holds, signoffs, drives, args.tolerance_ps)
 
     if report.failures:
         print(f"\ncheck_views: FAIL, {len(report.failures)} misses")
