@@ -4,9 +4,12 @@ Design review record
 
 The plan was reviewed by reading it against the requirements and the locked
 limits, working concrete cases through it. Every finding below changed the plan
-except R10. A second review added the cases S1 to S4. The last column names the
-test or run that covers each finding; a finding whose test is not yet in place
-says so.
+except R10. A second review added the cases S1 to S4. After the first
+sign-off, reading the landed design gave the findings C1 to C8, and a review
+of the ``CTRL`` write's wait state and the operand crossbar, made from the
+requirements and the changed specification alone, gave T1 to T16. The last
+column names the test or run that covers each finding; a finding whose test
+is not yet in place says so.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +137,289 @@ says so.
        be finished, drops the rest, and reports ``CORE_IDLE``; FIRST, LAST and
        re-enabling stay locked until then.
      - Bench run ``enable``; unit test of the register file's lock.
+   * - C1
+     - RTL assertions fired at the first ``clk`` edge from an all-ones
+       power-up state, because the core sees ``rst_n`` two edges late and
+       the checks were held off only while the reset is high. The bench's
+       ``resets`` runs start from random state, so another seed could meet
+       the same state and fail.
+     - medium
+     - Every assertion waits for a flag that rises once the unit's
+       synchronized reset is seen; the flag is level-sensitive, so a unit
+       whose clock is gated off during the reset does not keep its checks
+       off. The parameter-index check moved from the parameter file, which
+       has no reset, to the datapath.
+     - Bench run ``resets`` with seed 5 from all ones (the twelfth run): it
+       failed on the earlier RTL (``loop_check`` at the first edge) and
+       passes now; with the loop limit cut to 19 cycles, nine of the
+       twelve runs fail, that one included, so the checks still act after
+       the reset.
+   * - C2
+     - The ``CTRL`` lock was decided from ``hwdata`` and answered in the
+       same cycle, a combinational path from ``hwdata`` to ``hreadyout``
+       and ``hresp``. The chip's fabric merges every slave's
+       ``HREADYOUT`` into ``HREADY``, and its budgets left 250 ps for that
+       path across the block.
+     - high
+     - A ``CTRL`` write takes one wait state and is decided from
+       ``hwdata`` registered at the end of it (interface, section AHB-Lite
+       slave). No input reaches a bus output without a register.
+     - Unit test of the register file (wait states of every kind of write,
+       the value taken from the first data-phase cycle); bench run
+       ``registers``; reviewed once from the requirements and the changed
+       specification (T1 to T16).
+   * - C3
+     - The requirements name a 16-by-16 crossbar to the lane operand and
+       write-back registers that pairs rows and makes the Jacobi exchanges;
+       the RTL's crossbar reaches the operands only, and the specification
+       did not say so.
+     - medium
+     - Settled from the schedules: no micro-operation moves an element
+       through a lane only to move it, pairing is made by SRAM addresses
+       and selects, and the SVD needs no exchange. The specification states
+       the crossbar as built and why a write-back half would carry nothing
+       (section Datapath and micro-operations). No logic added.
+     - Count of every micro-operation's sources and sinks over four bench
+       scenarios (not in the tests); ``check-crossbar``; review T10 to T16.
+   * - C4
+     - The specification's size rested on the requirements' estimate of
+       about 50,000 placed cells.
+     - low
+     - Section Planned size: cells by unit at synthesis and placement,
+       the planned size that the limits state, and why LANES stays 4.
+     - ``make cells-by-unit`` on the final layout.
+   * - C5
+     - CI did not install numpy, which the accuracy test imports, and the
+       outline table of the specification ran into the next paragraph.
+     - low
+     - CI installs numpy when it is missing; every document renders with
+       no message from docutils.
+     - CI on a clean checkout; docutils on every ``.rst``.
+   * - C6
+     - The SRAM clock lead at FF kept 1.8 ps over its bound, and the next
+       layout (run P11) put ``u_cq`` at 44.4 ps, under it.
+     - medium
+     - The branch has a repeater every 50 um: its long unrepeated wires had
+       made its delay scale less from corner to corner than the register
+       tree's and spread the six leads over 15 ps.
+     - ``check-sram-clock`` on every layout (``make final`` fails outside
+       the window).
+   * - C7
+     - Two nodes abutted by translation put the east node's north and
+       south pins 36 nm off the M5 tracks, since the die of 232.74 um was
+       4,848.75 tracks wide; the router found no access point on them.
+     - high
+     - The die is 233.28 by 232.2 um, the same frozen area, a whole number
+       of tracks of every vertical layer and of sites wide.
+     - ``check-views``: two abstracts placed side by side, every chain pin
+       pair and every north and south pin on the grid.
+   * - C8
+     - The bench's cycles per group (3,944) lay below the four jobs' own
+       sum (4,040): its window ended where the input had run out.
+     - low
+     - The window ends five results before the last, and each interval in
+       it must lie within 1% of the mean (4,100 cycles).
+     - Bench run ``last_workload``; with the old window the new check fails.
+   * - T1
+     - The ``CTRL`` lock refused a write that changes ``FIRST`` or ``LAST``
+       while ``ENABLE`` is 1 and also accepted every clear of ``ENABLE``.
+       With ``CTRL`` at 0b011 a write of 0b000 meets both rules. A rewrite
+       of an unchanged value while the core is busy was not covered, and the
+       verdict was given nowhere as a function of its inputs.
+     - high
+     - The verdict is a table over ``CTRL.ENABLE``, ``CORE_IDLE`` in the
+       wait state and the written value, which is judged as a whole, as the
+       RTL does: 0b000 gets ERROR there, and a value equal to ``CTRL`` is
+       always accepted (interface, section Configuration).
+     - Unit test of the register file: every written value against every
+       ``CTRL`` value with the core idle and busy, 52 accepted and 76
+       refused. Seen to fail on a register file that accepts every clear of
+       ``ENABLE``, and on one that refuses an unchanged value while busy.
+   * - T2
+     - The interface judged a ``CTRL`` write against ``CTRL`` and
+       ``CORE_IDLE`` "at the end of the wait state", the specification "as
+       they will stand in the next cycle". With the synchronized idle state
+       rising at the edge that ends the wait state, one reading gives ERROR
+       and the other OKAY.
+     - medium
+     - Both documents: the verdict takes ``CORE_IDLE`` in the wait state,
+       the value that a ``STATUS`` read in that cycle returns (the
+       synchronizer's second stage, the synchronized core reset and the
+       hold-off counter's next value). No first synchronizer stage is read.
+       The eight verdicts are registered at the end of the wait state and
+       the answer cycle selects one.
+     - Unit test of the register file: writes that set ``ENABLE`` 0 to 9
+       cycles behind a clear turn from ERROR to OKAY exactly when their wait
+       state leaves the hold-off (seen to fail with a six-cycle hold-off).
+       A synchronized idle state that changes at the end of the wait state
+       is not tested.
+   * - T3
+     - The start of the seven-cycle ``CORE_IDLE`` window was not given, nor
+       whether a write of ``ENABLE`` = 0 with ``ENABLE`` at 0, a refused
+       write or ``hresetn`` starts it. A clear followed at once by a set, or
+       by a ``STATUS`` read, had no defined outcome.
+     - medium
+     - ``CORE_IDLE`` is 0 in the answer cycle of an accepted write that
+       changes ``ENABLE`` from 1 to 0 and in the six cycles after it. A set
+       of ``ENABLE`` whose address phase lies in that answer cycle or the
+       five cycles after gets ERROR. No other write starts the hold-off, and
+       ``hresetn`` ends one (interface, sections Configuration and Outcomes).
+     - Unit test of the register file: ``STATUS`` reads and sets of
+       ``ENABLE`` 0 to 9 cycles behind the answer cycle of a clear, and
+       ``STATUS`` right behind a write of 0 with ``ENABLE`` at 0 and behind
+       a refused clear. Seen to fail with a six-cycle hold-off and with a
+       hold-off that a refused write starts.
+   * - T4
+     - ``CORE_IDLE`` during and after each reset was not given. Worked
+       through the RTL, ``hresetn`` clears ``ENABLE`` and the hold-off
+       counter, so no hold-off follows a bus reset. The receivers decide
+       ready a cycle ahead, so the core can still take a block one ``clk``
+       edge after it sees ``ENABLE`` fall, and its idle register follows an
+       edge later. A ``CTRL`` write in the first cycle after a two-cycle
+       ``hresetn`` samples ``CORE_IDLE`` before that, so a write that sets
+       ``ENABLE`` with a new ``FIRST`` is accepted and the block runs in the
+       new mode.
+     - medium
+     - Interface, section Resets: ``CORE_RESET`` and ``CORE_IDLE`` during
+       and after each reset, and the Reset column read as after both
+       resets. RTL changed: the bus reset loads the hold-off counter, so it
+       starts the same hold-off as a write that clears ``ENABLE``.
+     - Unit test of the register file: a mode change in the first cycle
+       after ``hresetn`` gets ERROR, and is accepted once ``CORE_IDLE``
+       reads 1. A copy of the unit test whose core model drops its idle
+       state two ``clk`` edges after a block taken at the last moment: the
+       write was accepted in 40 of 40 tries on the earlier RTL and refused
+       in 40 of 40 with the change (that copy is not in the tests).
+       ``STATUS`` 0x1 during the core reset and 0x2 after: unit test of the
+       register file and bench run ``resets``.
+   * - T5
+     - The bus outputs were given for data-phase cycles only: not with
+       ``hresetn`` low, not with ``hsel`` 0 or an address phase held by
+       ``hready`` low, and not for a ``CTRL`` write whose wait state or
+       answer cycle meets ``hresetn``.
+     - medium
+     - Interface: (1, 0) outside our data phases and from the first edge at
+       which ``hresetn`` is low. A transfer whose address phase, wait state
+       or answer cycle ends at such an edge is abandoned, ``CTRL`` is 0
+       after the reset even when the answer cycle showed OKAY, and a refused
+       write's ERROR response ends after its first cycle.
+     - Unit test of the register file: (1, 0) outside data phases in every
+       cycle, with ``hready`` = ``hreadyout``, and ``hresetn`` at the end of
+       a ``CTRL`` write's wait state and of its answer cycle. Seen to fail
+       when the verdict register is not reset and when the write wins over
+       the reset. An address phase held by another slave and the cut ERROR
+       response are not tested.
+   * - T6
+     - The outcomes where requests meet had no row for two ``CTRL`` writes
+       back to back, a ``STATUS`` read right behind a ``CTRL`` write, or the
+       core reset arriving during a ``CTRL`` write.
+     - medium
+     - Interface, section Outcomes: rows for these three and for ``hresetn``
+       during a ``CTRL`` write.
+     - Unit test of the register file: a clear and a set back to back, and
+       ``STATUS`` right behind a clear (T3), ``hresetn`` (T5). The core
+       reset during a ``CTRL`` write is not tested.
+   * - T7
+     - "Exactly one" wait state was wrong for a refused ``CTRL`` write,
+       which holds ``hreadyout`` low for two cycles.
+     - low
+     - Interface: one wait state, then OKAY or the two-cycle ERROR response;
+       ``hwdata`` is taken in the wait state.
+     - Unit test of the register file (wait states of every ``CTRL`` write,
+       ``hwdata`` changed after the wait state); bench run ``registers``.
+   * - T8
+     - A byte write to 0x004 matched both the ``CTRL`` write row and the row
+       of transfers refused in the address phase.
+     - low
+     - Interface: the address-phase refusal comes first, with no wait state,
+       (0, 1) then (1, 1).
+     - Unit test of the register file (``CTRL`` writes of every other size
+       and unaligned); bench run ``registers``.
+   * - T9
+     - "No input of the block reaches an output without passing a register"
+       covered every output, left ``hresetn`` out and named no check.
+     - low
+     - Specification, section Register crossing: the claim for
+       ``hreadyout``, ``hresp``, ``hrdata`` and ``irq``, with ``hresetn`` a
+       synchronous reset. No check of ours looks for such a path, and
+       sign-off's timing would only time one against the 220 ps that the
+       AHB budgets leave.
+     - A fan-in query on the register file's RTL, run once: no input in the
+       fan-in of any output. Seen to find ``hwdata`` when ``hresp`` was made
+       to depend on it. No check in the flow.
+   * - T10
+     - The requirements name a 16-by-16 crossbar to the operand and
+       write-back registers. The specification builds 16 sources to 8
+       operand registers and no read-register path to the write-back
+       register, without saying that this departs from them.
+     - medium
+     - Specification, section Operand crossbar: one sentence states the
+       departure, with the reasons given there (no schedule gains a cycle
+       from the write-back half).
+     - Bit-exact comparison of every output beat with the model in every
+       bench run; ``check-crossbar`` on the half that is built.
+   * - T11
+     - The transmitter push, the QR's x0 and HU inputs and the SVD's
+       diagonal take read-register elements outside the crossbar, with no
+       stated stage, select or check.
+     - medium
+     - Specification: a table of the four paths, each one cycle at
+       ``ST_XBAR``, with select and sink. ``check-crossbar`` does not cover
+       them and they have no check of their own. Sign-off's setup and hold
+       timing covers them as single-cycle register paths, as the SDC has no
+       exception on ``clk`` paths.
+     - Sign-off's timing only. Their slack was not taken apart, and
+       ``check-crossbar`` was not extended (open).
+   * - T12
+     - The direct-path paragraph said such a path saves no cycle and then
+       that it could save 16. It also named Rl_ik where the first shift-in
+       of Rl row i hands over Rl_ii.
+     - low
+     - Specification: no cycle in the frames as built, at most 16 of the
+       QR's 1,084 in a frame shortened for el = 0; Rl_ii, which the merge
+       takes from lane 1 of the shift-in whose lowest column is i.
+     - Text. The merge's parameter-loop assertion covers the shift-in's
+       hand-over in every bench run.
+   * - T13
+     - With no write mask, a row write takes every slot of the write-back
+       register, and the specification did not say which micro-operations
+       set ``wb_clear``. An Rc row with stale slots below the diagonal
+       would leave the node.
+     - low
+     - Specification: ``wb_clear`` in each job. The QR's working and W rows
+       keep stale slots in columns that no later step reads.
+     - Bit-exact comparison of output beats. With the clear left out of the
+       QR's factor rows, run ``first`` failed, and of the SVD's shift-in,
+       ``first_last`` (copies of the RTL). With every clear of the merge
+       left out, ``middle`` and ``last_workload`` still passed, so the
+       merge's clears are not covered. No assertion (open, RTL frozen).
+   * - T14
+     - The field table listed ``x_sel`` and ``y_sel`` only, while the text
+       used ``wb_slot``, ``wb_clear`` and ``wb_ext_data``. ``wb_slot``
+       repeats ``x_sel[l][2:0]`` if the stated rule holds.
+     - low
+     - Specification: every field that moves elements, with width and
+       stage. ``wb_slot[l]`` = ``x_sel[l][2:0]`` wherever ``wb_en[l]`` is
+       set, stated as a property of the schedules.
+     - A monitor on a copy of the datapath: 258,269 lane writes in the
+       twelve bench runs, none differs (seen to report every write of run
+       ``middle`` when compared with a wrong slot). No assertion in the RTL,
+       and the field is kept (open).
+   * - T15
+     - "8 lane operand registers" and "512 register bits to 256" hold only
+       at four lanes, while three to five are accepted.
+     - low
+     - Specification: 2 x LANES operand registers and 512 bits to
+       64 x LANES, 8 and 256 at the four lanes built. The merge stops
+       elaboration for any other LANES, and the QR and the SVD assert it.
+     - Elaboration check of the merge, and the assertions of the QR and the
+       SVD in every bench run.
+   * - T16
+     - The bank map gave the merge's reads as ``u_cq`` and a ``u_wb1`` slot,
+       the crossbar text as ``u_wb0`` and ``u_wb1`` words 24 + k and 24 + i.
+     - low
+     - Specification, bank map: the norm pass and the shift-ins read
+       ``u_cq`` and the ``u_wb1`` slot, and the rotations read rows 24 to 31
+       of ``u_wb0`` (port A) and ``u_wb1`` (port B).
+     - The datapath's read-write assertion and the bit-exact comparison,
+       bench runs ``middle`` and ``last_workload``.

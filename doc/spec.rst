@@ -1193,8 +1193,9 @@ exponent, last) against the model's vectors, and ``ERROR``, ``DROPPED``,
    * - Run
      - What it covers
    * - ``last_workload``
-     - last node under sustained input; prints ``group_cycles``, an idle
-       window for power, and one measured merge
+     - last node under sustained input; prints ``group_cycles`` over a window
+       whose every interval lies within 1% of the mean, an idle window for
+       power, and one measured merge
    * - ``middle``
      - middle node with chain factors arriving in every phase of a QR;
        prints the largest ``merge_cycles``
@@ -1210,9 +1211,9 @@ exponent, last) against the model's vectors, and ``ERROR``, ``DROPPED``,
        ``CTRL`` lock, and the wait states of writes
    * - ``enable``
      - ``ENABLE`` cleared in mid-group, flush, ``CORE_IDLE`` and ``DROPPED``
-   * - ``resets`` (two seeds)
+   * - ``resets`` (three runs)
      - each reset alone in mid-traffic and both together at minimum length,
-       from a random start, an access in the first cycle after each reset, a
+       from a random start (two seeds) and from all ones, an access in the first cycle after each reset, a
        core reset during a waiting read, and a reset from idle with the clock
        gates closed
 
@@ -1293,6 +1294,35 @@ the last column says.
        routing layers, every clock gate within 30 um of the ``clk`` pin
      - run P6's placement with ``u_ing0`` turned from ``FN`` to ``N``, and
        run P6's placement as it is (its gates stood 67 to 167 um away)
+   * - power reports
+     - ``power-reports``
+     - the clock network's branches (trunk, each gate's subtree, the SRAM
+       branch, the ``hclk`` tree) add up to its total within 1% in both
+       windows, and every SRAM and register is reached
+     - run P8's activity with the SRAM branch left out (-18.2% in idle)
+   * - cells by unit
+     - ``cells-by-unit``
+     - the synthesized netlist is the one the layout placed, the netlist that
+       keeps the modules matches it cell for cell, and the totals equal the
+       layout's own summaries
+     - a netlist with one inverter resized, a summary with one cell more,
+       and an AND cell made an OR (37 cells unmatched)
+   * - views as the chip reads them
+     - ``check-views``
+     - two LEF abstracts abutted by translation: every ``cout`` pin meets its
+       ``cin`` pin on one layer and track, every north and south pin on the
+       grid, supply pins on M9, every routing layer obstructed; the chain
+       timed from the Liberty views; each view's arcs at the chain, channel
+       and bus ports within 8 ps of sign-off's figure at the same corner,
+       the setup view for setup and the hold view for hold
+     - a LEF with one ``cout`` pin moved a track, one with no M6
+       obstruction, views with one arc moved by 20 ps, the die of 232.74 um
+       (its east node's pins off the M5 tracks)
+   * - stand-alone constraints
+     - ``handoff``
+     - every port's setup and hold slack under the hand-off SDC within 1 ps
+       of the slack under the source SDC, in both modes at SS and FF
+     - the channel inputs' budget moved by 2 ps (266 ports)
 
 We allow 50 ps of skew between the clock ports of two abutted nodes, and the
 chip's top must keep their mean register arrivals within it.
