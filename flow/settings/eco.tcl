@@ -2,9 +2,11 @@
 
 # Ends below these slacks (ps) count as violations and start a repair. The
 # repair aims at the margins behind the clock tree (settings/cts.tcl), or at
-# these targets where they lie higher.
+# these targets where they lie higher. A chip top that times the block flat
+# reads its hold a few ps worse than the block alone does, so every end keeps
+# 10 ps here. The chain inputs came out of routing with 2 ps at FF.
 set eco_setup_target 0
-set eco_hold_target 0
+set eco_hold_target 10
 
 # Trial knob, for exercising the repair on a layout that meets timing: the
 # environment may raise the targets for one run. Without it they stay as above.
