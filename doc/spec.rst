@@ -433,6 +433,81 @@ The bench measures the figures that sign-off bounds: ``group_cycles`` in the
 sustained last-node workload and the largest ``merge_cycles`` of every run.
 
 
+Planned size
+============
+
+The requirements estimated about 50,000 placed cells. The design as built
+has about twice that, and the limits plan 100,000 synthesized cells (the
+sign-off setting ``cells``, which bounds synthesis at 1.5 times the plan).
+The table gives the cells by unit of run P15, from ``make cells-by-unit``:
+after synthesis, and after detailed placement, ahead of the clock tree and
+hold repair. The routed layout of P15 holds 108,080 cells, taps and fillers
+not counted. The 10,180 cells that routing adds to placement are mostly hold
+buffers (8,527) and the clock trees.
+
+.. list-table:: Cells by unit (run P15)
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized
+     - Placed
+     - Share of placed
+   * - Lanes (4, each about 6,090 placed)
+     - 23,642
+     - 24,361
+     - 24.9%
+   * - Rotation-parameter unit
+     - 31,833
+     - 32,362
+     - 33.1%
+   * - Coefficient files
+     - 5,769
+     - 6,055
+     - 6.2%
+   * - Crossbar, write-back register, reduction tree, read ports, stage
+       delay lines
+     - 8,194
+     - 9,299
+     - 9.5%
+   * - Jobs and sequencer
+     - 8,575
+     - 8,910
+     - 9.1%
+   * - Ingest buffer, chain receiver and transmitter, AHB registers, reset
+       synchronizers
+     - 11,005
+     - 11,563
+     - 11.8%
+   * - SRAM wrappers
+     - 843
+     - 859
+     - 0.9%
+   * - Top level
+     - 2,590
+     - 3,500
+     - 3.6%
+   * - Scan-enable buffers
+     - 0
+     - 991
+     - 1.0%
+   * - Total
+     - 92,451
+     - 97,900
+     - 100%
+
+The rotation-parameter unit is the largest, because it is fully pipelined
+and accepts one operation every cycle, so each multiply and reciprocal
+square root of its operations has hardware of its own (section
+Rotation-parameter unit).
+
+LANES stays 4. One lane is 6.2% of the placed cells, so a lane less would
+save about 6% of the block. At 3 lanes the cycle budget (section Cycle
+budget) estimates the merge with its wait at 620 of its 640 cycles, which
+leaves 3% for an estimate that has not been built, and the QR and SVD
+schedules would have to be rewritten for it. A fifth lane adds 6% and buys
+nothing that a limit asks for, since the last node already runs a group in
+4,040 of its 6,144 cycles.
+
 Datapath and micro-operations
 =============================
 
