@@ -3,28 +3,31 @@ dalby-svd integration notes
 =============================
 
 dalby-svd is a hard block that the precoder chip places eight times, in one
-chain from west to east. Each node takes its channel block on the north edge,
-the factor of its western neighbour on the west edge, and sends its own
+chain from west to east. Each node takes its channel block on the north edge
+and the factor of its western neighbour on the west edge. It sends its own
 factor, or in the last node the SVD result, on the east edge. The bus, the
 clocks, the resets and the test pins are on the south edge, and the supply
 pins on M9. These notes give what the chip's top must provide for it.
 
-Figures measured on a layout name their run. The others come from the
-specification (dalby-svd specification) and the interface document
-(dalby-svd interface). The SRAM has a typical timing view only, timed with
-twice the cells' derate at every corner, and its power is the stated 3 mW per
-macro, so every figure through an SRAM or of its power is an estimate.
+The final layout of the block is run P15, and run P16 is its whole sign-off.
+Every figure measured on a layout or in sign-off names its run. The other
+figures come from the specification (dalby-svd specification) and the
+interface document (dalby-svd interface). The SRAM has a typical timing view
+only, and its power is the stated 3 mW per macro, so some figures are
+estimates. Section Estimates lists them.
 
 Placement and abutment
 ======================
 
-The block is 232.74 um square (run P8). The eight nodes stand in one row in
-orientation R0, each moved along x from its western neighbour, so that the
-east edge of node k meets the west edge of node k+1. The layout supports
-nothing else. The LEF abstract declares no symmetry, and a mirrored copy
-would put its chain pins on the wrong edge or at other heights.
+The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (run P15).
+That is the area frozen with the RTL (54,168 um2) in an outline whose width
+suits the chip's grid (section Grid). The eight nodes stand in one row in
+orientation R0, each 233.28 um east of its western neighbour, so that the east
+edge of node k meets the west edge of node k+1 with no gap. The layout
+supports nothing else. The LEF abstract declares no symmetry, and a mirrored
+copy would put its chain pins on the wrong edge or at other heights.
 
-.. list-table:: Pins by edge (run P8)
+.. list-table:: Pins by edge (LEF abstract of run P15)
    :header-rows: 1
 
    * - Edge
@@ -45,94 +48,100 @@ would put its chain pins on the wrong edge or at other heights.
      - ``ch_tdata[255:0]``, ``ch_tvalid``, ``ch_tlast``, ``ch_tuser[7:0]`` in,
        ``ch_tready`` out
      - M5
-     - x 54.732 to 100.332
+     - x 60.204 to 103.308
    * - south
      - AHB-Lite slave and ``irq``
      - M5
-     - x 58.188 to 173.580
+     - x 58.380 to 173.964
    * - south
      - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - M5
-     - x 116.364, 116.748, 79.500, 80.460
+     - x 116.652, 117.036, 74.700, 76.524
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - M5
-     - x 71.724, 174.540, 173.676 to 174.444, 130.956 to 131.916
+     - x 72.108, 174.924, 174.060 to 174.828, 126.732 to 127.884
    * - top
      - ``VDD``, ``VSS``
      - M9
      - section Power
 
 Every signal pin is a 24 nm wide rectangle that reaches 84 nm in from its
-edge, on a track of its layer. The chain pins stand two M4 tracks (96 nm)
-apart, centred on the bottom SRAM of each column. From the bottom up,
-``cin_data[0]`` is at y = 12.636 um and
-``cin_data[255]`` at 37.116 um, followed by ``cin_valid`` (37.212),
-``cin_last`` (37.308), ``cin_tag[0]`` to ``cin_tag[7]`` (37.404 to 38.076),
-``cin_exp[0]`` to ``cin_exp[3]`` (38.172 to 38.460) and ``cin_ready``
-(38.556). The east edge repeats every height, with each ``cout_*`` output of
-node k opposite the ``cin_*`` input of the same name and bit of node k+1,
-and ``cout_ready`` opposite ``cin_ready``. In run P8 all 271 pairs stand at
-the same height on the same layer, so the two pins of a pair touch at the
-common edge and the chain needs no wiring between abutted nodes.
+edge, centred on a track of its layer. The chain pins stand two M4 tracks (96
+nm) apart, centred on the bottom SRAM of each column. From the bottom up,
+``cin_data[0]`` is at y = 12.636 um and ``cin_data[255]`` at 37.116 um,
+followed by ``cin_valid`` (37.212), ``cin_last`` (37.308), ``cin_tag[0]`` to
+``cin_tag[7]`` (37.404 to 38.076), ``cin_exp[0]`` to ``cin_exp[3]`` (38.172 to
+38.460) and ``cin_ready`` (38.556). The east edge repeats every height, with
+each ``cout_*`` output of node k opposite the ``cin_*`` input of the same name
+and bit of node k+1, and ``cout_ready`` opposite ``cin_ready``. In the
+abstract of run P15 all 271 pairs stand at the same height on the same layer,
+so the two pins of a pair touch at the common edge and the chain needs no
+wiring between abutted nodes.
 
 The first node's west edge and the last node's east edge face the chip. With
-``CTRL.FIRST`` set, the first node holds ``cin_ready`` at 0, but its
-``cin_*`` inputs must still be driven, with ``cin_valid`` at 0. The last
-node's ``cout_*`` carry the SVD result to a receiver of the chip, which
-drives ``cout_ready``. The block was timed with 600 ps of each clock cycle
-outside every chain port (specification, section Constraints and
-floorplan), so a chip register on either end of the chain has that much,
-counted from the clock's mean arrival at the block's registers.
+``CTRL.FIRST`` set, the first node holds ``cin_ready`` at 0, but its ``cin_*``
+inputs must still be driven, with ``cin_valid`` at 0. The last node's
+``cout_*`` carry the SVD result to a receiver of the chip, which drives
+``cout_ready``. The block was timed with 600 ps of each clock cycle outside
+every chain port (specification, section Constraints and floorplan). A chip
+register on either end of the chain has that much, counted from the clock's
+mean arrival at the block's registers.
 
 Grid
 ----
 
-The north and south pins and the supply pins lie on vertical layers, and a
-copy moved by a whole number of tracks keeps them on the chip's grid. The die
-width of run P8 is a whole number of tracks of M1 and M3 and of placement
-sites, but not of M5, M7 or M9.
+The north and south pins and the supply pins lie on vertical layers. A copy
+moved east keeps them on the chip's grid only if the move is a whole number of
+tracks of each of those layers. The die width of run P15 is a whole number of
+tracks of every vertical layer and of placement sites, counted with the
+platform's track pitches:
 
-.. list-table:: Die width in tracks (run P8)
+.. list-table:: Die width in tracks (run P15)
    :header-rows: 1
 
    * - Layer
      - Track pitch (nm)
-     - Tracks in 232.74 um
+     - Tracks in 233.28 um
    * - M1, M3
      - 36
-     - 6,465
+     - 6,480
    * - M5
      - 48
-     - 4,848.75
+     - 4,860
    * - M7
      - 64
-     - 3,636.56
+     - 3,645
    * - M9
      - 80
-     - 2,909.25
+     - 2,916
    * - sites
      - 54
-     - 4,310
+     - 4,320
 
-Abutted at 232.74 um, the M5 pins of node k lie (36k mod 48) nm east of the
-M5 tracks of node 0, so six of the eight nodes have their channel, bus,
-clock, reset and scan pins off the grid. The supply pins move by (20k mod 80)
-nm against the M9 tracks. The least node pitch above the die width that is a
-whole number of tracks of every vertical layer and of sites is 233.28 um
-(27 times 8.64 um). At that pitch neighbours stand 0.54 um apart, and each
-chain pair needs an M4 wire of that length at its own height.
+The least length that is a whole number of tracks of every layer and of sites,
+in x and in y, is 8.64 um, and the die width is 27 times that. Node 0 must be
+placed with its origin a whole multiple of 8.64 um from the chip's origin in
+both directions, on a chip whose tracks follow the platform's pitches and
+offsets from that origin. Every signal pin of every node then lies on the
+chip's tracks. In the abstract and the layout of run P15, the 378 M5 pins of
+the north and south edges lie on the M5 tracks of node 0 for each of the eight
+nodes, and the 542 chain pins lie on the M4 tracks. The supply straps are not
+centred on M9 tracks (``VDD`` 24 nm and ``VSS`` 64 nm off them), but their
+offset is the same in every node, and the chip's vias may land anywhere on
+their 1.6 um width. The die is 232.2 um high, 860 row heights, which does
+not matter for the abutment, because the nodes stand side by side in x only.
 
-The LEF abstract obstructs M1 to M9 over the whole block, so chip wiring
-crosses a node only above M9. The channel buses come across the die from the
-channel estimator and reach each node's north edge from the north, with
-550 ps of the cycle outside the block (specification, section Constraints
-and floorplan).
+The LEF abstract of run P15 obstructs every layer from M1 to M9 over the whole
+block, so chip wiring crosses a node only above M9. The channel buses come
+across the die from the channel estimator and reach each node's north edge
+from the north, with 550 ps of the cycle outside the block (specification,
+section Constraints and floorplan).
 
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay of run P8, extracted wires)
+.. list-table:: Clocks (insertion delay of run P15, extracted wires)
    :header-rows: 1
 
    * - Pin
@@ -145,42 +154,81 @@ Clocks
      - 1.0 GHz
      - 100 MHz
      - 15,924
-     - 372.0 (362.2 to 383.4)
-     - 204.4 (197.1 to 213.6)
+     - 401.6 (392.1 to 412.5)
+     - 218.2 (211.8 to 225.3)
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
-     - 85
-     - 88.3 (87.6 to 89.0)
-     - 47.0 (46.5 to 47.9)
+     - 90
+     - 88.4 (88.0 to 88.9)
+     - 47.5 (46.9 to 47.9)
 
-The insertion delay runs from the clock pin to the registers' clock pins,
-as a mean with the earliest and the latest register in parentheses. The SDC
-defines both clocks at their pins, and every port budget counts from the
-mean arrival at the block's registers, so the chip adds the insertion delay
-to the block's side of every port path. Every input, the clock pins among
-them, was timed as driven by a ``BUFx4_ASAP7_75t_R``, and every output with a
-5 fF load.
+The insertion delay runs from the clock pin to the registers' clock pins, as a
+mean with the earliest and the latest register in parentheses. It was measured
+by ``make check-skew`` (``scripts/check_clock_skew.tcl``) on the routed
+layout's extracted wires.
 
-Two abutted nodes share one ``clk`` cycle between a ``cout`` flip-flop of
-one and the ``cin`` flip-flop of the next. The chain budget allows 50 ps of
-skew between them (specification, section Checks of our own). Clock to
-``cout`` plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and
-clock to ``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. In run
-P8 the worst pair takes 523.2 ps at SS, 396.8 ps inside the limit, and keeps
-134.6 ps for hold at FF, 74.6 ps over the need. The chip's tree must
-therefore bring ``clk`` to the clock pins of neighbouring nodes within 50 ps
-of each other at every corner. Every node has the same tree, so that is
-also the bound on their mean register arrivals.
+The source constraints (``constraints/``) count every port budget from the
+mean clock arrival at the block's registers, which they find through a
+procedure of the sign-off installation. The chip reads the stand-alone SDC of
+the hand-off instead, which needs nothing from that installation. It was
+written after the clock tree was built, one file for each mode and corner,
+with every port delay as a number against the clock pin. That number is the
+budget plus the clock's arrival at the register nearest the mean, as the
+source constraints time it. The late arrival is added to a ``-max`` input
+delay and the early one to a ``-min`` input delay, and an output delay
+subtracts them. The arrivals in the files of run P15 are these.
 
-The SRAM clock pins take a branch of their own from the ``clk`` pin, which
-runs ahead of the register tree, because the SRAM's clock to output is the
-same at every corner in its typical view while the tree slows at SS. The
-window is 100 to 150 ps ahead of the registers' mean at SS and at least 45 ps
-at FF (specification, section Clock trees and routing). Run P8 measured 123.5
-to 139.7 ps at SS and 46.8 to 66.1 ps at FF, the least at ``u_cq`` at both
-corners. These leads rest on the typical view and are estimates. Both branches
-start at the ``clk`` pin, so the chip's clock arrival does not move them.
+.. list-table:: Clock arrival behind the hand-off SDC (run P15, ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS, late
+     - SS, early
+     - FF, late
+     - FF, early
+   * - ``clk``
+     - 437.8
+     - 369.9
+     - 237.9
+     - 203.0
+   * - ``hclk``
+     - 96.2
+     - 79.6
+     - 51.5
+     - 43.1
+
+Every input, the clock pins among them, is timed as driven by a
+``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load. The hand-off SDC
+keeps those lines. On the routed layout of run P15, the setup and hold slack
+of every port under the hand-off SDC came within 0.001 ps of its slack under
+the source SDC, in both modes at SS and FF (``make handoff``, which fails
+beyond 1 ps).
+
+Two abutted nodes share one ``clk`` cycle between a ``cout`` flip-flop of one
+and the ``cin`` flip-flop of the next. The chain budget allows 50 ps of skew
+between them (specification, section Checks of our own). Clock to ``cout``
+plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and clock to
+``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. Timed from the
+hand-off views of run P15 by ``check-views``, with each output loaded by its
+own pin and its partner's, the worst pair (``cout_data[34]``) takes 505.5 ps
+at SS, 414.5 ps inside the limit, and the least hold figure at FF is 106.2 ps,
+46.2 ps over the need. ``check-chain``, which loads each output with its
+partner's pin alone, gave 489.3 ps and 117.4 ps on the same layout. The chip's
+tree must therefore bring ``clk`` to the clock pins of neighbouring nodes
+within 50 ps of each other at every corner. Every node has the same tree, so
+that is also the bound on their mean register arrivals.
+
+The SRAM clock pins take a branch of their own from the ``clk`` pin, with a
+repeater every 50 um on M6 and M7 since run P13. It runs ahead of the register
+tree, because the SRAM's clock to output is the same at every corner in its
+typical view while the tree slows at SS. The window is 100 to 150 ps ahead of
+the registers' mean at SS and at least 45 ps at FF (specification, section
+Clock trees and routing). Run P15 measured leads of 126.4 to 140.9 ps at SS
+and 55.2 to 69.9 ps at FF (``check-sram-clock``), the least at ``u_ing0`` at
+both corners. The closest to a bound is ``u_ing1`` at SS, 9.1 ps under 150 ps.
+These leads rest on the typical view and are estimates. Both branches start at
+the ``clk`` pin, so the chip's clock arrival does not move them.
 
 Resets
 ======
@@ -206,63 +254,103 @@ reset is low. Every clock gate is forced open while its domain is in reset.
    * - ``hresetn``, active low
      - synchronous to ``hclk``, with no synchronizer
      - 2 ``hclk`` cycles
-     - the bus registers and the bus side of every crossing
+     - the bus registers and the bus side of every crossing, and it starts
+       the ``CORE_IDLE`` hold-off
      - the core, which sees ``ENABLE`` fall and stops as when software
        clears it
 
 ``rst_n`` is sampled, so the core enters reset two ``clk`` edges after it
 falls and leaves two edges after it rises. It is timed to the synchronizers
-within one ``clk`` period, with no hold check, and may come from any clock.
-While the core is in reset, ``ch_tready``, ``cin_ready`` and ``cout_valid``
-are 0 and ``STATUS.CORE_RESET`` reads 1. A read of ``GROUPS``, ``DROPPED`` or
-``LAST_SENT`` in that time ends with ERROR, and no such read is sent to the
-core within five ``hclk`` cycles of either reset. The bus slave serves an
-access in the first ``hclk`` cycle after ``hresetn`` rises.
+within one ``clk`` period from the clock pin's edge, with no hold check, and
+may come from any clock. While the core is in reset, ``ch_tready``,
+``cin_ready`` and ``cout_valid`` are 0 and ``STATUS.CORE_RESET`` reads 1. A
+read of ``GROUPS``, ``DROPPED`` or ``LAST_SENT`` in that time ends with ERROR,
+and no such read is sent to the core within five ``hclk`` cycles of either
+reset. The bus slave serves an access in the first ``hclk`` cycle after
+``hresetn`` rises.
+
+A bus reset clears ``ENABLE`` as an accepted write of 0 would, and starts the
+same hold-off. ``CORE_IDLE`` reads 0 in the first cycles after ``hresetn``
+rises, so that a block the core took just before it saw ``ENABLE`` fall shows
+before software can change the node's role. A write that sets ``ENABLE`` or
+changes ``FIRST`` or ``LAST`` in those cycles gets ERROR. Software waits for
+``CORE_IDLE`` after a bus reset, as it does after clearing ``ENABLE``
+(interface document, sections Configuration and Resets).
 
 The documents require no order between the two resets. Each may be asserted
-alone, in mid-traffic, or both together, and the testbench covers all three
-at the minimum lengths (specification, section Verification). A node reset
-alone drops the stale factors of its neighbours by their tags and falls back
-into step after as many groups as it lost (interface document, section Tags),
-so its neighbours need no reset. At power-up both resets are held low, with
-both clocks running, for at least their minimum lengths.
+alone, in mid-traffic, or both together, and the testbench covers all three at
+the minimum lengths (specification, section Verification). A node reset alone
+drops the stale factors of its neighbours by their tags and falls back into
+step after as many groups as it lost (interface document, section Tags), so
+its neighbours need no reset. At power-up both resets are held low, with both
+clocks running, for at least their minimum lengths.
 
 Power
 =====
 
-The supply pins are on M9 only (run P8). Each net has 11 straps, 1.6 um
-wide, that run from y = 2.151 to 230.589 um, across every row, and repeat
-every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n um and the
-``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each ``VDD``
-strap stands 5.4 um east of a ``VSS`` strap. M8 and M9 carry only the
-block's supply, and signals stay on M2 to M7. The chip's grid reaches the
-pins from the layer above M9, with straps that cross all 22 of them.
+The supply pins are on M9 only (LEF abstract of run P15). Each net has 11
+straps, 1.6 um wide, that run from y = 2.151 to 230.049 um, across every row,
+and repeat every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n
+um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
+``VDD`` strap stands 5.4 um east of a ``VSS`` strap. The die width is 2,916 M9
+tracks, so the straps of every node stand at the same place against the chip's
+M9 tracks. The pitch does not carry on across a common edge, where the last
+``VSS`` strap of one node stands 17.28 um from the first of the next. M8 and
+M9 carry only the block's supply. In the routed layout of run P15 signal wires
+run on M2 to M7, with M1 for pin access only. The chip's grid reaches the pins
+from the layer above M9, with straps that cross all 22 of them.
 
 The requirements allow a static drop of 2% per rail, and the drops of the
-levels add. Sign-off measured 0.82% (5.8 mV) inside the block in run P9,
-the sign-off of the layout of run P8, fed at the M9 pins with each SRAM at
-its stated 3 mW, so the figure is an estimate. The chip's grid must therefore
-hold the drop from its supply to every node's M9 pins within the remaining
-1.18% of the supply (about 8.3 mV) on each rail, with all eight nodes at full
-load. Sign-off put a node's full-load power at 64.3 mW at TT in run P9, of
-which 35.0 mW is the SRAMs' (an estimate from their typical view) and
-6.0 mW the clock. Idle standard-cell power, with no channel data, a quiet
-chain and a still bus, is 2.48 mW against 33.42 mW at full load at TT
-(7.4%, run P8). The SRAM clocks are never gated, so the SRAMs' own idle
-power comes on top.
+levels add. Sign-off run P16 measured 0.77% (5.42 mV) on ``VDD`` and 0.82%
+(5.71 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins
+with each SRAM at its stated 3 mW, so the figures are estimates. The chip's
+grid must therefore hold the drop from its supply to every node's M9 pins
+within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.18% (8.3 mV) on ``VSS``,
+with all eight nodes at full load.
+
+Sign-off run P16 put a node's full-load power at 64.4 mW at TT, in the
+testbench's ``last_workload`` run, of which 35.0 mW is the SRAMs' (an
+estimate) and 6.0 mW the clock. Eight nodes at full load therefore draw about
+515 mW. Our power reports of run P15, which the hand-off carries with their
+activity, split the standard cells' power between full load and idle (no
+channel data, a quiet chain and a still bus):
+
+.. list-table:: Power at TT (run P15, mW)
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - Their clock network
+     - SRAMs at 3 mW each
+     - Total
+   * - full load
+     - 33.62
+     - 6.84
+     - 18.0
+     - 51.6
+   * - idle
+     - 2.45
+     - 1.06
+     - 18.0
+     - 20.5
+
+Idle standard-cell power is 7.3% of that at full load. The SRAM clocks are
+never gated, so the SRAMs draw power in idle as well. Their Liberty model
+charges 16.9 mW of clock and leakage power in both windows, and the stated 3
+mW each, which the totals take, is an upper bound in idle.
 
 Scan
 ====
 
 The block is fully scanned. Every flip-flop is a scan flip-flop with a
-synchronous reset, and nine chains are stitched in the layout
-(specification, section Clocks, resets and modes). In scan shift
-``scan_en`` and ``test_mode`` are 1 and both clock pins run at 100 MHz. The
-shift mode's SDC gives every port 20% of the 10 ns cycle outside the block.
-In functional use both test pins are held at 0. ``test_mode`` is not read
-inside the block, because every clock gate's test enable is ``scan_en``.
+synchronous reset, and nine chains are stitched in the layout (specification,
+section Clocks, resets and modes). In scan shift ``scan_en`` and ``test_mode``
+are 1 and both clock pins run at 100 MHz. The shift mode's SDC gives every
+port 20% of the 10 ns cycle outside the block. In functional use both test
+pins are held at 0. ``test_mode`` is not read inside the block, because every
+clock gate's test enable is ``scan_en``.
 
-.. list-table:: Scan chains (run P8)
+.. list-table:: Scan chains (run P15)
    :header-rows: 1
 
    * - Chains
@@ -279,42 +367,43 @@ inside the block, because every clock gate's test enable is ``scan_en``.
      - yes
    * - 8
      - ``hclk``
-     - 85
-     - yes
+     - 90
+     - no
 
 The scan flip-flops have an inverted output only, so a chain with an odd
 number of inversions returns the complement of what was shifted in. Our scan
-shift check traced every chain in the routed netlist of run P8, shifted a
-pseudo-random pattern through each, and compared every bit after the
-chain's length. No chain crosses between ``clk`` and ``hclk``, so there is no
-lockup latch, and the tester may shift the two groups without a fixed phase
-between their clocks.
+shift check (``check-scan``) traced every chain in the routed netlist of run
+P15, shifted a pseudo-random pattern through each, and compared every bit
+after the chain's length with no error. No chain crosses between ``clk`` and
+``hclk``, so there is no lockup latch, and the tester may shift the two groups
+without a fixed phase between their clocks. Shift timing reads the functional
+Liberty views with the shift SDC (section Hand-off views).
 
 Programming
 ===========
 
 Each node has its own AHB-Lite slave on ``hclk``, decoding ``haddr[11:0]``
-(interface document, section AHB-Lite register file). A node is brought up
-as follows.
+(interface document, section AHB-Lite register file). A node is brought up as
+follows.
 
 1. Release ``rst_n`` and ``hresetn`` after their minimum lengths, as in
    section Resets.
 2. Read ``STATUS`` until ``CORE_RESET`` is 0 and ``CORE_IDLE`` is 1.
    ``STATUS`` resets to 0x1.
 3. Write ``CTRL`` with the node's role and ``ENABLE`` at 0. The first node
-   sets ``FIRST``, the last node ``LAST``, and the nodes between set
-   neither. A chain of one node sets both.
+   sets ``FIRST``, the last node ``LAST``, and the nodes between set neither.
+   A chain of one node sets both.
 4. Write ``IRQ_ENABLE`` with the error kinds that should raise ``irq``.
 5. Write ``CTRL`` with ``ENABLE`` set and the same role bits.
-6. Stream the channel blocks. ``GROUPS``, ``DROPPED`` and ``LAST_SENT``
-   follow the traffic, and a 1 written to an ``ERROR`` bit clears it.
+6. Stream the channel blocks. ``GROUPS``, ``DROPPED`` and ``LAST_SENT`` follow
+   the traffic, and a 1 written to an ``ERROR`` bit clears it.
 
 To change a role, clear ``ENABLE``, which is always accepted, and wait for
-``CORE_IDLE``. It reads 0 for at least seven ``hclk`` cycles after that
-write, until the core has finished or dropped every group it holds. Then
-write the new role and set ``ENABLE`` again. A write that changes ``FIRST``
-or ``LAST`` while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or sets ``ENABLE``
-while ``CORE_IDLE`` is 0, gets ERROR and changes nothing.
+``CORE_IDLE``. It reads 0 for at least seven ``hclk`` cycles after that write,
+until the core has finished or dropped every group it holds. Then write the
+new role and set ``ENABLE`` again. A write that changes ``FIRST`` or ``LAST``
+while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or sets ``ENABLE`` while
+``CORE_IDLE`` is 0, gets ERROR and changes nothing.
 
 .. list-table:: Bus timing (interface document, section AHB-Lite register file)
    :header-rows: 1
@@ -341,69 +430,135 @@ while ``CORE_IDLE`` is 0, gets ERROR and changes nothing.
      - OKAY, or ERROR if a core reset arrives
 
 Only word transfers to word-aligned addresses are accepted. The answer to a
-``CTRL`` write depends on ``hwdata``, which arrives in the data phase, so
-that write takes one wait state. ``hwdata`` must be held through it, and only
-its value in the first data-phase cycle is used. ``hreadyout``, ``hresp``,
-``hrdata`` and ``irq`` come from registers through gates only, so no input
-of the block reaches a bus output without a register, and the fabric may
-merge ``hreadyout`` into ``hready``. The bus ports have 1,125 ps of the
-2,500 ps cycle outside the block. ``irq`` is a level, active high, while any
-``ERROR`` bit is set together with its enable.
+``CTRL`` write depends on ``hwdata``, which arrives in the data phase, so the
+register file takes ``hwdata[2:0]`` at the end of one wait state and answers
+in the next cycle. ``hwdata`` must be valid in that wait state, the first
+data-phase cycle, and only its value there is used. ``hreadyout``, ``hresp``,
+``hrdata`` and ``irq`` come from registers through gates only, so no input of
+the block reaches a bus output without a register, and the fabric may merge
+``hreadyout`` into ``hready``. The bus ports have 1,125 ps of the 2,500 ps
+cycle outside the block. ``irq`` is a level, active high, while any ``ERROR``
+bit is set together with its enable.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views of one routed layout.
+``make handoff`` collects the views of one routed layout into one folder, with
+a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
+script and target that made it, together with the checkout and the run.
 
-.. list-table::
+.. list-table:: Hand-off of run P15
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
      - Corners
    * - GDS
+     - ``dalby_svd.gds``
      - the routed layout with the standard cells' layouts merged, and the
        SRAM cell ``fakeram7_64x256`` left empty as a black box, because the
        kit has no layout for it
      - none
    * - LEF abstract
-     - outline, pins, obstructions over M1 to M9
+     - ``dalby_svd.lef``
+     - outline, pins, supply pins, obstructions over M1 to M9
      - none
-   * - Netlist
+   * - netlist
+     - ``dalby_svd.v``
      - routed gate-level Verilog, with the scan chains
      - none
    * - SPEF
-     - parasitics of the routed layout from the kit's one set of extraction
-       rules
-     - read at SS and at FF
-   * - Liberty
-     - the block's timing model, written on extracted wires
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``dalby_svd_ss.spef``, ``dalby_svd_ff.spef``
+     - parasitics of the routed layout, extracted as sign-off extracts them
+       from the kit's one set of rules, so the two files differ in their date
+       line only
+     - SS, FF
+   * - Liberty, setup
+     - ``dalby_svd_func_ss.lib``, ``dalby_svd_func_ff.lib``
+     - the block's timing model with the late clock-to-output delays, for
+       setup and every late path
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+   * - Liberty, hold
+     - ``dalby_svd_func_ss_early.lib``, ``dalby_svd_func_ff_early.lib``
+     - the same model with the early clock-to-output delays, for hold and
+       every early path
+     - SS, FF
    * - SDC
-     - the block's constraints
-     - modes ``func`` and ``shift``
+     - ``dalby_svd_func_ss.sdc``, ``dalby_svd_func_ff.sdc``,
+       ``dalby_svd_shift_ss.sdc``, ``dalby_svd_shift_ff.sdc``
+     - stand-alone constraints of modes ``func`` and ``shift``, with the port
+       delays as numbers against the clock pins (section Clocks)
+     - SS, FF
+   * - power reports
+     - ``power/power_full_load.txt``, ``power/power_idle.txt``,
+       ``power/windows.txt``, ``power/workload.saif``, ``power/idle.saif``
+     - idle and full-load power with the clock network by branch, the two
+       windows of the testbench's ``last_workload`` run, and the gate-level
+       activity of each
+     - TT
+   * - reference
+     - ``reference/model/``, ``reference/tests/cases/``
+     - the bit-exact reference model and its vectors
+     - none
 
-The idle and full-load power reports, with the activity of the testbench's
-``last_workload`` run that produced them, come from the idle power check, and
-the reference model and its vectors stand in ``model/`` and
-``tests/cases/``. ``make handoff`` does not collect them.
+Each Liberty view was written by OpenROAD in a timer run with one corner
+loaded, from the hand-off SDC of that corner without its driving cells, port
+delays, loads and derates. A driving cell would count into every arc. The
+views carry no derate, so the chip applies its own on-chip variation to the
+block's arcs. The timer writes only the late clock-to-output delay of each
+output, so the hold view is the setup view with every clock-to-output table
+moved earlier by the difference between the early and the late arrival that
+the same run measured at that output. The setup and hold checks at the inputs
+are the same in both views.
 
-What the chip should know about the views, as measured on those of run P8:
+What the chip should know about the views, as measured on those of run P15:
 
-* No port's path passes through an SRAM, because every port input goes
-  straight into a register and every output comes from one, through gates at
-  most. The port arcs therefore do not rest on the typical view. The SRAM
-  clock leads, the paths from the SRAMs to the read registers, the SRAMs'
-  power and the IR drop do, and are estimates.
-* Each output has one clock-to-output table a corner, with no separate
-  minimum table, so the chip times hold on the same arcs as setup.
-* ``VDD`` and ``VSS`` appear in the Liberty views as plain input pins with no
-  arcs, and in the LEF abstract as the supply pins.
-* The views of run P8 hold six combinational arcs, from ``hwdata[2:0]`` to
-  ``hreadyout`` and ``hresp``. That layout was built from RTL 367fbd5, in
-  which a ``CTRL`` write was answered in its first data-phase cycle. The
-  present register file registers that decision, as section Programming
-  describes.
-* Both SDC files take the mean register arrival of each clock through a
-  procedure of the sign-off installation. A chip flow without it has to set
-  those port delays from the insertion delays in section Clocks.
+* Every arc of the views is a setup or hold check at an input, a
+  clock-to-output arc from ``clk`` or ``hclk``, or the clock tree's own delay
+  at those two pins. There is no combinational arc.
+* The hold views move the 632 clock-to-output tables of each corner earlier
+  than the setup views, by 8.5 to 273.3 ps at SS and 4.1 to 131.9 ps at FF,
+  the most at ``hresp``. A chip that times hold on the setup views takes a
+  late arrival for an early one.
+* ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage (0.63 V
+  and 0.77 V) and 0 V, and every signal pin names them as its related
+  supplies. In the LEF abstract they are the M9 supply pins.
+* Shift mode needs no view of its own. Views written in the same way from the
+  shift SDC had the same 920 pins and 4,476 tables as the functional ones,
+  with no value more than 0.01 ps apart, so shift timing reads the functional
+  views with the shift SDC.
+* ``check-views`` reads the views as the chip's top does, and passed on those
+  of run P15 against the timing of sign-off run P16. It placed two LEF
+  abstracts side by side and found every ``cout`` pin on its ``cin`` pin,
+  every north and south pin of the east node on the M5 tracks, the supply pins
+  on M9 and every routing layer obstructed. It timed the chain between the two
+  nodes from the views (section Clocks), and compared the arcs at the chain,
+  channel and bus ports with sign-off's timing at the same corner, the setup
+  views for setup and the hold views for hold. Every compared arc agrees with
+  sign-off within 6.0 ps at SS and 3.3 ps at FF, except the setup of the bus
+  inputs, where the setup views ask for up to 143.9 ps more than sign-off
+  (``hwdata`` at SS), which errs on the safe side. Another 31 checks at
+  ``haddr``, ``hready``, ``hsel``, ``hsize`` and ``htrans[1]`` had no sign-off
+  path to compare with.
+
+Estimates
+=========
+
+The SRAM ``fakeram7_64x256`` has a typical timing view only, which every
+corner reads with twice the cells' derate. Its Liberty model charges the clock
+pin and leakage but holds no read or write energy, so the block's power takes
+the stated 3 mW per macro at full access rate instead. The following figures
+rest on these and are estimates:
+
+* the SRAM clock leads in section Clocks
+* the paths from the SRAMs to their read registers, which sign-off times on
+  that view
+* the SRAMs' share of the block's power, and every power total that includes
+  it (section Power)
+* the static IR drop, which sign-off computes with each SRAM at 3 mW
+
+No port's path passes through an SRAM, because every port input goes straight
+into a register and every output comes from one, through gates at most. The
+port arcs of the Liberty views, the port budgets and the chain figures
+therefore do not rest on the typical view.
