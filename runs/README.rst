@@ -142,3 +142,91 @@ is in the file named in the last column.
      - 0 judged markers
      - 16,045
      - ``p10_make_signoff_clean_checkout.rst``
+   * - P11
+     - 9a0dd00
+     - routed, GDS; SRAM lead at FF 44.4 ps, under its bound
+     - 108,722
+     - +14.6 (flow's extraction)
+     - 0
+     - +11.2 at FF
+     - 0
+     - 0 router markers
+     - 15,882
+     - ``p11_outline_and_bus_timing.rst``
+   * - P12
+     - 9a0dd00
+     - whole sign-off of P11: SIGNOFF PASS
+     - 108,722
+     - +22.9 (sign-off)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0 judged markers
+     - 15,882
+     - ``p11_outline_and_bus_timing.rst``
+   * - P13
+     - 9a0dd00
+     - routed, GDS; SRAM leads inside the window (build not kept)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``p13_sram_branch_repeaters.rst``
+   * - P14
+     - 7443fcf
+     - global route, stopped: rst_n path at -28.4 ps
+     - not kept
+     - -28.4 (global route)
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not kept
+     - ``p13_sram_branch_repeaters.rst``
+   * - P15
+     - 7443fcf
+     - routed, GDS, ECO with nothing to repair
+     - 108,080
+     - +15.1 (flow's extraction)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0 router markers
+     - 15,854
+     - ``p15_final_layout_and_hold_margin.rst``
+   * - P16
+     - 7443fcf
+     - whole sign-off of P15 from a clean clone of f6289d7: SIGNOFF PASS
+     - 108,080
+     - +28.1 (sign-off)
+     - 0
+     - +2.2 at FF
+     - 0
+     - 0 judged markers
+     - 15,854
+     - ``p15_final_layout_and_hold_margin.rst``
+   * - P17
+     - 7443fcf
+     - routed, GDS, ECO repairing hold under 10 ps
+     - 110,134
+     - +15.0 (flow's extraction)
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0 router markers
+     - 16,013
+     - ``p15_final_layout_and_hold_margin.rst``
+   * - P18
+     - 7443fcf
+     - whole sign-off of P17 from a clean clone of 1dd7c05, recorded: SIGNOFF PASS
+     - 110,134
+     - +28.1 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 judged markers
+     - 16,013
+     - ``p15_final_layout_and_hold_margin.rst``
