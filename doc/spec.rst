@@ -1238,8 +1238,10 @@ build, so each stops its whole branch of the tree. The register trees of
 slew at SS.
 
 The SRAM clock pins take a branch of their own from the ``clk`` port: a
-repeater every 100 um on M6 and M7, a buffer at each column's middle SRAM and
-one beside each pin. The branch's long nets are routed at twice the width
+repeater every 50 um on M6 and M7, a buffer at each column's middle SRAM and
+one beside each pin. With repeaters every 100 um, about 40% of the branch's
+delay at FF was wire, which scales less from corner to corner than the
+register tree's cells, and the lead at FF fell to 44.4 ps in run P11. The branch's long nets are routed at twice the width
 and spacing, because at the least spacing their coupling to neighbouring
 wires moved the SRAM clocks by up to 40 ps from one layout to the next. Delay
 stages at the branch's or the register tree's root
