@@ -9,7 +9,7 @@ factor, or in the last node the SVD result, on the east edge. The bus, the
 clocks, the resets and the test pins are on the south edge, and the supply
 pins on M9. These notes give what the chip's top must provide for it.
 
-The final layout of the block is run P15, and run P16 is its whole sign-off.
+The final layout of the block is run P17, and run P18 is its whole sign-off.
 Every figure measured on a layout or in sign-off names its run. The other
 figures come from the specification (dalby-svd specification) and the
 interface document (dalby-svd interface). The SRAM has a typical timing view
@@ -19,7 +19,7 @@ estimates. Section Estimates lists them.
 Placement and abutment
 ======================
 
-The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (run P15).
+The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (run P17).
 That is the area frozen with the RTL (54,168 um2) in an outline whose width
 suits the chip's grid (section Grid). The eight nodes stand in one row in
 orientation R0, each 233.28 um east of its western neighbour, so that the east
@@ -27,7 +27,7 @@ edge of node k meets the west edge of node k+1 with no gap. The layout
 supports nothing else. The LEF abstract declares no symmetry, and a mirrored
 copy would put its chain pins on the wrong edge or at other heights.
 
-.. list-table:: Pins by edge (LEF abstract of run P15)
+.. list-table:: Pins by edge (LEF abstract of run P17)
    :header-rows: 1
 
    * - Edge
@@ -75,7 +75,7 @@ followed by ``cin_valid`` (37.212), ``cin_last`` (37.308), ``cin_tag[0]`` to
 38.460) and ``cin_ready`` (38.556). The east edge repeats every height, with
 each ``cout_*`` output of node k opposite the ``cin_*`` input of the same name
 and bit of node k+1, and ``cout_ready`` opposite ``cin_ready``. In the
-abstract of run P15 all 271 pairs stand at the same height on the same layer,
+abstract of run P17 all 271 pairs stand at the same height on the same layer,
 so the two pins of a pair touch at the common edge and the chain needs no
 wiring between abutted nodes.
 
@@ -93,11 +93,11 @@ Grid
 
 The north and south pins and the supply pins lie on vertical layers. A copy
 moved east keeps them on the chip's grid only if the move is a whole number of
-tracks of each of those layers. The die width of run P15 is a whole number of
+tracks of each of those layers. The die width of run P17 is a whole number of
 tracks of every vertical layer and of placement sites, counted with the
 platform's track pitches:
 
-.. list-table:: Die width in tracks (run P15)
+.. list-table:: Die width in tracks (run P17)
    :header-rows: 1
 
    * - Layer
@@ -124,7 +124,7 @@ in x and in y, is 8.64 um, and the die width is 27 times that. Node 0 must be
 placed with its origin a whole multiple of 8.64 um from the chip's origin in
 both directions, on a chip whose tracks follow the platform's pitches and
 offsets from that origin. Every signal pin of every node then lies on the
-chip's tracks. In the abstract and the layout of run P15, the 378 M5 pins of
+chip's tracks. In the abstract and the layout of run P17, the 378 M5 pins of
 the north and south edges lie on the M5 tracks of node 0 for each of the eight
 nodes, and the 542 chain pins lie on the M4 tracks. The supply straps are not
 centred on M9 tracks (``VDD`` 24 nm and ``VSS`` 64 nm off them), but their
@@ -132,7 +132,7 @@ offset is the same in every node, and the chip's vias may land anywhere on
 their 1.6 um width. The die is 232.2 um high, 860 row heights, which does
 not matter for the abutment, because the nodes stand side by side in x only.
 
-The LEF abstract of run P15 obstructs every layer from M1 to M9 over the whole
+The LEF abstract of run P17 obstructs every layer from M1 to M9 over the whole
 block, so chip wiring crosses a node only above M9. The channel buses come
 across the die from the channel estimator and reach each node's north edge
 from the north, with 550 ps of the cycle outside the block (specification,
@@ -141,7 +141,7 @@ section Constraints and floorplan).
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay of run P15, extracted wires)
+.. list-table:: Clocks (insertion delay of run P17, extracted wires)
    :header-rows: 1
 
    * - Pin
@@ -160,7 +160,7 @@ Clocks
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
      - 90
-     - 88.4 (88.0 to 88.9)
+     - 88.4 (88.1 to 88.9)
      - 47.5 (46.9 to 47.9)
 
 The insertion delay runs from the clock pin to the registers' clock pins, as a
@@ -177,9 +177,9 @@ with every port delay as a number against the clock pin. That number is the
 budget plus the clock's arrival at the register nearest the mean, as the
 source constraints time it. The late arrival is added to a ``-max`` input
 delay and the early one to a ``-min`` input delay, and an output delay
-subtracts them. The arrivals in the files of run P15 are these.
+subtracts them. The arrivals in the files of run P17 are these.
 
-.. list-table:: Clock arrival behind the hand-off SDC (run P15, ps)
+.. list-table:: Clock arrival behind the hand-off SDC (run P17, ps)
    :header-rows: 1
 
    * - Clock
@@ -189,19 +189,19 @@ subtracts them. The arrivals in the files of run P15 are these.
      - FF, early
    * - ``clk``
      - 437.8
-     - 369.9
-     - 237.9
-     - 203.0
+     - 370.0
+     - 235.8
+     - 205.2
    * - ``hclk``
      - 96.2
-     - 79.6
+     - 79.7
      - 51.5
      - 43.1
 
 Every input, the clock pins among them, is timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load. The hand-off SDC
-keeps those lines. On the routed layout of run P15, the setup and hold slack
-of every port under the hand-off SDC came within 0.001 ps of its slack under
+keeps those lines. On the routed layout of run P17, the setup and hold slack
+of every port under the hand-off SDC came within 0.002 ps of its slack under
 the source SDC, in both modes at SS and FF (``make handoff``, which fails
 beyond 1 ps).
 
@@ -210,11 +210,11 @@ and the ``cin`` flip-flop of the next. The chain budget allows 50 ps of skew
 between them (specification, section Checks of our own). Clock to ``cout``
 plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and clock to
 ``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. Timed from the
-hand-off views of run P15 by ``check-views``, with each output loaded by its
-own pin and its partner's, the worst pair (``cout_data[34]``) takes 505.5 ps
-at SS, 414.5 ps inside the limit, and the least hold figure at FF is 106.2 ps,
-46.2 ps over the need. ``check-chain``, which loads each output with its
-partner's pin alone, gave 489.3 ps and 117.4 ps on the same layout. The chip's
+hand-off views of run P17 by ``check-views``, with each output loaded by its
+own pin and its partner's, the worst pair (``cout_data[34]``) takes 505.9 ps
+at SS, 414.1 ps inside the limit, and the least hold figure at FF is 120.3 ps,
+60.3 ps over the need. ``check-chain``, which loads each output with its
+partner's pin alone, gave 490.8 ps and 132.8 ps on the same layout. The chip's
 tree must therefore bring ``clk`` to the clock pins of neighbouring nodes
 within 50 ps of each other at every corner. Every node has the same tree, so
 that is also the bound on their mean register arrivals.
@@ -224,7 +224,7 @@ repeater every 50 um on M6 and M7 since run P13. It runs ahead of the register
 tree, because the SRAM's clock to output is the same at every corner in its
 typical view while the tree slows at SS. The window is 100 to 150 ps ahead of
 the registers' mean at SS and at least 45 ps at FF (specification, section
-Clock trees and routing). Run P15 measured leads of 126.4 to 140.9 ps at SS
+Clock trees and routing). Run P17 measured leads of 126.4 to 140.9 ps at SS
 and 55.2 to 69.9 ps at FF (``check-sram-clock``), the least at ``u_ing0`` at
 both corners. The closest to a bound is ``u_ing1`` at SS, 9.1 ps under 150 ps.
 These leads rest on the typical view and are estimates. Both branches start at
@@ -288,7 +288,7 @@ clocks running, for at least their minimum lengths.
 Power
 =====
 
-The supply pins are on M9 only (LEF abstract of run P15). Each net has 11
+The supply pins are on M9 only (LEF abstract of run P17). Each net has 11
 straps, 1.6 um wide, that run from y = 2.151 to 230.049 um, across every row,
 and repeat every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n
 um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
@@ -296,26 +296,26 @@ um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
 tracks, so the straps of every node stand at the same place against the chip's
 M9 tracks. The pitch does not carry on across a common edge, where the last
 ``VSS`` strap of one node stands 17.28 um from the first of the next. M8 and
-M9 carry only the block's supply. In the routed layout of run P15 signal wires
+M9 carry only the block's supply. In the routed layout of run P17 signal wires
 run on M2 to M7, with M1 for pin access only. The chip's grid reaches the pins
 from the layer above M9, with straps that cross all 22 of them.
 
 The requirements allow a static drop of 2% per rail, and the drops of the
-levels add. Sign-off run P16 measured 0.77% (5.42 mV) on ``VDD`` and 0.82%
+levels add. Sign-off run P18 measured 0.77% (5.42 mV) on ``VDD`` and 0.82%
 (5.71 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins
 with each SRAM at its stated 3 mW, so the figures are estimates. The chip's
 grid must therefore hold the drop from its supply to every node's M9 pins
 within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.18% (8.3 mV) on ``VSS``,
 with all eight nodes at full load.
 
-Sign-off run P16 put a node's full-load power at 64.4 mW at TT, in the
+Sign-off run P18 put a node's full-load power at 64.5 mW at TT, in the
 testbench's ``last_workload`` run, of which 35.0 mW is the SRAMs' (an
 estimate) and 6.0 mW the clock. Eight nodes at full load therefore draw about
-515 mW. Our power reports of run P15, which the hand-off carries with their
+516 mW. Our power reports of run P17, which the hand-off carries with their
 activity, split the standard cells' power between full load and idle (no
 channel data, a quiet chain and a still bus):
 
-.. list-table:: Power at TT (run P15, mW)
+.. list-table:: Power at TT (run P17, mW)
    :header-rows: 1
 
    * - Window
@@ -324,10 +324,10 @@ channel data, a quiet chain and a still bus):
      - SRAMs at 3 mW each
      - Total
    * - full load
-     - 33.62
+     - 33.69
      - 6.84
      - 18.0
-     - 51.6
+     - 51.7
    * - idle
      - 2.45
      - 1.06
@@ -350,7 +350,7 @@ port 20% of the 10 ns cycle outside the block. In functional use both test
 pins are held at 0. ``test_mode`` is not read inside the block, because every
 clock gate's test enable is ``scan_en``.
 
-.. list-table:: Scan chains (run P15)
+.. list-table:: Scan chains (run P17)
    :header-rows: 1
 
    * - Chains
@@ -373,7 +373,7 @@ clock gate's test enable is ``scan_en``.
 The scan flip-flops have an inverted output only, so a chain with an odd
 number of inversions returns the complement of what was shifted in. Our scan
 shift check (``check-scan``) traced every chain in the routed netlist of run
-P15, shifted a pseudo-random pattern through each, and compared every bit
+P17, shifted a pseudo-random pattern through each, and compared every bit
 after the chain's length with no error. No chain crosses between ``clk`` and
 ``hclk``, so there is no lockup latch, and the tester may shift the two groups
 without a fixed phase between their clocks. Shift timing reads the functional
@@ -447,7 +447,7 @@ Hand-off views
 a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
 script and target that made it, together with the checkout and the run.
 
-.. list-table:: Hand-off of run P15
+.. list-table:: Hand-off of run P17
    :header-rows: 1
 
    * - View
@@ -512,7 +512,7 @@ moved earlier by the difference between the early and the late arrival that
 the same run measured at that output. The setup and hold checks at the inputs
 are the same in both views.
 
-What the chip should know about the views, as measured on those of run P15:
+What the chip should know about the views, as measured on those of run P17:
 
 * Every arc of the views is a setup or hold check at an input, a
   clock-to-output arc from ``clk`` or ``hclk``, or the clock tree's own delay
@@ -529,16 +529,16 @@ What the chip should know about the views, as measured on those of run P15:
   with no value more than 0.01 ps apart, so shift timing reads the functional
   views with the shift SDC.
 * ``check-views`` reads the views as the chip's top does, and passed on those
-  of run P15 against the timing of sign-off run P16. It placed two LEF
+  of run P17 against the timing of sign-off run P18. It placed two LEF
   abstracts side by side and found every ``cout`` pin on its ``cin`` pin,
   every north and south pin of the east node on the M5 tracks, the supply pins
   on M9 and every routing layer obstructed. It timed the chain between the two
   nodes from the views (section Clocks), and compared the arcs at the chain,
   channel and bus ports with sign-off's timing at the same corner, the setup
   views for setup and the hold views for hold. Every compared arc agrees with
-  sign-off within 6.0 ps at SS and 3.3 ps at FF, except the setup of the bus
-  inputs, where the setup views ask for up to 143.9 ps more than sign-off
-  (``hwdata`` at SS), which errs on the safe side. Another 31 checks at
+  sign-off within 5.9 ps at SS and 3.3 ps at FF, except the setup of the bus
+  inputs, where the setup views ask for up to 144.0 ps more than sign-off
+  (``hwdata[2]`` at SS), which errs on the safe side. Another 31 checks at
   ``haddr``, ``hready``, ``hsel``, ``hsize`` and ``htrans[1]`` had no sign-off
   path to compare with.
 
