@@ -192,8 +192,8 @@ is not yet in place says so.
      - CI did not install numpy, which the accuracy test imports, and the
        outline table of the specification ran into the next paragraph.
      - low
-     - CI installs numpy when it is missing; every document renders with
-       no message from docutils.
+     - CI installs pytest and numpy as Debian packages when they are
+       missing; every document renders with no message from docutils.
      - CI on a clean checkout; docutils on every ``.rst``.
    * - C6
      - The SRAM clock lead at FF kept 1.8 ps over its bound, and the next
@@ -203,7 +203,8 @@ is not yet in place says so.
        made its delay scale less from corner to corner than the register
        tree's and spread the six leads over 15 ps.
      - ``check-sram-clock`` on every layout (``make final`` fails outside
-       the window).
+       the window). The idle clock power that rose from P6 to P8 was traced
+       by branch to the ungated registers' tree (run record of P15 to P18).
    * - C7
      - Two nodes abutted by translation put the east node's north and
        south pins 36 nm off the M5 tracks, since the die of 232.74 um was
