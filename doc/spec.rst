@@ -1250,6 +1250,20 @@ least 45 ps ahead at FF, because the SRAM's clock-to-output is the same at
 both corners while the tree slows at SS. Signals route on M2 to M7, with M1
 for pin access only; M8 and M9 carry power.
 
+After detailed routing an ECO stage extracts the routed layout and repairs
+what is left at SS and FF: setup under 0 ps, hold under 10 ps, and slew,
+capacitance and fanout over their limits. Each round repairs, routes the
+changed nets incrementally and extracts again, for at most three rounds or
+until a round mends nothing. Hold ends that repair leaves get a buffer each,
+up to 50, and the stage fails beyond that or when the router leaves a
+violation. Its report lists the violations before and after and every cell
+it added or resized. Hold repair aims at the clock tree stage's margin of
+15 ps. We keep 10 ps of hold
+in the block because a chip top that times it flat reads hold a few ps worse
+than the block alone does. On the final layout (run P17) the stage took one
+round and added 2,054 hold buffers. On a layout with nothing under its
+targets it passes the routed database on unchanged.
+
 Verification
 ============
 
