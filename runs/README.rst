@@ -230,3 +230,25 @@ is in the file named in the last column.
      - 0 judged markers
      - 16,013
      - ``p15_final_layout_and_hold_margin.rst``
+   * - P19
+     - 7443fcf
+     - ``--release`` on P17 at 7f8f815: SIGNOFF PASS, record within 2%
+     - 110,134
+     - +28.1 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 judged markers
+     - 16,013
+     - ``p19_release_1_0.rst``
+   * - P20
+     - 7443fcf
+     - ``make signoff`` from a clean checkout of 7f8f815: SIGNOFF PASS, layout equal to P17
+     - 110,134
+     - +28.1 (sign-off)
+     - 0
+     - +14.1 at FF
+     - 0
+     - 0 judged markers
+     - 16,013
+     - ``p19_release_1_0.rst``
