@@ -32,7 +32,7 @@ export RTL_LIST := $(abspath $(B)/rtl.list)
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route eco final eqcheck early cells-by-unit check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
+.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -42,7 +42,7 @@ cts: $(B)/cts.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
 final: $(B)/final.gds $(B)/sram_clock.txt
-eqcheck: $(B)/equivalence/passed
+equivalence: $(B)/equivalence/passed
 
 # Sums of a stage's inputs
 define sums
@@ -158,7 +158,7 @@ ci:
 	$(MAKE) xprop
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) picture
