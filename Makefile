@@ -10,9 +10,11 @@ THREADS ?= 4
 FLOW_THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# Python for the model's tests (pytest, numpy) and our scripts
+PYTHON ?= python3
 # The RTL is the file list of design.json, which sign-off reads too
 ifndef RTL
-RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 endif
 SDC ?= constraints/dalby_svd.func.sdc
 SIGNOFF ?= signoff run signoff/dalby_svd.toml -j $(THREADS)
@@ -109,7 +111,7 @@ early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out build/signoff/early
 
 check-floorplan: $(PLACED).odb
-	python3 scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR)
 
 picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PICTURE=$(B)/placed.png \
@@ -120,7 +122,7 @@ picture: $(PLACED).odb
 # netlists; a second synthesis that keeps the modules gives the units
 cells-by-unit: $(B)/final.gds
 	rm -rf $(B)/synth_units
-	python3 scripts/cells_by_unit.py --layout $(B) --netlist $(NETLIST) --rtl-list $(RTL_LIST) \
+	$(PYTHON) scripts/cells_by_unit.py --layout $(B) --netlist $(NETLIST) --rtl-list $(RTL_LIST) \
 	  --synthesize-units "$(abspath $(SYNTHESIZE_UNITS))" --variant $(B)/synth_units --threads $(FLOW_THREADS) \
 	  --out $(B)/cells_by_unit
 
@@ -141,7 +143,7 @@ picture-final: $(B)/final.gds
 
 # Reference model, unit benches and the four-state reset test
 model-test:
-	python3 -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py
 
 unit:
 	SIMULATE=$(abspath $(SIMULATE)) bash tests/unit/run_arith.sh
@@ -223,7 +225,7 @@ $(HANDOFF_WORK)/$(1)_$(2).handoff_slacks.tsv: $(HANDOFF_WORK)/dalby_svd_$(1)_$(2
 	  $(OPENROAD) scripts/port_slacks.tcl > $(HANDOFF_WORK)/slacks_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/slacks_$(1)_$(2).log; false)
 
 $(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt: $(HANDOFF_WORK)/$(1)_$(2).handoff_slacks.tsv scripts/compare_port_slacks.py
-	python3 scripts/compare_port_slacks.py --source $(HANDOFF_WORK)/$(1)_$(2).source_slacks.tsv --handoff $$< \
+	$(PYTHON) scripts/compare_port_slacks.py --source $(HANDOFF_WORK)/$(1)_$(2).source_slacks.tsv --handoff $$< \
 	  --label "$(1) $(call corner_name,$(2))" --summary $$@
 
 $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib $(HANDOFF_WORK)/dalby_svd_$(1)_$(2)_early.lib &: $(HANDOFF_WORK)/$(1)_$(2).sdc_check.txt \
@@ -233,7 +235,7 @@ $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib $(HANDOFF_WORK)/dalby_svd_$(1)_$(2)_earl
 	  TIMING_VIEW=$(abspath $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).timer.lib) VIEW_LIBRARY=dalby_svd_$(1)_$(2) \
 	  VIEW_ARRIVALS=$(abspath $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).arrivals.tsv) \
 	  $(OPENROAD) scripts/timing_view.tcl > $(HANDOFF_WORK)/view_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/view_$(1)_$(2).log; false)
-	python3 scripts/early_view.py --view $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).timer.lib \
+	$(PYTHON) scripts/early_view.py --view $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).timer.lib \
 	  --arrivals $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).arrivals.tsv \
 	  --setup $(HANDOFF_WORK)/dalby_svd_$(1)_$(2).lib --hold $(HANDOFF_WORK)/dalby_svd_$(1)_$(2)_early.lib \
 	  > $(HANDOFF_WORK)/early_$(1)_$(2).txt || (cat $(HANDOFF_WORK)/early_$(1)_$(2).txt; false)
@@ -247,7 +249,7 @@ HANDOFF_VIEW_NAMES := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(corner)_ea
 $(HANDOFF_WORK)/shift_views.txt: $(foreach mode,func shift,$(foreach view,$(HANDOFF_VIEW_NAMES),$(HANDOFF_WORK)/dalby_svd_$(mode)_$(view).lib)) \
     scripts/compare_views.py
 	@rm -f $@
-	$(foreach view,$(HANDOFF_VIEW_NAMES),python3 scripts/compare_views.py --summary $@ \
+	$(foreach view,$(HANDOFF_VIEW_NAMES),$(PYTHON) scripts/compare_views.py --summary $@ \
 	  $(HANDOFF_WORK)/dalby_svd_func_$(view).lib $(HANDOFF_WORK)/dalby_svd_shift_$(view).lib &&) true
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dalby_svd_$(corner).spef)
@@ -265,7 +267,7 @@ handoff: $(B)/final.gds $(B)/dalby_svd.lef $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HAND
 	cp $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF)/
 	git ls-files model tests/cases | xargs cp --parents -t $(HANDOFF)/reference
 	$(if $(HANDOFF_POWER_REPORTS),cp $(HANDOFF_POWER_REPORTS) $(HANDOFF)/power/,rmdir $(HANDOFF)/power)
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" \
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" \
 	  --describe $$(git describe --always --dirty --abbrev=12) --commit $$(git rev-parse HEAD) --layout $(B)/final.def \
 	  --made dalby_svd.gds flow/stream_gds.py final --made dalby_svd.lef flow/abstract.tcl handoff \
 	  --made dalby_svd.v flow/final.tcl final --made '*.spef' scripts/extract_spef.tcl handoff \

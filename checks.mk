@@ -2,7 +2,7 @@
 
 CHECKS ?= $(B)/checks
 PARASITICS ?= $(abspath $(B)/final.spef)
-BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
 CHECK_TARGETS := check-scan check-slvt check-power check-skew check-crossbar check-chain
 .PHONY: checks power-reports check-views $(CHECK_TARGETS)
@@ -17,18 +17,18 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 # Cell models of the routed netlist, for the gate-level runs
 $(CHECKS)/cells.v: $(B)/final.gds $(B)/final.v scripts/cell_models.py scripts/netlist.py tb/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(@D)
-	python3 scripts/cell_models.py $(B)/final.v $@ --platform $(PLATFORM_DIR) \
+	$(PYTHON) scripts/cell_models.py $(B)/final.v $@ --platform $(PLATFORM_DIR) \
 	  --clock-gate tb/models/ICGx1_ASAP7_75t_R.sv --macro fakeram7_64x256
 
 # Scan shift through every chain
 check-scan: $(CHECKS)/cells.v
-	python3 scripts/check_scan_shift.py --netlist $(B)/final.v \
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(B)/final.v \
 	  --models $(CHECKS)/cells.v tb/models/fakeram7_64x256.sv --bench tb/scan_shift_tb.sv \
 	  --simulate $(SIMULATE) --out $(CHECKS)/scan
 
 # SLVT share of the cells
 check-slvt: $(B)/final.gds
-	python3 scripts/check_slvt_share.py --netlist $(B)/final.v --platform $(PLATFORM_DIR)
+	$(PYTHON) scripts/check_slvt_share.py --netlist $(B)/final.v --platform $(PLATFORM_DIR)
 
 # Workload and idle windows of the testbench's last_workload run, as it prints
 # them on the RTL, and the routed netlist's gate-level activity in each
@@ -38,17 +38,17 @@ $(POWER)/windows.txt: scripts/window_activity.py $(firstword $(SIMULATE)) $(RTL)
   tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(@D)
 	@printf '%s\n' tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv $(RTL) $(BENCH_FILES) > $(POWER)/rtl.f
-	python3 scripts/window_activity.py windows --rtl $(POWER)/rtl.f --simulate $(SIMULATE) --out $@
+	$(PYTHON) scripts/window_activity.py windows --rtl $(POWER)/rtl.f --simulate $(SIMULATE) --out $@
 
 $(POWER)/workload.saif $(POWER)/idle.saif: $(POWER)/%.saif: $(POWER)/windows.txt $(CHECKS)/cells.v \
   scripts/window_activity.py scripts/netlist.py $(firstword $(GATE_ACTIVITY))
 	@printf '%s\n' $(CHECKS)/cells.v tb/models/fakeram7_64x256.sv $(B)/final.v $(BENCH_FILES) > $(POWER)/gate_$*.f
-	python3 scripts/window_activity.py activity $* --windows $< --netlist $(B)/final.v --gate $(POWER)/gate_$*.f \
+	$(PYTHON) scripts/window_activity.py activity $* --windows $< --netlist $(B)/final.v --gate $(POWER)/gate_$*.f \
 	  --activity $(GATE_ACTIVITY) --platform $(PLATFORM_DIR) --out $@
 
 # Idle against full-load power
 check-power: $(POWER)/workload.saif $(POWER)/idle.saif
-	python3 scripts/check_idle_power.py --windows $(POWER)/windows.txt --def $(B)/final.def --spef $(PARASITICS) \
+	$(PYTHON) scripts/check_idle_power.py --windows $(POWER)/windows.txt --def $(B)/final.def --spef $(PARASITICS) \
 	  --platform $(PLATFORM_DIR) --sdc constraints/dalby_svd.func.sdc --out $(POWER)
 
 # Idle and full-load power reports, with the clock network by branch
@@ -61,7 +61,7 @@ $(POWER)/clock_tree.txt: $(POWER)/workload.saif $(POWER)/idle.saif $(B)/final.gd
 POWER_REPORTS := $(POWER)/power_full_load.txt $(POWER)/power_idle.txt
 
 $(POWER_REPORTS) &: $(POWER)/clock_tree.txt scripts/power_reports.py signoff/dalby_svd.limits.toml
-	python3 scripts/power_reports.py --tree $< --windows $(POWER)/windows.txt --limits signoff/dalby_svd.limits.toml \
+	$(PYTHON) scripts/power_reports.py --tree $< --windows $(POWER)/windows.txt --limits signoff/dalby_svd.limits.toml \
 	  --out $(POWER)
 
 power-reports: $(POWER_REPORTS)
@@ -87,7 +87,7 @@ $(CHECKS)/dalby_svd_%.lib: $(B)/final.gds scripts/chain_timing_view.tcl scripts/
 	  $(OPENROAD) scripts/chain_timing_view.tcl > $(CHECKS)/view_$*.log 2>&1 || (tail -20 $(CHECKS)/view_$*.log; false)
 
 check-chain: $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
-	python3 scripts/check_chain_budget.py --slow $(CHECKS)/dalby_svd_slow.lib --fast $(CHECKS)/dalby_svd_fast.lib
+	$(PYTHON) scripts/check_chain_budget.py --slow $(CHECKS)/dalby_svd_slow.lib --fast $(CHECKS)/dalby_svd_fast.lib
 
 # The hand-off views as the chip's top reads them, against a sign-off output of the same layout:
 # setup from the setup views, hold from the hold views, at SS and FF. It reads sign-off's
@@ -95,7 +95,7 @@ check-chain: $(CHECKS)/dalby_svd_slow.lib $(CHECKS)/dalby_svd_fast.lib
 SIGNOFF_OUT ?= build/signoff/full
 
 check-views: $(B)/dalby_svd.lef $(foreach view,ss ss_early ff ff_early,$(HANDOFF_WORK)/dalby_svd_func_$(view).lib)
-	python3 scripts/check_views.py --lef $(B)/dalby_svd.lef --slow $(HANDOFF_WORK)/dalby_svd_func_ss.lib \
+	$(PYTHON) scripts/check_views.py --lef $(B)/dalby_svd.lef --slow $(HANDOFF_WORK)/dalby_svd_func_ss.lib \
 	  --fast $(HANDOFF_WORK)/dalby_svd_func_ff.lib --slow-hold $(HANDOFF_WORK)/dalby_svd_func_ss_early.lib \
 	  --fast-hold $(HANDOFF_WORK)/dalby_svd_func_ff_early.lib --slow-sdc $(HANDOFF_WORK)/dalby_svd_func_ss.sdc \
 	  --fast-sdc $(HANDOFF_WORK)/dalby_svd_func_ff.sdc --def $(B)/final.def --platform $(PLATFORM_DIR) \
