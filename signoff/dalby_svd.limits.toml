@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned synthesized cells: 94,731 measured at 4 lanes, against the
-# requirements' estimate of about 50,000 placed cells
+# planned synthesized cells at 4 lanes, about twice the requirements'
+# estimate of 50,000 placed cells (specification, section Planned size)
 cells = 100000
 
 [limits]
@@ -92,8 +92,8 @@ max = 6144
 figure = "bench_max_merge_cycles"
 max = 640
 
-# outline frozen with the RTL: die 232.74 x 232.74 um, core 228.42 x 228.42 um,
-# from 46% starting utilization
+# die area frozen with the RTL, from 46% starting utilization; the outline
+# is drawn on the track grid so that nodes abut
 [[goal]]
 figure = "die_area_um2"
 min = 54167.0
