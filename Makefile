@@ -34,7 +34,7 @@ export RTL_LIST := $(abspath $(B)/rtl.list)
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
+.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop measure-rotation-use FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -154,6 +154,11 @@ unit:
 
 xprop:
 	SIMULATE=$(abspath $(SIMULATE)) bash tests/xprop/run.sh
+
+# Rotation-unit requests, occupancy and spacing by job, in every run of the top testbench
+measure-rotation-use:
+	SIMULATE_THREADS=$(THREADS) $(PYTHON) tests/measure/rotation_use.py --simulate "$(abspath $(SIMULATE))" \
+	  --out build/measure/rotation_use
 
 ci:
 	$(MAKE) model-test
