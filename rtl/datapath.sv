@@ -6,7 +6,11 @@
 // Ingest and chain-queue writes take any cycle in which their SRAM is not read.
 module datapath
   import dalby_pkg::*;
-(
+#(
+  // The write-back checks hold for the jobs' schedules only, so a bench that
+  // issues random micro-operations turns them off.
+  parameter bit SCHEDULE_CHECKS = 1'b1
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -527,6 +531,65 @@ module datapath
   // The parameter file has eight entries, so a parameter write never takes an index above 7.
   param_index_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     rot_resp.valid && rot_resp.tag.dest == RDEST_PARAM |-> !rot_resp.tag.index[3]);
+
+  if (SCHEDULE_CHECKS) begin : g_schedule_checks
+    // A lane writes the slot of the column that its x operand came from. The
+    // x selects are carried on from ST_XBAR to ST_RESULT for this check.
+    localparam int X_SEL_DELAY = ST_RESULT - ST_XBAR;
+
+    logic [LANES-1:0][3:0] x_sel_late [X_SEL_DELAY];
+
+    always_ff @(posedge clk) begin
+      x_sel_late[0] <= xbar.x_sel;
+      for (int s = 1; s < X_SEL_DELAY; s++) begin
+        x_sel_late[s] <= x_sel_late[s-1];
+      end
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      wb_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        result_strobes.wb_en[l] |-> result.wb_slot[l] == x_sel_late[X_SEL_DELAY-1][l][2:0]);
+    end
+
+    // Slots loaded since the last row write. Words 0 to 16 of u_wb0 and u_wb1
+    // hold the QR's working rows and W row, which keep stale slots in columns
+    // that no later step reads. Every other row must be written whole, so that
+    // a missing wb_clear shows at the write even where the stale value is 0.
+    localparam logic [5:0] FIRST_WHOLE_WORD = 6'd24;
+
+    logic [7:0] loaded;
+    logic [7:0] fresh;
+    logic       row_write;
+    logic       whole_row;
+
+    always_comb begin
+      loaded = {8{result_strobes.wb_clear}};
+      for (int l = 0; l < LANES; l++) begin
+        if (result_strobes.wb_en[l]) begin
+          loaded[result.wb_slot[l]] = 1'b1;
+        end
+      end
+      if (result_strobes.wb_ext_en) begin
+        loaded[result.wb_ext_slot] = 1'b1;
+      end
+      row_write = write_wb0 || write_wb1 || write_vs;
+      whole_row = write_vs || (write_wb0 && write.wr_wb0_addr >= FIRST_WHOLE_WORD)
+        || (write_wb1 && write.wr_wb1_addr >= FIRST_WHOLE_WORD);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fresh <= '0;
+      end else if (row_write) begin
+        fresh <= loaded;
+      end else begin
+        fresh <= fresh | loaded;
+      end
+    end
+
+    wb_row_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+      whole_row |-> fresh == 8'hff);
+  end
 `endif
 
 endmodule

@@ -80,7 +80,7 @@ module datapath_tb;
     .gclk        (datapath_clk)
   );
 
-  datapath dut (.clk(datapath_clk), .*);
+  datapath #(.SCHEDULE_CHECKS(1'b0)) dut (.clk(datapath_clk), .*);
 
   sram_64x256 u_ing0 (.clk(clk), .ce(ing0_ce), .we(ing0_we), .addr(ing0_addr), .wdata(ing0_wdata), .rdata(ing0_rdata));
   sram_64x256 u_wb0 (.clk(clk), .ce(wb0_ce), .we(wb0_we), .addr(wb0_addr), .wdata(wb0_wdata), .rdata(wb0_rdata));

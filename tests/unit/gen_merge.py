@@ -22,6 +22,19 @@ def factor_of(block):
     return dalby_model.qr(block)
 
 
+# A row write without its clear keeps the zeroed Rl elements that the rotations
+# left in the slots below the diagonal. Within the norm bound these always round
+# to 0, so this case takes both factors beyond it at the saturated exponent 15,
+# drawn until the first rotation leaves Rl_00 off zero.
+def stale_slot_factors(generator):
+    while True:
+        rc = blocks.uniform_block(generator)[:8]
+        rl = blocks.uniform_block(generator)[:8]
+        c, s, _ = arith.givens(arith.e_to_w(rc[0][0]), arith.e_to_w(rl[0][0]))
+        if arith.lane_rot(c, s, arith.S_NEG_CONJ, rl[0][0], rc[0][0]) != (0, 0):
+            return rc, rl
+
+
 def build_cases(seed):
     generator = random.Random(seed)
     cases = []
@@ -65,6 +78,8 @@ def build_cases(seed):
         factor_of(blocks.diagonal_block([blocks.element(0.0, 0.05 * (i + 1)) for i in range(8)])))
     add("zero_chain", factor_of(blocks.constant_block((0, 0))), factor_of(blocks.gaussian_block(generator)))
     add("zero_both", factor_of(blocks.constant_block((0, 0))), factor_of(blocks.constant_block((0, 0))))
+    stale_c, stale_l = stale_slot_factors(random.Random(seed + 1))
+    add("stale_slots", (stale_c, 15), (stale_l, 15))
     return generator, cases
 
 

@@ -43,6 +43,39 @@ fi
 grep -q "loop_check" "$build/merge_slow_run.log"
 echo "loop check caught the slowed schedule"
 
+# Without its clears the merge must fail on the stale-slot case, and the
+# write-back row check must fire. The error limit lets the run reach the
+# comparison after the first assertion.
+stale=$(awk '$3 == "stale_slots" {print $2}' "$build/vectors.log")
+test -n "$stale"
+sed "s/wb_clear = 1'b1/wb_clear = 1'b0/" "$root/rtl/job_merge.sv" > "$build/job_merge_no_clear.sv"
+grep -q "wb_clear = 1'b0" "$build/job_merge_no_clear.sv"
+if grep -q "wb_clear = 1'b1" "$build/job_merge_no_clear.sv"; then
+  echo "MERGE FAIL a clear of the merge is left in the copy"
+  exit 1
+fi
+compile merge_tb merge_no_clear $datapath "$build/job_merge_no_clear.sv" "$root/tests/unit/merge_tb.sv"
+if "$build/merge_no_clear/Vmerge_tb" +vectors="$build/vectors" +verilator+error+limit+100000 \
+    > "$build/merge_no_clear_run.log" 2>&1; then
+  echo "MERGE FAIL the merge without its clears passed"
+  exit 1
+fi
+grep -q "^case $stale row" "$build/merge_no_clear_run.log"
+grep -q "wb_row_check" "$build/merge_no_clear_run.log"
+echo "missing clears caught: $(grep -c "^case $stale row .*got" "$build/merge_no_clear_run.log") rows of case $stale, $(grep -c "wb_row_check" "$build/merge_no_clear_run.log") row checks"
+
+# One lane slot off by one column must trip the slot check.
+sed "0,/wb_slot\[l\] = element\[l\]\[2:0\];/s//wb_slot[l] = element[l][2:0] ^ 3'd1;/" \
+  "$root/rtl/job_merge.sv" > "$build/job_merge_wrong_slot.sv"
+test "$(grep -c "element\[l\]\[2:0\] ^ 3'd1" "$build/job_merge_wrong_slot.sv")" -eq 1
+compile merge_tb merge_wrong_slot $datapath "$build/job_merge_wrong_slot.sv" "$root/tests/unit/merge_tb.sv"
+if "$build/merge_wrong_slot/Vmerge_tb" +vectors="$build/vectors" > "$build/merge_wrong_slot_run.log" 2>&1; then
+  echo "MERGE FAIL a wrong write-back slot passed"
+  exit 1
+fi
+grep -q "wb_slot_check" "$build/merge_wrong_slot_run.log"
+echo "slot check caught the wrong slot"
+
 # sequencer scenarios
 compile sequencer_tb sequencer $datapath $node "$root/tests/unit/sequencer_tb.sv"
 run() {
