@@ -391,9 +391,12 @@ is not yet in place says so.
        keep stale slots in columns that no later step reads.
      - Bit-exact comparison of output beats. With the clear left out of the
        QR's factor rows, run ``first`` failed, and of the SVD's shift-in,
-       ``first_last`` (copies of the RTL). With every clear of the merge
-       left out, ``middle`` and ``last_workload`` still passed, so the
-       merge's clears are not covered. No assertion (open, RTL frozen).
+       ``first_last`` (copies of the RTL). The merge's clears matter only
+       for factors beyond the norm bound; the merge unit bench case
+       ``stale_slots`` fails with every clear of the merge left out.
+       Assertion ``wb_row_check`` in the datapath (every whole row written
+       has all eight slots fresh), seen to fire on copies without the
+       merge's, the QR's factor-row or the SVD's shift-in clears.
    * - T14
      - The field table listed ``x_sel`` and ``y_sel`` only, while the text
        used ``wb_slot``, ``wb_clear`` and ``wb_ext_data``. ``wb_slot``
@@ -404,8 +407,9 @@ is not yet in place says so.
        set, stated as a property of the schedules.
      - A monitor on a copy of the datapath: 258,269 lane writes in the
        twelve bench runs, none differs (seen to report every write of run
-       ``middle`` when compared with a wrong slot). No assertion in the RTL,
-       and the field is kept (open).
+       ``middle`` when compared with a wrong slot). Assertion
+       ``wb_slot_check`` in the datapath, seen to fire on a copy of the merge
+       with one slot wrong. The field is kept.
    * - T15
      - "8 lane operand registers" and "512 register bits to 256" hold only
        at four lanes, while three to five are accepted.

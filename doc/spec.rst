@@ -660,10 +660,10 @@ the shift-ins.
 
 The crossbar does not reach the write-back register. In every schedule an
 enabled lane writes the slot of the column that its x operand came from, so
-``wb_slot[l]`` equals ``x_sel[l][2:0]`` wherever ``wb_en[l]`` is set. No
-assertion checks this. A monitor added to a copy of the datapath for the
-design review saw it hold in all 258,269 lane writes of the twelve bench
-runs.
+``wb_slot[l]`` equals ``x_sel[l][2:0]`` wherever ``wb_en[l]`` is set. The
+datapath asserts this at ``ST_RESULT`` for every lane (``wb_slot_check``),
+with the ``x_sel`` that the lane used at ``ST_XBAR`` carried along for the
+check.
 
 A row write takes all eight slots, because the SRAMs have no write mask, and
 a slot that no source has written since the last row write keeps its old
@@ -687,15 +687,20 @@ value. The jobs use ``wb_clear`` as follows:
   value clears the register, and every MAG result writes its own slot.
 * Send. The send writes nothing.
 
-No assertion checks the clears, and the bit-exact comparison of every output
-beat with the model covers two of them. On copies of the RTL made for the
-design review, leaving out the clear of the QR's factor rows made the run
-``first`` fail, and leaving out the clear of the SVD's shift-in made
-``first_last`` fail. Leaving out every clear of the merge still passed
-``middle`` and ``last_workload``. In the merge a slot below the diagonal last
-held an element of an Rl row that a rotation had zeroed, and in those runs
-all of these came out exactly 0. The merge's clears matter only where such an
-element rounds to a value other than 0, and no run shows that case.
+The datapath asserts the clears (``wb_row_check``). It keeps one flag per
+slot, set when the slot is cleared or written by a lane or the external
+element and reset at every row write. A write to ``u_vs``, or to word 24 or
+above of ``u_wb0`` or ``u_wb1``, must find all eight flags set. Words 0 to 16
+hold the QR's working rows and W row, which may keep stale slots. The check
+covers the merge's rows, the QR's factor rows, the SVD's shift-in, its
+updates and the singular-value row.
+
+In the merge a slot below the diagonal last held an element of an Rl row
+that a rotation zeroed. For factors within the norm bound these elements
+round to exactly 0, so the bit-exact comparison sees a missing clear only
+with factors beyond the bound. The merge unit bench has such a case
+(``stale_slots``, both factors random at exponent 15), and a copy of the
+merge with every clear left out fails it.
 
 Four paths take read-register elements without the crossbar, each in one
 cycle at ``ST_XBAR``, the crossbar's own stage:
