@@ -133,9 +133,13 @@ for a zero input.
 Rotation-parameter unit
 -----------------------
 
-The unit is fully pipelined: it accepts one operation per cycle and returns
-every result a fixed number of cycles later. It has no state between
-operations. Its operations are these.
+The unit accepts one operation every two cycles at most, so two requests are
+never issued in successive cycles, and it returns every result exactly
+``LAT_ROT`` = 19 cycles after its request. Any longer spacing is allowed. It
+has no state between operations, and each of its multipliers serves two
+products of one operation in successive cycles (section Rotation-unit
+pipeline). A simulation assertion in the unit fails on two requests in
+successive cycles. Its operations are these.
 
 ``GIVENS(x, y)`` with x and y complex W values (an E input is promoted to W
 by a left shift of 16, a K input by 14) returns the real cosine c (K),
@@ -399,24 +403,24 @@ that scale the lane-bound passes.
      - 5 lanes (estimate)
      - Budget
    * - QR
-     - 1,250
-     - 1,084
-     - 1,000
+     - 1,360
+     - 1,190
+     - 1,110
      -
    * - Merge, from its start
-     - 450
-     - 403
-     - 380
+     - 465
+     - 418
+     - 395
      -
    * - Merge with the wait for a yield point and the drain
-     - 620
-     - 550 at most
-     - 520
+     - 655
+     - 578 at most (bench)
+     - 555
      - 640
    * - SVD
-     - 3,100
-     - 2,536
-     - 2,300
+     - 3,150
+     - 2,590
+     - 2,350
      -
    * - Send (8 or 9 beats, two cycles a beat)
      - 18
@@ -424,10 +428,14 @@ that scale the lane-bound passes.
      - 18
      -
    * - Last node in all
-     - 4,820
-     - 4,040
-     - 3,700
+     - 4,990
+     - 4,216 (bench: 4,267 a group)
+     - 3,870
      - 6,144
+
+The estimates for 3 and 5 lanes add to the estimates made for release 1.0
+the cycles that the rotation unit's interval and latency added at 4 lanes.
+At 3 lanes the merge with its wait would no longer fit its budget.
 
 The bench measures the figures that sign-off bounds: ``group_cycles`` in the
 sustained last-node workload and the largest ``merge_cycles`` of every run.
@@ -502,11 +510,10 @@ Rotation-parameter unit).
 
 LANES stays 4. One lane is 6.2% of the placed cells, so a lane less would
 save about 6% of the block. At 3 lanes the cycle budget (section Cycle
-budget) estimates the merge with its wait at 620 of its 640 cycles, which
-leaves 3% for an estimate that has not been built, and the QR and SVD
-schedules would have to be rewritten for it. A fifth lane adds 6% and buys
-nothing that a limit asks for, since the last node already runs a group in
-4,040 of its 6,144 cycles.
+budget) estimates the merge with its wait at 655 of its 640 cycles, and the
+QR and SVD schedules would have to be rewritten for it. A fifth lane adds 6%
+and buys nothing that a limit asks for, since the last node already runs a
+group in 4,267 of its 6,144 cycles.
 
 Datapath and micro-operations
 =============================
@@ -554,8 +561,8 @@ a u-file entry (c = 65536 and s from the entry) or the immediate
 (c = ``c_imm``, s = 0). A response of the rotation-parameter unit is written
 into its file in the response cycle and is seen by a micro-operation whose
 ``ST_XBAR`` is the next cycle. In the merge, a lane result at cycle R starts a
-GIVENS in R, its response comes at R+18, and the rotation issued at R+17
-reaches the lanes at R+20, within the limit of 24 cycles.
+GIVENS in R, its response comes at R+19, and the rotation issued at R+18
+reaches the lanes at R+21, within the limit of 24 cycles.
 
 The coefficient registers hold exactly what the lanes multiply by: the
 cosine, which is zero for a MAC, and the effective sine of the
@@ -766,10 +773,10 @@ when their shift is zero, and only these copies could use a direct path from
 the read registers to the write-back register. In the frames as built such a
 path saves no cycle. The QR's frame and the merge's slot map must also serve
 a nonzero shift, which needs the lane's rounding. The merge's shift-ins use
-engine slots that are idle in those frames, the frame length of 23 cycles is
+engine slots that are idle in those frames, the frame length of 24 cycles is
 set by the parameter loop, and the first shift-in of each row hands Rc_kk or
 Rl_ii to the rotation-parameter unit as a lane result. A QR frame shortened
-for el = 0 would save at most 16 of its 1,084 cycles, because the scaling
+for el = 0 would save at most 16 of its 1,190 cycles, because the scaling
 pass takes 32 micro-operations at two a row against 16 at a whole row each,
 and no limit needs them.
 
@@ -800,15 +807,20 @@ The norm pass takes 20 micro-operations. Each reads row r of Rc (``u_cq``,
 port A) and of Rl (a ``u_wb1`` slot, port B), and the column pairs (7, 6),
 (5, 4), (3, 2) and (1, 0) are taken in turn. Lanes 0 and 1 hold Rc columns,
 lanes 2 and 3 Rl columns, and the sum of column j is read from the lane
-accumulator at row j. Wave t of the rotations then takes frame t, 23 cycles
+accumulator at row j. Wave t of the rotations then takes frame t, 24 cycles
 long. Engine k (row k of Rc) issues at frame offsets 0, 4, 8 and 12 for k = 0
 to 3, 17, 19 and 21 for k = 4 to 6, and 23 for k = 7, two micro-operations
 for each row when k is 3 or less and one otherwise. The shift-in of each row
 happens in the same slots one frame ahead of its first rotation. Rc_kk leaves
 lane 0 of the first Rc micro-operation, and the GIVENS of the next rotation of
 engine k is issued into parameter entry k in that cycle. The parameter loop is
-then 20 cycles from Rc_kk and 21 to 23 from Rl_ik, against the limit of 24. A
-merge issues 137 micro-operations in 403 cycles.
+then 21 cycles from Rc_kk and 22 to 24 from Rl_ik, against the limit of 24.
+The frame is ``LAT_ROT`` + 5 cycles, so a slower unit lengthens it and the
+loop assertion fails. Engine 7's second micro-operation, at frame offset 24,
+falls in slot 0 of the next frame, which engine 0 uses in frame 1 only,
+while engine 7 runs in frames 8 to 15. Within every wave the GIVENS requests
+are at least two cycles apart. A merge issues 137 micro-operations in 418
+cycles.
 
 QR and SVD schedules
 --------------------
@@ -835,29 +847,35 @@ columns in the last half (3 - k for k < 3, else 7 - k).
    * - sigma pass on lane 0, rows k..15
      - 0 to n-1
    * - HOUSE_A, then HOUSE_B
-     - n+6, n+25
-   * - HU of row k+j (row re-read at n+42+j)
-     - n+45+j
+     - n+6, n+26
+   * - HU of row k+j (row re-read at n+44+2j)
+     - n+47+2j
    * - dot-product pass, P passes over the rows
-     - n+62 to n+61+Pn
+     - 2n+64 to 2n+63+Pn
    * - W of the last pass into the write-back register, W row written
-     - from n+69+Pn, C uops, write 7 later
+     - from 2n+71+Pn, C uops, write 7 later
    * - update pass, rows k+1..15 and then row k into the factor slot
-     - U = n+Pn+C+76 to U+Pn-1
+     - U = 2n+Pn+C+78 to U+Pn-1
    * - frame end, last row write
      - U+Pn+6
 
-For k < 3 the W of the first pass rides on uops 7-10 of the second pass. Step
-7 only runs sigma and HOUSE_A and writes row 7 (R_77 alone) at frame 42. The
+The HU requests go out every other cycle, because the rotation unit takes
+one request every two cycles. The dot-product pass starts after the last u
+has returned, and not at half rate beside the HU requests, because each lane
+has one accumulator, so a second pass (k < 3) can start only when the first
+has read every row. Both choices end the pass in the same cycle, and the
+later start keeps the pass and the W timing as they were. For k < 3 the W of
+the first pass rides on uops 7-10 of the second pass. Step 7 only runs sigma
+and HOUSE_A and writes row 7 (R_77 alone) at frame 43. The
 QR yields after the scaling pass, at the end of every column step, and in the
 middle of steps 0-6 after the W row is written. A step resumes from the W row,
 the u file and R_kk, which no other job touches. The longest stretch without a
-yield point is the first half of step 0 (127 cycles).
+yield point is the first half of step 0 (145 cycles).
 
 **SVD.** The shift-in copies R into rows 32-39 of both banks with zeros below
 the diagonal (frames 0-15, last write at 22), and V = I goes into u_vs between
 the shift-in rows. The source is released at frame 17. Each step then takes a
-frame of 88 cycles:
+frame of 90 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -867,20 +885,20 @@ frame of 88 cycles:
    * - Gram: norms (h0 = alpha, h1 = gamma), then conj(beta) in h0
      - 2n, 2n+1
    * - GIVENS(gamma - alpha, 2 conj(beta)), half-angle GIVENS into entry n
-     - 2n+9, 2n+28
+     - 2n+9, 2n+29
    * - x', y' on lanes 0 and 1, GIVENS(x', y') into entry 4+n
-     - 2n+45, 2n+52
+     - 2n+47, 2n+54
    * - column update of R, rows p0, q0, ..., q3, two uops a row
-     - 53 to 68 (reads one cycle ahead)
+     - 55 to 70 (reads one cycle ahead)
    * - row update of pair n, four uops
-     - 70, 74, 79, 83
+     - 72, 76, 81, 85
    * - V update of the previous step, one row every 3 cycles
      - 8 to 31
 
 Entry 4+n holds the GIVENS result as returned. When gamma >= alpha the row
 rotation is sl = -conj(s'), so the row update swaps its two sine modes. The
-processing order of the pairs lets the next step's Gram reads (frames 88 to
-94) overlap the last row writes (frames 78 to 93): pair 0 of step t+1 reads
+processing order of the pairs lets the next step's Gram reads (frames 90 to
+96) overlap the last row writes (frames 80 to 95): pair 0 of step t+1 reads
 only rows that pairs 0-2 of step t wrote, pair 1 also the q row of pair 2, and
 pair 2 all but the q row of pair 3.
 
@@ -905,10 +923,13 @@ pair 2 all but the q row of pair 3.
      - (1,4) (2,3) (0,5) (6,7)
 
 The SVD yields at the end of a step. It first finishes that step's V update in
-a tail frame (38 cycles), since the next job may overwrite the parameter file,
-and resumes with a step that has no V update pending. After the last step the
-tail also reads the diagonal (frames 10-17), issues MAG, and writes the
-singular-value row to u_wb0 word 40 at frame 46.
+a tail frame (30 cycles, the V update at frames 0 to 22), since the next job
+may overwrite the parameter file, and resumes with a step that has no V update
+pending. After the last step the tail also reads the diagonal at frames 0, 2,
+..., 14, issues MAG at 3, 5, ..., 17, one request every two cycles, and writes
+the singular-value row to u_wb0 word 40 at frame 44. This final tail takes
+45 cycles. Every GIVENS of a step frame is at least two cycles from the next,
+within the frame and across its end.
 
 .. list-table::
    :header-rows: 1
@@ -916,9 +937,9 @@ singular-value row to u_wb0 word 40 at frame 46.
    * - Job (4 lanes)
      - Cycles, start to done, measured
    * - QR
-     - 1,084
+     - 1,190
    * - SVD
-     - 2,536 (23 + 28 x 88 + 47 and two cycles of start and done)
+     - 2,590 (23 + 28 x 90 + 45 and two cycles of start and done)
 
 Accuracy and headroom
 =====================
