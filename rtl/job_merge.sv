@@ -30,8 +30,10 @@ module job_merge
   input  logic [7:0]  result_tag
 );
 
-  // The slot map below is fitted to this frame length.
-  localparam int FRAME = 23;
+  // An engine's next rotation issues one frame after its first Rc uop, and
+  // its ST_XBAR must come after the response to the GIVENS that the Rc_kk
+  // result of that uop started. The slot map below spans offsets 0 to 24.
+  localparam int FRAME = LAT_ROT + ST_RESULT + 1 - ST_XBAR;
   localparam int NORM_STEPS = 20;
   localparam int EXP_WAIT = ST_RESULT + 2;
   localparam int LOOP_LIMIT = 24;
@@ -139,7 +141,7 @@ module job_merge
   //--------------------------------------------------------------------------
   // step counters
 
-  assign last_step = phase == PHASE_ROTATE && frame == 5'd17 && slot == 5'd1;
+  assign last_step = phase == PHASE_ROTATE && frame == 5'd17 && slot == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,9 +217,9 @@ module job_merge
   logic signed [5:0] spill_row;
   logic       spill;
 
-  // Frames are numbered from 2 so that wave t runs in frame t + 2. Engine 7
-  // overruns its frame by two slots into slots 0 and 1 of the next one, which
-  // engine 0 has long left by then.
+  // Frames are numbered from 2 so that wave t runs in frame t + 2. The Rl uop
+  // of engine 7, at offset 24, overruns its frame into slot 0 of the next one,
+  // which engine 0 has long left by then.
   always_comb begin
     slot_hit = 1'b1;
     engine = '0;
@@ -225,7 +227,7 @@ module job_merge
     if (slot < 5'd16) begin
       engine = {1'b0, slot[3:2]};
       sub_index = slot[1:0];
-    end else if (slot == 5'd16) begin
+    end else if (slot == 5'd16 || slot > 5'd24) begin
       slot_hit = 1'b0;
     end else begin
       engine = 3'd4 + 3'((slot - 5'd17) >> 1);
@@ -233,11 +235,11 @@ module job_merge
     end
 
     spill_row = $signed({1'b0, frame}) - 6'sd10;
-    spill = slot < 5'd2 && (spill_row == -6'sd1 ? slot == 5'd0 : spill_row >= 6'sd0 && spill_row <= 6'sd7);
+    spill = int'(slot) + FRAME == 24 && spill_row >= 6'sd0 && spill_row <= 6'sd7;
     engine_frame = frame;
     if (spill) begin
       engine = 3'd7;
-      sub_index = {1'b0, slot[0]};
+      sub_index = 2'd1;
       engine_frame = frame - 5'd1;
     end
 

@@ -50,9 +50,9 @@ module job_qr
   localparam logic [7:0] PRE_RELEASE = 8'd72;
   localparam logic [7:0] PRE_END = 8'd78;
 
-  // last column step: R_77 goes out as soon as HOUSE_A returns
-  localparam logic [7:0] LAST_EXT = 8'd35;
-  localparam logic [7:0] LAST_END = 8'd42;
+  // last column step: R_77 goes out as soon as HOUSE_A of its 9-row sigma pass returns
+  localparam logic [7:0] LAST_EXT = 8'(9 + ST_RESULT + 2 + LAT_ROT);
+  localparam logic [7:0] LAST_END = LAST_EXT + 8'd7;
 
   localparam logic [17:0] C_ONE = 18'sd65536;
 
@@ -82,9 +82,13 @@ module job_qr
   } step_times_t;
 
   // A step on rows k..15 takes one uop a row for sigma and, for the dot
-  // product and the update, one (k >= 3) or two uops a row. HU j is issued at
-  // rows + 45 + j, so u_i can be read by a uop issued at rows + 62 + (i - k),
-  // and W is ready 7 cycles after the last dot-product uop.
+  // product and the update, one (k >= 3) or two uops a row. HOUSE_A and
+  // HOUSE_B each take a trip through the rotation unit, and the HU requests
+  // follow every other cycle, as the unit takes no more. HU j leaves at
+  // hu_first + 3 + 2j, and u_i is in the u file for a uop issued LAT_ROT - 1
+  // cycles after its request. The dot-product pass starts late enough to meet
+  // the last u at full rate, which ends it where a pass at half rate would
+  // end, and W is ready 7 cycles after its last uop.
   function automatic step_times_t times_of(input logic [2:0] k);
     step_times_t t;
     logic [7:0] rows;
@@ -96,9 +100,9 @@ module job_qr
     ext_count = t.two_pass ? 8'd3 - 8'(k) : 8'd7 - 8'(k);
     uops = t.two_pass ? 2 * rows : rows;
     t.sigma_last = rows - 8'd1;
-    t.hu_first = rows + 8'd42;
-    t.hu_last = 2 * rows + 8'd41;
-    t.dot_first = rows + 8'd62;
+    t.hu_first = rows + 8'(2 * LAT_ROT + 6);
+    t.hu_last = t.hu_first + 2 * rows - 8'd2;
+    t.dot_first = t.hu_last + 8'(LAT_ROT + 3) - rows;
     t.dot_last = t.dot_first + uops - 8'd1;
     t.ext_first = t.dot_first + uops + 8'd7;
     t.ext_last = t.ext_first + ext_count - 8'd1;
@@ -213,7 +217,8 @@ module job_qr
   assign last_step = k == 3'd7;
   assign step_uops = phase == PHASE_STEP;
   assign in_sigma = step_uops && cyc <= times.sigma_last;
-  assign in_hu = step_uops && !last_step && cyc >= times.hu_first && cyc <= times.hu_last;
+  assign in_hu = step_uops && !last_step && cyc >= times.hu_first && cyc <= times.hu_last
+              && cyc[0] == times.hu_first[0];
   assign in_dot = step_uops && !last_step && cyc >= times.dot_first && cyc <= times.dot_last;
   assign in_ext = step_uops && !last_step && cyc >= times.ext_first && cyc <= times.ext_last;
   assign in_update = step_uops && !last_step && cyc >= times.update_first && cyc <= times.update_last;
@@ -307,7 +312,7 @@ module job_qr
       end
     end
 
-    // rows for HU; u_k comes from v0 and needs no read
+    // rows for HU, one every two cycles; u_k comes from v0 and needs no read
     if (in_hu) begin
       row = 4'(k) + sub[3:0];
       capture_d.valid = 1'b1;
@@ -763,7 +768,7 @@ module job_qr
   end
 
   // The frame times assume four lanes and the latencies of the package.
-  lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 18 && ST_RESULT == 6);
+  lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 19 && ST_RESULT == 6);
 
   // Requests are spaced by the frame, so no two sources meet.
   request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)

@@ -1,7 +1,7 @@
 // Kogbetliantz SVD of the merged or local factor, four sweeps of seven steps
-// on fixed frames of 88 cycles, with R in rows 32-39 of both banks and V in
+// on fixed frames of 90 cycles, with R in rows 32-39 of both banks and V in
 // u_vs. The 2x2 parameters of a step's four pairs go through the rotation unit
-// back to back, then the column and row updates of R follow, while the V update
+// two cycles apart, then the column and row updates of R follow, while the V update
 // of the step fills the idle lane cycles of the next frame. The pairs of each
 // step are ordered so that the next step's Gram reads overlap the last row writes.
 module job_svd
@@ -41,24 +41,33 @@ module job_svd
 
   localparam logic [1:0] JOB_SVD = 2'd2;
 
-  // frame of one step, in issue times
-  localparam logic [6:0] FRAME_LAST = 7'd87;
+  // Frame of one step, in issue times. Pair n's half-angle cosine and sine
+  // reach entry n two rotation-unit trips after its Gram, in time for an x', y'
+  // uop at XY_FIRST + 2n. The column update needs all four entries, and the
+  // row update of pair n needs entry 4 + n, which is one more trip away and
+  // arrives just in time for pair 0 after the column update.
   localparam logic [6:0] V_FIRST = 7'd8;
   localparam logic [6:0] V_LAST = 7'd31;
-  localparam logic [6:0] XY_FIRST = 7'd45;
-  localparam logic [6:0] CU_READ = 7'd52;
-  localparam logic [6:0] CU_FIRST = 7'd53;
-  localparam logic [6:0] CU_LAST = 7'd68;
-  localparam logic [6:0] RU_FIRST = 7'd70;
-  localparam logic [6:0] RU_SECOND = 7'd79;
+  localparam logic [6:0] XY_FIRST = 7'(9 + 2 * LAT_ROT);
+  localparam logic [6:0] CU_READ = XY_FIRST + 7'd7;
+  localparam logic [6:0] CU_FIRST = CU_READ + 7'd1;
+  localparam logic [6:0] CU_LAST = CU_FIRST + 7'd15;
+  localparam logic [6:0] RU_FIRST = CU_LAST + 7'd2;
+  localparam logic [6:0] RU_SECOND = RU_FIRST + 7'd9;
+  localparam logic [6:0] FRAME_LAST = RU_SECOND + 7'd8;
 
-  // prologue and tail frames
+  // prologue frame
   localparam logic [6:0] PRO_RELEASE = 7'd17;
   localparam logic [6:0] PRO_LAST = 7'd22;
-  localparam logic [6:0] MAG_FIRST = 7'd10;
-  localparam logic [6:0] MAG_LAST = 7'd17;
-  localparam logic [6:0] TAIL_YIELD_LAST = 7'd37;
-  localparam logic [6:0] TAIL_FINAL_LAST = 7'd46;
+
+  // Tail frame. With no Gram to make room for, the V update starts at once.
+  // The diagonal reads for MAG ride on it, row r at 2r, so that they take the
+  // read cycles that the last row writes leave free and the requests stay two
+  // cycles apart. The MAG results then land right after the last V uop.
+  localparam logic [6:0] TAIL_V_LAST = 7'd22;
+  localparam logic [6:0] MAG_LAST = 7'd14;
+  localparam logic [6:0] TAIL_YIELD_LAST = TAIL_V_LAST + 7'd7;
+  localparam logic [6:0] TAIL_FINAL_LAST = MAG_LAST + 7'(LAT_ROT + 11);
 
   localparam logic [17:0] C_HALF = 18'sd32768;
   localparam logic [15:0] V_ONE = 16'sd16384;
@@ -133,6 +142,7 @@ module job_svd
   logic [3:0] column_q;
   logic [2:0] v_row;
   logic [1:0] v_phase;
+  logic       v_window;
 
   // read-to-register delay of the diagonal reads for MAG
   typedef struct packed {
@@ -150,6 +160,8 @@ module job_svd
   assign givens_resp = rot_resp.valid && rot_resp.tag.job == JOB_SVD && rot_resp.op == ROP_GIVENS
                     && rot_resp.tag.dest == RDEST_NONE;
   assign mag_resp = rot_resp.valid && rot_resp.tag.job == JOB_SVD && rot_resp.op == ROP_MAG;
+
+  assign v_window = phase == PHASE_TAIL ? cyc <= TAIL_V_LAST : cyc >= V_FIRST && cyc <= V_LAST;
 
   // uop of the frame time in cyc
   uop_t uop_d;
@@ -404,7 +416,7 @@ module job_svd
     // V update of the previous step, one row every three cycles so that the
     // reads of u_vs never meet its writes
     if ((phase == PHASE_STEP && v_pending) || phase == PHASE_TAIL) begin
-      if (cyc >= V_FIRST && cyc <= V_LAST && v_phase != 2'd2) begin
+      if (v_window && v_phase != 2'd2) begin
         second = v_phase[0];
         uop_valid_d = 1'b1;
         if (!second) begin
@@ -431,8 +443,8 @@ module job_svd
     end
 
     // diagonal reads for MAG, through port A while V uses port B
-    if (phase == PHASE_TAIL && final_tail && cyc >= MAG_FIRST && cyc <= MAG_LAST) begin
-      row = 3'(cyc - MAG_FIRST);
+    if (phase == PHASE_TAIL && final_tail && cyc <= MAG_LAST && !cyc[0]) begin
+      row = cyc[3:1];
       uop_valid_d = 1'b1;
       uop_d.rd_a = 1'b1;
       uop_d.rd_a_ram = RAM_A_WB0;
@@ -493,7 +505,7 @@ module job_svd
       src_release <= phase == PHASE_PRO && cyc == PRO_RELEASE;
 
       // row counter of the V update
-      if (cyc >= V_FIRST && cyc <= V_LAST) begin
+      if (v_window) begin
         if (v_phase == 2'd2) begin
           v_phase <= '0;
           v_row <= v_row + 3'd1;
@@ -737,7 +749,7 @@ module job_svd
   end
 
   // The frame assumes four lanes and the latencies of the package.
-  lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 18 && ST_RESULT == 6);
+  lanes_check: assert property (@(posedge clk) LANES == 4 && LAT_ROT == 19 && ST_RESULT == 6);
 
   // The frame keeps the four request sources apart.
   request_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
@@ -746,7 +758,7 @@ module job_svd
 
   // MAG results never meet a timed uop.
   mag_slot_check: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-    mag_resp |-> phase == PHASE_TAIL && cyc > V_LAST);
+    mag_resp |-> phase == PHASE_TAIL && cyc > TAIL_V_LAST);
 `endif
 
 endmodule

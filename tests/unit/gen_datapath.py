@@ -404,6 +404,9 @@ class Builder:
             return {ram for name, ram in WRITE_RAMS.items() if uop[name]}
         return set()
 
+    def requested_last(self):
+        return bool(self.stimulus) and self.stimulus[-1][1] is not None
+
     def issue(self, uop=None, request=None):
         if uop is not None:
             uop["tag"] = self.tag
@@ -429,13 +432,14 @@ def directed(build, generator):
         build.issue(uop)
     build.idle(2)
 
-    # fill both coefficient files
+    # fill both coefficient files, one request every other cycle
     for index in range(8):
         request = empty_request()
         request.update(op=ROP_GIVENS, dest=RDEST_PARAM, index=index, job=1,
                        x=(generator.randint(-1 << 30, 1 << 30), generator.randint(-1 << 30, 1 << 30)),
                        y=(generator.randint(-1 << 30, 1 << 30), generator.randint(-1 << 30, 1 << 30)))
         build.issue(None, request)
+        build.idle(1)
     for index in range(16):
         request = empty_request()
         yd, qd = arith.rsq(generator.randrange(1 << 28, 1 << 32))
@@ -443,10 +447,11 @@ def directed(build, generator):
                        hu_re=generator.randrange(-1 << 15, 1 << 15),
                        hu_im=generator.randrange(-1 << 15, 1 << 15), yd=yd, qd=qd)
         build.issue(None, request)
+        build.idle(1)
     build.idle(LAT_ROT + 2)
 
-    # A rotation issued 17 cycles after its GIVENS request must see the new
-    # entry and one issued 16 cycles after must still see the old one.
+    # A rotation issued LAT_ROT - 1 cycles after its GIVENS request must see
+    # the new entry and one issued a cycle earlier must still see the old one.
     start = build.cycle()
     request = empty_request()
     request.update(op=ROP_GIVENS, dest=RDEST_PARAM, index=3, job=1,
@@ -523,7 +528,8 @@ def directed(build, generator):
 
 
 def random_stream(build, generator, cycles):
-    """Random micro-operations that keep the read-write rule."""
+    """Random micro-operations that keep the read-write rule, and rotation
+    requests at least two cycles apart."""
     end = build.cycle() + cycles
     mac_window = False
     while build.cycle() < end:
@@ -532,6 +538,8 @@ def random_stream(build, generator, cycles):
             build.idle(generator.randrange(20, 40))
             continue
         request = random_request(generator) if generator.random() < 0.15 else None
+        if build.requested_last():
+            request = None
         if generator.random() < 0.15:
             junk = empty_uop()
             junk.update(rd_a=1, rd_b=1, lane_en=(1 << LANES) - 1, wr_wb0=1, wr_wb1=1,

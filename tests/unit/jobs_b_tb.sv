@@ -221,16 +221,17 @@ module jobs_b_tb;
   end
 
   // Another job between a yield and the resume: random cosines and sines into
-  // the parameter file and random rows into the merge rows 24-31.
+  // the parameter file, one request every other cycle, and random rows into
+  // the merge rows 24-31.
   task automatic other_job(input logic touch_u);
     owner = OWNER_OTHER;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 24; i++) begin
       other_rot_req = '0;
-      other_rot_req.valid = 1'b1;
+      other_rot_req.valid = !i[0];
       other_rot_req.op = ROP_GIVENS;
       other_rot_req.tag.job = 2'd1;
-      other_rot_req.tag.dest = (touch_u && i[0]) ? RDEST_U : RDEST_PARAM;
-      other_rot_req.tag.index = (touch_u && i[0]) ? 4'($urandom_range(15)) : 4'($urandom_range(7));
+      other_rot_req.tag.dest = (touch_u && i[1]) ? RDEST_U : RDEST_PARAM;
+      other_rot_req.tag.index = (touch_u && i[1]) ? 4'($urandom_range(15)) : 4'($urandom_range(7));
       other_rot_req.x = {$urandom(), $urandom(), $urandom()};
       other_rot_req.y = {$urandom(), $urandom(), $urandom()};
       other_uop = '0;

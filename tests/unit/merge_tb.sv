@@ -106,6 +106,24 @@ module merge_tb;
     end
   end
 
+  // parameter loop of every rotation, as the merge's loop check counts it
+  int loop_rc_low = 1 << 30;
+  int loop_rc_high = 0;
+  int loop_rl_low = 1 << 30;
+  int loop_rl_high = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.first_pipe[ST_LANE-1]) begin
+      automatic int engine = int'(dut.first_engine[ST_LANE-1]);
+      automatic int rc = int'(dut.age_rc[engine]);
+      automatic int rl = int'(dut.age_rl[engine]);
+      loop_rc_low = rc < loop_rc_low ? rc : loop_rc_low;
+      loop_rc_high = rc > loop_rc_high ? rc : loop_rc_high;
+      loop_rl_low = rl < loop_rl_low ? rl : loop_rl_low;
+      loop_rl_high = rl > loop_rl_high ? rl : loop_rl_high;
+    end
+  end
+
   int errors = 0;
   int longest = 0;
 
@@ -188,6 +206,8 @@ module merge_tb;
       errors++;
     end
     $display("FIGURE merge_job_cycles %0d", longest);
+    $display("parameter loop: %0d to %0d cycles from Rc_kk, %0d to %0d from Rl_ik",
+             loop_rc_low, loop_rc_high, loop_rl_low, loop_rl_high);
     if (errors != 0) begin
       $display("MERGE FAIL %0d errors in %0d cases", errors, case_count);
       $fatal(1);

@@ -33,8 +33,9 @@ compile merge_tb merge $datapath "$root/rtl/job_merge.sv" "$root/tests/unit/merg
 grep -q "^MERGE PASS" "$build/merge_run.log"
 
 # The loop check must catch a schedule slowed by three cycles a wave.
-sed 's/localparam int FRAME = 23;/localparam int FRAME = 26;/' "$root/rtl/job_merge.sv" > "$build/job_merge_slow.sv"
-grep -q "FRAME = 26" "$build/job_merge_slow.sv"
+sed 's/localparam int FRAME = LAT_ROT + ST_RESULT + 1 - ST_XBAR;/localparam int FRAME = 27;/' \
+  "$root/rtl/job_merge.sv" > "$build/job_merge_slow.sv"
+grep -q "FRAME = 27;" "$build/job_merge_slow.sv"
 compile merge_tb merge_slow $datapath "$build/job_merge_slow.sv" "$root/tests/unit/merge_tb.sv"
 if "$build/merge_slow/Vmerge_tb" +vectors="$build/vectors" > "$build/merge_slow_run.log" 2>&1; then
   echo "MERGE FAIL slowed schedule passed the loop check"
@@ -50,7 +51,7 @@ run() {
   shift
   "$build/sequencer/Vsequencer_tb" "$@" > "$build/sequencer_$name.log" 2>&1 || true
   if grep -q "^SEQUENCER PASS" "$build/sequencer_$name.log"; then
-    echo "$name: $(grep -h "FIGURE\|yields" "$build/sequencer_$name.log" | tr '\n' ' ')PASS"
+    echo "$name: $(grep -h "FIGURE\|yields\|apart" "$build/sequencer_$name.log" | tr '\n' ' ')PASS"
   else
     echo "$name: FAIL"
     tail -5 "$build/sequencer_$name.log"

@@ -295,6 +295,22 @@ module sequencer_tb;
     end
   end
 
+  // closest rotation requests of two different jobs
+  int job_request_gap = 1 << 30;
+  int last_request_cycle = -1;
+  logic [1:0] last_request_job = '0;
+
+  always @(posedge clk) begin
+    if (!rst && rot_req.valid) begin
+      if (last_request_cycle >= 0 && rot_req.tag.job != last_request_job
+          && cycle - last_request_cycle < job_request_gap) begin
+        job_request_gap = cycle - last_request_cycle;
+      end
+      last_request_cycle <= cycle;
+      last_request_job <= rot_req.tag.job;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // run
 
@@ -387,6 +403,9 @@ module sequencer_tb;
       $display("shortest merge %0d cycles", merge_shortest);
     end
     $display("cycles %0d, yields: QR %0d, SVD %0d", cycle, qr_yields, svd_yields);
+    if (job_request_gap != 1 << 30) begin
+      $display("requests of two jobs at least %0d cycles apart", job_request_gap);
+    end
     if (errors != 0) begin
       $display("SEQUENCER FAIL %0d errors", errors);
       $fatal(1);

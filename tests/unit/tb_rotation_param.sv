@@ -24,6 +24,7 @@ module tb_rotation_param;
   always #5 clk = ~clk;
 
   int count;
+  int interval;
   int cycle = -1;
   int errors = 0;
   int checked = 0;
@@ -38,10 +39,13 @@ module tb_rotation_param;
     if (count <= 0 || count > DEPTH) begin
       $fatal(1, "rotation vector count %0d out of range", count);
     end
+    if (!$value$plusargs("interval=%d", interval)) begin
+      interval = 2;
+    end
 
     repeat (3) @(posedge clk);
     rst <= 1'b0;
-    wait (cycle == count + LAT_ROT + 1);
+    wait (cycle == interval * count + LAT_ROT + 1);
     @(negedge clk);
 
     if (checked != count) begin
@@ -55,18 +59,23 @@ module tb_rotation_param;
     $finish;
   end
 
-  // one vector a cycle, from the first cycle after reset
+  // one vector every interval cycles, from the first cycle after reset
   always_ff @(posedge clk) begin
-    if (!rst && cycle < count + LAT_ROT + 1) begin
+    if (!rst && cycle < interval * count + LAT_ROT + 1) begin
       cycle <= cycle + 1;
-      req <= (cycle + 1 < count) ? requests[cycle+1] : '0;
+      req <= ((cycle + 1) % interval == 0 && (cycle + 1) / interval < count) ? requests[(cycle+1)/interval] : '0;
     end
   end
 
-  // the response to request n is due in cycle n + LAT_ROT
+  // The response to request n is due in cycle interval * n + LAT_ROT, and no
+  // response comes in the cycles between.
   always @(negedge clk) begin
-    if (cycle >= LAT_ROT && cycle - LAT_ROT < count) begin
-      automatic int n = cycle - LAT_ROT;
+    if (cycle >= LAT_ROT && (cycle - LAT_ROT) % interval != 0 && resp.valid !== 1'b0) begin
+      errors++;
+      $display("response in cycle %0d, where none is due", cycle);
+    end
+    if (cycle >= LAT_ROT && (cycle - LAT_ROT) % interval == 0 && (cycle - LAT_ROT) / interval < count) begin
+      automatic int n = (cycle - LAT_ROT) / interval;
       checked++;
       if (expected[n].valid) begin
         per_op[expected[n].op]++;
