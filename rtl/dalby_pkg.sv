@@ -6,7 +6,7 @@ package dalby_pkg;
 
   // pipeline latencies in clk cycles
   localparam int LAT_LANE = 3;
-  localparam int LAT_ROT = 18;
+  localparam int LAT_ROT = 19;
   localparam int LAT_RED = 1;
 
   // micro-operation stages, counted from the cycle in which a job issues it

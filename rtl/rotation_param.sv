@@ -1,10 +1,12 @@
 // Rotation-parameter unit: Givens and Householder parameters, magnitudes and
-// reciprocal square roots, one operation per cycle and every result LAT_ROT
-// cycles after its request. All operations share one 17-stage pipeline: a
-// normalizing front end, two reciprocal square roots side by side (A for the
-// full norm, B for the norm of x alone) and a back end of products and
-// roundings, with each operation steering its operands into the same slots.
-// Every stage holds at most one multiply or one long add.
+// reciprocal square roots, at most one operation every other cycle and every
+// result LAT_ROT cycles after its request. From stage 2 on an operation passes
+// as two halves one cycle apart, half B (the x side and its norm nx) ahead of
+// half A (the full norm n), so one pair of squarers, one reciprocal square root
+// and three multipliers behind it serve both halves. A pool of four multipliers
+// then forms r, c, s and D2, each taking one product of an operation in an even
+// cycle and one in an odd cycle. Every stage holds at most one multiply or one
+// long add.
 module rotation_param
   import dalby_pkg::*;
 (
@@ -18,39 +20,47 @@ module rotation_param
 
   localparam logic signed [17:0] K_ONE = 18'sd65536;
 
+  // The stages below are laid out for a response in stage 18.
+  if (LAT_ROT != 19) begin : g_latency_check
+    $error("rotation_param is laid out for LAT_ROT = 19");
+  end
+
   // Rounding to nearest with ties away from zero, rnd(v, n), is
   // (v + 2^(n-1) - [v < 0]) >>> n for n >= 1, and the sign of a product is
   // known from its operands before the product is. So a product that is
   // rounded by a variable shift takes this constant into its multiply, and
   // the next stage only shifts and saturates. The constant is built bit by
-  // bit, so it takes no carry chain.
-  function automatic logic [37:0] round_constant(input logic [5:0] shift, input logic negative);
-    logic [37:0] constant;
-    for (int i = 0; i < 38; i++) begin
+  // bit, so it takes no carry chain, and a shift of 0 gives 0.
+  function automatic logic [35:0] round_constant(input logic [5:0] shift, input logic negative);
+    logic [35:0] constant;
+    for (int i = 0; i < 36; i++) begin
       constant[i] = negative ? (i + 1 < int'(shift)) : (i + 1 == int'(shift));
     end
     return constant;
   endfunction
 
-  function automatic logic signed [17:0] sat_k(input logic signed [37:0] value);
-    if (value > 38'sd131071) begin
+  function automatic logic signed [17:0] sat_k(input logic signed [35:0] value);
+    if (value > 36'sd131071) begin
       return 18'sd131071;
-    end else if (value < -38'sd131072) begin
+    end else if (value < -36'sd131072) begin
       return -18'sd131072;
     end
     return value[17:0];
   endfunction
 
-  function automatic logic signed [15:0] sat_e(input logic signed [37:0] value);
-    if (value > 38'sd32767) begin
+  function automatic logic signed [15:0] sat_e(input logic signed [35:0] value);
+    if (value > 36'sd32767) begin
       return 16'sd32767;
-    end else if (value < -38'sd32768) begin
+    end else if (value < -36'sd32768) begin
       return -16'sd32768;
     end
     return value[15:0];
   endfunction
 
   // operation and tag, carried along every stage
+  // From stage 2 to 13 a register holds half B of an operation in one cycle
+  // and half A in the next. Half B is in stage s when valid_q[s-1] is set,
+  // half A when valid_q[s] is.
   logic     valid_q [STAGES];
   rot_op_e  op_q [STAGES];
   rot_tag_t tag_q [STAGES];
@@ -140,6 +150,14 @@ module rotation_param
       assert (req.qd != 6'd0);
     end
   end
+
+  // The two halves of an operation take every shared stage for two cycles.
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && reset_seen && req.valid) begin
+      assert (!valid_q[0])
+        else $error("rotation_param: requests in successive cycles");
+    end
+  end
 `endif
 
   // stage 1: bit length of the largest part
@@ -175,16 +193,27 @@ module rotation_param
     b_1 <= b_0;
   end
 
-  // stage 2: normalize x and y by one shift
-  // Other operations shift by 16, which passes the low 17 bits through. The
-  // rounding shift of the diagonal stops at 36, where every result is zero,
-  // and is 17 in HOUSE_A, whose t comes from the same product. HU gets the
-  // rounding shift of its element here, qd - 1 and at most 36 likewise.
+  // stage 2: normalize, and start the pair chain
+  // The pair chain carries two 17-bit parts, x in half B and the half A
+  // operand one cycle later: yn for GIVENS and MAG, the low 34 bits of sigma
+  // or D2 for HOUSE_A and HOUSE_B, and yd with the rounding shift for HU.
+  // The squares take it in stage 2, the square root's replace in stage 9,
+  // the products of the square roots in stage 11, and HOUSE_A its x0 and
+  // sigma in stages 15 and 16. Operations other than GIVENS shift by 16,
+  // which passes the low 17 bits through. HU's shift is qd - 1, stopped at
+  // 35 where every u is zero, as |e*yd| < 2^34.
+  typedef struct packed {
+    logic signed [16:0] im;
+    logic signed [16:0] re;
+  } pair_t;
+
   logic [5:0] normal_shift;
   logic [5:0] hu_shift;
-  logic signed [16:0] xn_re_2, xn_im_2, yn_re_2, yn_im_2;
-  logic [47:0] wide_2;
-  logic [5:0] round_shift_2;
+  pair_t second;
+  pair_t second_2;
+  logic [13:0] wide_high_2;
+  pair_t pair_q [2:16];
+  logic [5:0] round_shift_q [2:15];
 
   function automatic logic signed [16:0] normalize(input logic signed [47:0] value,
                                                    input logic [5:0] shift);
@@ -197,373 +226,347 @@ module rotation_param
   always_comb begin
     normal_shift = (op_q[1] == ROP_GIVENS) ? length_1 : 6'd16;
     hu_shift = b_1.re[5:0] - 6'd1;
-    if (hu_shift > 6'd36) begin
-      hu_shift = 6'd36;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    xn_re_2 <= normalize(a_1.re, normal_shift);
-    xn_im_2 <= normalize(a_1.im, normal_shift);
-    yn_re_2 <= normalize(b_1.re, normal_shift);
-    yn_im_2 <= normalize(b_1.im, normal_shift);
-    wide_2 <= b_1.re;
-    if (op_q[1] == ROP_HU) begin
-      wide_2[5:0] <= hu_shift;
+    if (hu_shift > 6'd35) begin
+      hu_shift = 6'd35;
     end
     case (op_q[1])
-      ROP_GIVENS: round_shift_2 <= (length_1 > 6'd11) ? 6'd48 - length_1 : 6'd36;
-      ROP_HOUSE_A: round_shift_2 <= 6'd17;
-      default: round_shift_2 <= 6'd16;
+      ROP_HOUSE_A, ROP_HOUSE_B: second = b_1.re[33:0];
+      ROP_HU: second = 34'({b_1.re[23:6], hu_shift});
+      default: begin
+        second.re = normalize(b_1.re, normal_shift);
+        second.im = normalize(b_1.im, normal_shift);
+      end
     endcase
   end
 
-  // stage 3: squares
-  logic [32:0] square_xr_3, square_xi_3, square_yr_3, square_yi_3;
-  logic signed [16:0] xn_re_3, xn_im_3, yn_re_3, yn_im_3;
-  logic [47:0] wide_3;
-  logic [5:0] round_shift_3;
-
+  // The high bits of a wide operand wait for half A in stage 4.
   always_ff @(posedge clk) begin
-    square_xr_3 <= 33'(xn_re_2 * xn_re_2);
-    square_xi_3 <= 33'(xn_im_2 * xn_im_2);
-    square_yr_3 <= 33'(yn_re_2 * yn_re_2);
-    square_yi_3 <= 33'(yn_im_2 * yn_im_2);
-    xn_re_3 <= xn_re_2;
-    xn_im_3 <= xn_im_2;
-    yn_re_3 <= yn_re_2;
-    yn_im_3 <= yn_im_2;
-    wide_3 <= wide_2;
-    round_shift_3 <= round_shift_2;
+    if (valid_q[1]) begin
+      pair_q[2].re <= normalize(a_1.re, normal_shift);
+      pair_q[2].im <= normalize(a_1.im, normal_shift);
+      wide_high_2 <= b_1.re[47:34];
+    end else begin
+      pair_q[2] <= second_2;
+    end
+    second_2 <= second;
+    for (int stage = 3; stage <= 16; stage++) begin
+      pair_q[stage] <= pair_q[stage-1];
+    end
   end
 
-  // stage 4: norms nx and n, or the wide operand
-  logic [33:0] norm_x_4;
-  logic [47:0] norm_4;
+  // Rounding shift of r: 32 - k for GIVENS, stopped at 35 where every r is
+  // zero, as |ph*rootn| < 2^34. HOUSE_A rounds its t by 17.
+  always_ff @(posedge clk) begin
+    case (op_q[1])
+      ROP_GIVENS: round_shift_q[2] <= (length_1 > 6'd13) ? 6'd48 - length_1 : 6'd35;
+      ROP_HOUSE_A: round_shift_q[2] <= 6'd17;
+      default: round_shift_q[2] <= 6'd16;
+    endcase
+    for (int stage = 3; stage <= 15; stage++) begin
+      round_shift_q[stage] <= round_shift_q[stage-1];
+    end
+  end
+
+  // stage 3: squares, x parts in half B and y parts in half A
+  // A normalized part can be -2^16, so a square takes 33 bits.
+  logic [32:0] square_re_3, square_im_3;
+  logic [13:0] wide_high_3;
+
+  always_ff @(posedge clk) begin
+    square_re_3 <= 33'(pair_q[2].re * pair_q[2].re);
+    square_im_3 <= 33'(pair_q[2].im * pair_q[2].im);
+    wide_high_3 <= wide_high_2;
+  end
+
+  // stage 4: nx in half B, n = nx + |yn|^2 or the wide operand in half A
+  logic [33:0] norm_x;
   logic [34:0] norm_sum;
-  logic signed [16:0] xn_re_4, xn_im_4, yn_re_4, yn_im_4;
-  logic [33:0] side_4;
-  logic [5:0] round_shift_4;
+  logic [47:0] norm_4;
 
   always_comb begin
-    norm_sum = 35'(square_xr_3) + 35'(square_xi_3) + 35'(square_yr_3) + 35'(square_yi_3);
+    norm_x = 34'(square_re_3) + 34'(square_im_3);
+    norm_sum = 35'(norm_4[33:0]) + 35'(square_re_3) + 35'(square_im_3);
   end
 
   always_ff @(posedge clk) begin
-    norm_x_4 <= 34'(square_xr_3) + 34'(square_xi_3);
-    if (op_q[3] == ROP_HOUSE_A || op_q[3] == ROP_HOUSE_B) begin
-      norm_4 <= wide_3;
+    if (valid_q[3]) begin
+      norm_4 <= 48'(norm_x);
+    end else if (op_q[4] == ROP_HOUSE_A || op_q[4] == ROP_HOUSE_B) begin
+      norm_4 <= {wide_high_3, pair_q[3]};
     end else begin
       norm_4 <= 48'(norm_sum);
     end
-    xn_re_4 <= xn_re_3;
-    xn_im_4 <= xn_im_3;
-    yn_re_4 <= yn_re_3;
-    yn_im_4 <= yn_im_3;
-    side_4 <= wide_3[33:0];
-    round_shift_4 <= round_shift_3;
   end
 
-  // stages 5 to 11: reciprocal square roots
-  // HU swaps its own yd and rounding shift into the last stage of RSQ B, so
+  // stages 5 to 11: reciprocal square root, of nx and then of n
+  // HU swaps its own yd and rounding shift into the last stage in half B, so
   // the products below take them as they take any other result.
-  localparam int RSQ_STAGES = 7;
+  logic [17:0] rsq_y;
+  logic [5:0] rsq_q;
+  logic [17:0] rsq_mn18;
+  logic rsq_zero;
 
-  logic [17:0] y_a, y_b;
-  logic [5:0] q_a, q_b;
-  logic [17:0] mn18_a, mn18_b;
-  logic zero_a, zero_b;
-  logic signed [16:0] xn_re_d [RSQ_STAGES], xn_im_d [RSQ_STAGES];
-  logic signed [16:0] yn_re_d [RSQ_STAGES], yn_im_d [RSQ_STAGES];
-  logic [33:0] side_d [RSQ_STAGES];
-  logic [5:0] round_shift_d [RSQ_STAGES];
-
-  rsqrt_pipe #(.WIDTH(48)) u_rsqrt_a (
+  rsqrt_pipe #(.WIDTH(48)) u_rsqrt (
     .clk       (clk),
     .m         (norm_4),
-    .replace   (1'b0),
-    .replace_y ('0),
-    .replace_q ('0),
-    .y         (y_a),
-    .q         (q_a),
-    .mn18      (mn18_a),
-    .zero      (zero_a)
+    .replace   (valid_q[10] && op_q[10] == ROP_HU),
+    .replace_y (pair_q[9][23:6]),
+    .replace_q (pair_q[9][5:0]),
+    .y         (rsq_y),
+    .q         (rsq_q),
+    .mn18      (rsq_mn18),
+    .zero      (rsq_zero)
   );
-
-  rsqrt_pipe #(.WIDTH(34)) u_rsqrt_b (
-    .clk       (clk),
-    .m         (norm_x_4),
-    .replace   (op_q[10] == ROP_HU),
-    .replace_y (side_d[RSQ_STAGES-2][23:6]),
-    .replace_q (side_d[RSQ_STAGES-2][5:0]),
-    .y         (y_b),
-    .q         (q_b),
-    .mn18      (mn18_b),
-    .zero      (zero_b)
-  );
-
-  always_ff @(posedge clk) begin
-    xn_re_d[0] <= xn_re_4;
-    xn_im_d[0] <= xn_im_4;
-    yn_re_d[0] <= yn_re_4;
-    yn_im_d[0] <= yn_im_4;
-    side_d[0] <= side_4;
-    round_shift_d[0] <= round_shift_4;
-    for (int stage = 1; stage < RSQ_STAGES; stage++) begin
-      xn_re_d[stage] <= xn_re_d[stage-1];
-      xn_im_d[stage] <= xn_im_d[stage-1];
-      yn_re_d[stage] <= yn_re_d[stage-1];
-      yn_im_d[stage] <= yn_im_d[stage-1];
-      side_d[stage] <= side_d[stage-1];
-      round_shift_d[stage] <= round_shift_d[stage-1];
-    end
-  end
 
   // stage 12: products of the square roots, each with its rounding constant
-  logic signed [16:0] xn_re_11, xn_im_11, yn_re_11, yn_im_11;
+  // Half B gives the magnitude a and the phase of x, half A rootn and v.
+  // Over every mn18 the seed and Newton steps give y < 2^17 and
+  // mn18*y < 2^34, so the root product takes 35 bits with its constant. HU's
+  // yd takes 18 bits, and its rounding shift of at most 35 keeps the part
+  // products in 36.
   logic [5:0] root_shift;
-  logic [5:0] magnitude_shift;
-  logic [35:0] root_constant;
-  logic [35:0] magnitude_constant;
+  logic [34:0] level_root_12;
+  logic signed [35:0] level_part_12 [2];
+  logic [5:0] root_shift_12;
+  logic [5:0] rsq_q_12;
+  logic [16:0] rsq_y_12;
+  logic rsq_zero_12;
 
-  logic [35:0] root_a_12, root_b_12;
-  logic signed [37:0] phase_re_12, phase_im_12;
-  logic signed [37:0] vraw_re_12, vraw_im_12;
-  logic signed [16:0] x0_re_12, x0_im_12;
-  logic [5:0] root_shift_12, magnitude_shift_12, phase_shift_12;
-  logic [16:0] y_a_12;
-  logic [5:0] q_a_12;
-  logic zero_a_12, zero_b_12;
-  logic [33:0] side_12;
-  logic [5:0] round_shift_12;
-
-  always_comb begin
-    xn_re_11 = xn_re_d[RSQ_STAGES-1];
-    xn_im_11 = xn_im_d[RSQ_STAGES-1];
-    yn_re_11 = yn_re_d[RSQ_STAGES-1];
-    yn_im_11 = yn_im_d[RSQ_STAGES-1];
-    root_shift = 6'd34 - q_a;
-    magnitude_shift = 6'd34 - q_b;
-    root_constant = 36'(round_constant(root_shift, 1'b0));
-    magnitude_constant = 36'(round_constant(magnitude_shift, 1'b0));
-  end
+  always_comb root_shift = 6'd34 - rsq_q;
 
   always_ff @(posedge clk) begin
-    root_a_12 <= mn18_a * y_a + root_constant;
-    root_b_12 <= mn18_b * y_b + magnitude_constant;
-    phase_re_12 <= xn_re_11 * $signed({1'b0, y_b}) + $signed(round_constant(q_b, xn_re_11[16]));
-    phase_im_12 <= xn_im_11 * $signed({1'b0, y_b}) + $signed(round_constant(q_b, xn_im_11[16]));
-    vraw_re_12 <= yn_re_11 * $signed({1'b0, y_a}) + $signed(round_constant(q_a, yn_re_11[16]));
-    vraw_im_12 <= yn_im_11 * $signed({1'b0, y_a}) + $signed(round_constant(q_a, yn_im_11[16]));
-    x0_re_12 <= xn_re_11;
-    x0_im_12 <= xn_im_11;
+    level_root_12 <= 35'(rsq_mn18 * rsq_y) + 35'(round_constant(root_shift, 1'b0));
+    level_part_12[0] <= 36'(pair_q[11].re * $signed({1'b0, rsq_y}))
+                      + $signed(round_constant(rsq_q, pair_q[11].re[16]));
+    level_part_12[1] <= 36'(pair_q[11].im * $signed({1'b0, rsq_y}))
+                      + $signed(round_constant(rsq_q, pair_q[11].im[16]));
     root_shift_12 <= root_shift;
-    magnitude_shift_12 <= magnitude_shift;
-    phase_shift_12 <= q_b;
-    y_a_12 <= y_a[16:0];
-    q_a_12 <= q_a;
-    zero_a_12 <= zero_a;
-    zero_b_12 <= zero_b;
-    side_12 <= side_d[RSQ_STAGES-1];
-    round_shift_12 <= round_shift_d[RSQ_STAGES-1];
+    rsq_q_12 <= rsq_q;
+    rsq_y_12 <= rsq_y[16:0];
+    rsq_zero_12 <= rsq_zero;
   end
 
-  // stage 13: square roots, unit phase and scaled y by shifts alone
+  // stage 13: square roots, unit phase and v by shifts alone
   // A zero x gives the phase one and magnitude zero, except in HU. HU takes
-  // v = 1.0, so that its u comes out of the sine products unchanged.
+  // v = 1.0, so that its u comes out of the sine products unchanged. The
+  // shared shift saturates v as well, which never acts: |yn| <= sqrt(n) and
+  // y*sqrt(m) is within 2^-15 of 2^(16+q), so |v| <= 65537. The phase and
+  // magnitude are held for the two cycles in which the pool loads them.
+  logic [16:0] root_out;
+  logic signed [17:0] part_out [2];
   logic unit_phase;
-  logic [17:0] root_13, magnitude_13;
-  logic signed [17:0] phase_re_13, phase_im_13;
-  logic signed [17:0] v_re_13, v_im_13;
-  logic [16:0] y_a_13;
-  logic [5:0] q_a_13;
-  logic zero_a_13;
-  logic [33:0] side_13;
-  logic [5:0] round_shift_13;
-
-  always_comb unit_phase = zero_b_12 && op_q[12] != ROP_HU;
-
-  always_ff @(posedge clk) begin
-    root_13 <= 18'(root_a_12 >> root_shift_12);
-    if (unit_phase) begin
-      magnitude_13 <= '0;
-      phase_re_13 <= K_ONE;
-      phase_im_13 <= '0;
-    end else begin
-      magnitude_13 <= 18'(root_b_12 >> magnitude_shift_12);
-      phase_re_13 <= sat_k(phase_re_12 >>> phase_shift_12);
-      phase_im_13 <= sat_k(phase_im_12 >>> phase_shift_12);
-    end
-    case (op_q[12])
-      ROP_HOUSE_A: begin
-        v_re_13 <= 18'(x0_re_12);
-        v_im_13 <= 18'(x0_im_12);
-      end
-      ROP_HU: begin
-        v_re_13 <= K_ONE;
-        v_im_13 <= '0;
-      end
-      default: begin
-        v_re_13 <= 18'(vraw_re_12 >>> q_a_12);
-        v_im_13 <= 18'(vraw_im_12 >>> q_a_12);
-      end
-    endcase
-    y_a_13 <= y_a_12;
-    q_a_13 <= q_a_12;
-    zero_a_13 <= zero_a_12;
-    side_13 <= side_12;
-    round_shift_13 <= round_shift_12;
-  end
-
-  // stage 14: cosine and diagonal products, each with its rounding constant
-  logic [35:0] cosine_14;
-  logic signed [37:0] diagonal_re_14, diagonal_im_14;
-  logic signed [17:0] phase_re_14, phase_im_14;
-  logic signed [17:0] v_re_14, v_im_14;
-  logic [16:0] y_a_14;
-  logic [5:0] q_a_14;
-  logic zero_a_14;
-  logic [33:0] side_14;
-  logic [5:0] round_shift_14;
-  logic house_a_14;
-  logic [35:0] cosine_constant;
-
-  always_comb cosine_constant = 36'(round_constant(q_a_13, 1'b0));
-
-  always_ff @(posedge clk) begin
-    cosine_14 <= magnitude_13 * y_a_13 + cosine_constant;
-    diagonal_re_14 <= phase_re_13 * $signed({1'b0, root_13})
-                    + $signed(round_constant(round_shift_13, phase_re_13[17]));
-    diagonal_im_14 <= phase_im_13 * $signed({1'b0, root_13})
-                    + $signed(round_constant(round_shift_13, phase_im_13[17]));
-    phase_re_14 <= phase_re_13;
-    phase_im_14 <= phase_im_13;
-    v_re_14 <= v_re_13;
-    v_im_14 <= v_im_13;
-    y_a_14 <= y_a_13;
-    q_a_14 <= q_a_13;
-    zero_a_14 <= zero_a_13;
-    side_14 <= side_13;
-    round_shift_14 <= round_shift_13;
-    house_a_14 <= op_q[13] == ROP_HOUSE_A;
-  end
-
-  // stage 15: cosine and diagonal by shifts, v0, and the product operands
-  // HOUSE_A rounds its diagonal by 17, so t is a fixed slice of the product.
-  // It then forms |v0|^2 - |x0|^2 = t*(x0 + v0) where the others form
-  // ph*conj(v), and D2 = sigma + 4*(|v0|^2 - |x0|^2). Every multiplier
-  // gets registers of its own.
-  logic signed [17:0] t_re, t_im;
-  logic signed [16:0] v0_re, v0_im;
-  logic signed [18:0] x0_v0_re, x0_v0_im;
-  logic signed [17:0] cosine_15;
-  logic signed [15:0] r_re_15, r_im_15;
-  logic signed [16:0] v0_re_15, v0_im_15;
-  logic signed [17:0] factor_a_15 [4];
-  logic signed [18:0] factor_b_15 [4];
-  logic [16:0] y_a_15;
-  logic [5:0] q_a_15;
-  logic zero_a_15;
-  logic [33:0] side_15;
+  coef_t phase_13;
+  logic [16:0] magnitude_13;
+  coef_t v_13;
+  logic [16:0] y_a_q [13:16];
+  logic [5:0] q_a_q [13:16];
+  logic zero_a_q [13:16];
 
   always_comb begin
-    t_re = diagonal_re_14[34:17];
-    t_im = diagonal_im_14[34:17];
-    v0_re = 17'(v_re_14 + t_re);
-    v0_im = 17'(v_im_14 + t_im);
-    x0_v0_re = 19'(v_re_14) * 2 + 19'(t_re);
-    x0_v0_im = 19'(v_im_14) * 2 + 19'(t_im);
+    root_out = 17'(level_root_12 >> root_shift_12);
+    part_out[0] = sat_k(level_part_12[0] >>> rsq_q_12);
+    part_out[1] = sat_k(level_part_12[1] >>> rsq_q_12);
+    unit_phase = rsq_zero_12 && op_q[12] != ROP_HU;
   end
 
   always_ff @(posedge clk) begin
-    cosine_15 <= sat_k(38'(cosine_14 >> q_a_14));
-    if (house_a_14) begin
-      r_re_15 <= sat_e(-38'(t_re));
-      r_im_15 <= sat_e(-38'(t_im));
-      factor_a_15 <= '{t_re, t_im, 18'sd0, 18'sd0};
-      factor_b_15 <= '{x0_v0_re, x0_v0_im, 19'sd0, 19'sd0};
+    if (valid_q[12]) begin
+      if (unit_phase) begin
+        magnitude_13 <= '0;
+        phase_13.re <= K_ONE;
+        phase_13.im <= '0;
+      end else begin
+        magnitude_13 <= root_out;
+        phase_13.re <= part_out[0];
+        phase_13.im <= part_out[1];
+      end
+    end
+    if (op_q[13] == ROP_HU) begin
+      v_13.re <= K_ONE;
+      v_13.im <= '0;
     end else begin
-      r_re_15 <= sat_e(diagonal_re_14 >>> round_shift_14);
-      r_im_15 <= sat_e(diagonal_im_14 >>> round_shift_14);
-      factor_a_15 <= '{phase_re_14, phase_im_14, phase_re_14, phase_im_14};
-      factor_b_15 <= '{19'(v_re_14), 19'(v_im_14), 19'(v_im_14), 19'(v_re_14)};
+      v_13.re <= part_out[0];
+      v_13.im <= part_out[1];
     end
-    v0_re_15 <= v0_re;
-    v0_im_15 <= v0_im;
-    y_a_15 <= y_a_14;
-    q_a_15 <= q_a_14;
-    zero_a_15 <= zero_a_14;
-    side_15 <= side_14;
+    y_a_q[13] <= rsq_y_12;
+    q_a_q[13] <= rsq_q_12;
+    zero_a_q[13] <= rsq_zero_12;
+    for (int stage = 14; stage <= 16; stage++) begin
+      y_a_q[stage] <= y_a_q[stage-1];
+      q_a_q[stage] <= q_a_q[stage-1];
+      zero_a_q[stage] <= zero_a_q[stage-1];
+    end
   end
 
-  // stage 16: sine products, or those of |v0|^2 - |x0|^2
-  logic signed [36:0] product_16 [4];
-  logic signed [17:0] cosine_16;
-  logic signed [15:0] r_re_16, r_im_16;
-  logic signed [16:0] v0_re_16, v0_im_16;
-  logic [16:0] y_a_16;
-  logic [5:0] q_a_16;
-  logic zero_a_16;
-  logic [33:0] side_16;
+  // stages 14 to 16: operands of the pooled multipliers
+  //   multiplier  stage 15                 stage 16          stage 17
+  //   0           ph.re*rootn (r, t)       ph.re*v.re
+  //   1           ph.im*rootn (r, t)
+  //   2                                    a*y_a (c)         ph.im*v.im + product 0 (s.re)
+  //   3                                    ph.re*v.im        ph.im*v.re - itself (s.im)
+  // HOUSE_A instead takes t*(x0 + v0), for |v0|^2 - |x0|^2, on multipliers 2
+  // and 3 in stage 17. The operands of a product are loaded in the stage
+  // before it, and multipliers 0 and 1 keep the phase for both of theirs.
+  // Every factor fits 18 signed bits. rootn would reach 2^17 only for
+  // mn18 = 2^18 - 1 with q = 17, that is n >= 2^34 - 2^16, but normalized
+  // parts give n = 2^34 (rootn = y) or n <= 2^34 - 131071.
+  logic signed [17:0] factor_a [4];
+  logic signed [17:0] factor_b [4];
+  logic [5:0] factor_shift [3];
+  logic accumulate [2:3];
+  logic signed [35:0] product_0, product_1;
+  logic signed [34:0] product_2, product_3;
+  logic signed [16:0] t_re, t_im;
+  logic signed [16:0] x0_re, x0_im;
+  logic signed [17:0] w_re, w_im;
+  logic house_a_16;
+
+  // HOUSE_A rounds ph*alpha by 17, so t is a fixed slice of the product. With
+  // sigma < 2^32, alpha < 65539 and |t| <= 32770. w = x0 + v0 = 2*x0 + t.
+  always_comb begin
+    t_re = product_0[33:17];
+    t_im = product_1[33:17];
+    x0_re = pair_q[15].re;
+    x0_im = pair_q[15].im;
+    w_re = 18'(x0_re) * 18'sd2 + 18'(t_re);
+    w_im = 18'(x0_im) * 18'sd2 + 18'(t_im);
+    house_a_16 = op_q[15] == ROP_HOUSE_A;
+  end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      product_16[i] <= factor_a_15[i] * factor_b_15[i];
+    factor_a[0] <= phase_13.re;
+    factor_a[1] <= phase_13.im;
+    if (valid_q[13]) begin
+      factor_b[0] <= 18'(root_out);
+      factor_b[1] <= 18'(root_out);
+      factor_shift[0] <= round_shift_q[13];
+      factor_shift[1] <= round_shift_q[13];
+    end else begin
+      factor_b[0] <= v_13.re;
+      factor_b[1] <= v_13.im;
+      factor_shift[0] <= '0;
+      factor_shift[1] <= '0;
     end
-    cosine_16 <= cosine_15;
-    r_re_16 <= r_re_15;
-    r_im_16 <= r_im_15;
-    v0_re_16 <= v0_re_15;
-    v0_im_16 <= v0_im_15;
-    y_a_16 <= y_a_15;
-    q_a_16 <= q_a_15;
-    zero_a_16 <= zero_a_15;
-    side_16 <= side_15;
+
+    if (valid_q[14]) begin
+      factor_a[2] <= 18'(magnitude_13);
+      factor_b[2] <= 18'(y_a_q[13]);
+      factor_shift[2] <= q_a_q[13];
+      accumulate[2] <= 1'b0;
+      factor_a[3] <= phase_13.re;
+      factor_b[3] <= v_13.im;
+      accumulate[3] <= 1'b0;
+    end else if (house_a_16) begin
+      factor_a[2] <= 18'(t_re);
+      factor_b[2] <= w_re;
+      factor_shift[2] <= '0;
+      accumulate[2] <= 1'b0;
+      factor_a[3] <= 18'(t_im);
+      factor_b[3] <= w_im;
+      accumulate[3] <= 1'b0;
+    end else begin
+      factor_a[2] <= factor_a[1];
+      factor_b[2] <= factor_b[1];
+      factor_shift[2] <= '0;
+      accumulate[2] <= 1'b1;
+      factor_a[3] <= factor_a[1];
+      factor_b[3] <= factor_b[0];
+      accumulate[3] <= 1'b1;
+    end
   end
 
-  // stage 17: sine, D2 and the response
-  // With conj(v) taken as v, s = (p0 + p1, p3 - p2).
-  logic signed [37:0] sum_a;
-  logic signed [37:0] sum_b;
+  // stages 15 to 17: the pooled multipliers
+  // |ph*rootn| < 2^34 (65537 * 131074), so with a rounding constant of at
+  // most 2^34 the first two take 36 bits. c < 2^34 before its shift, |s| and
+  // |t*w| stay under 2^33, so the last two take 35.
+  logic signed [34:0] addend_2;
 
   always_comb begin
-    sum_a = 38'(product_16[0]) + 38'(product_16[1]);
-    sum_b = 38'(product_16[3]) - 38'(product_16[2]);
+    if (accumulate[2]) begin
+      addend_2 = 35'(product_0);
+    end else begin
+      addend_2 = 35'(round_constant(factor_shift[2], 1'b0));
+    end
   end
 
-  function automatic logic signed [17:0] round_sine(input logic signed [37:0] value);
-    logic signed [21:0] whole;
+  always_ff @(posedge clk) begin
+    product_0 <= 36'(factor_a[0] * factor_b[0])
+               + $signed(round_constant(factor_shift[0], factor_a[0][17]));
+    product_1 <= 36'(factor_a[1] * factor_b[1])
+               + $signed(round_constant(factor_shift[1], factor_a[1][17]));
+    product_2 <= 35'(factor_a[2] * factor_b[2]) + addend_2;
+    product_3 <= 35'(factor_a[3] * factor_b[3]) - (accumulate[3] ? product_3 : 35'sd0);
+  end
+
+  // stage 16: r by shifts, or -t in HOUSE_A, and v0
+  elem_t r_16, r_17;
+  logic signed [16:0] v0_re_16, v0_im_16, v0_re_17, v0_im_17;
+
+  always_ff @(posedge clk) begin
+    if (house_a_16) begin
+      r_16.re <= sat_e(-36'(t_re));
+      r_16.im <= sat_e(-36'(t_im));
+    end else begin
+      r_16.re <= sat_e(product_0 >>> round_shift_q[15]);
+      r_16.im <= sat_e(product_1 >>> round_shift_q[15]);
+    end
+    v0_re_16 <= x0_re + t_re;
+    v0_im_16 <= x0_im + t_im;
+  end
+
+  // stage 17: cosine by its shift
+  logic signed [17:0] cosine_17;
+
+  always_ff @(posedge clk) begin
+    cosine_17 <= sat_k(36'(product_2 >>> q_a_q[15]));
+    r_17 <= r_16;
+    v0_re_17 <= v0_re_16;
+    v0_im_17 <= v0_im_16;
+  end
+
+  // stage 18: sine, D2 and the response
+  // sigma < 2^32 and |t*w| < 2^32, so D2 = sigma + 4*(|v0|^2 - |x0|^2) takes
+  // 36 bits.
+  logic [31:0] sigma;
+  logic signed [35:0] d2_sum;
+
+  always_comb begin
+    sigma = pair_q[16][31:0];
+    d2_sum = $signed({4'd0, sigma}) + (36'(product_2) + 36'(product_3)) * 36'sd4;
+  end
+
+  function automatic logic signed [17:0] round_sine(input logic signed [34:0] value);
+    logic signed [18:0] whole;
     logic up;
-    whole = value[37:16];
-    up = value[15] && (!value[37] || (value[14:0] != '0));
-    return sat_k(38'(whole) + 38'(up));
+    whole = value[34:16];
+    up = value[15] && (!value[34] || (value[14:0] != '0));
+    return sat_k(36'(whole) + 36'(up));
   endfunction
 
   always_ff @(posedge clk) begin
     resp.valid <= rst ? 1'b0 : valid_q[STAGES-1];
     resp.op <= op_q[STAGES-1];
     resp.tag <= tag_q[STAGES-1];
-    resp.c <= cosine_16;
-    resp.s.re <= round_sine(sum_a);
-    resp.s.im <= round_sine(sum_b);
-    resp.r.re <= r_re_16;
-    resp.r.im <= r_im_16;
-    resp.v0_re <= v0_re_16;
-    resp.v0_im <= v0_im_16;
-    resp.d2 <= 48'(side_16) + 48'(product_16[0]) * 4 + 48'(product_16[1]) * 4;
-    resp.yd <= 18'(y_a_16);
-    resp.qd <= q_a_16;
+    resp.c <= cosine_17;
+    resp.s.re <= round_sine(product_2);
+    resp.s.im <= round_sine(product_3);
+    resp.r <= r_17;
+    resp.v0_re <= v0_re_17;
+    resp.v0_im <= v0_im_17;
+    resp.d2 <= 48'(d2_sum);
+    resp.yd <= 18'(y_a_q[16]);
+    resp.qd <= q_a_q[16];
 
     case (op_q[STAGES-1])
       ROP_GIVENS: begin
-        if (zero_a_16) begin
+        if (zero_a_q[16]) begin
           resp.c <= K_ONE;
           resp.s <= '0;
           resp.r <= '0;
         end
       end
       ROP_HOUSE_A: begin
-        if (zero_a_16) begin
+        if (zero_a_q[16]) begin
           resp.r <= '0;
           resp.v0_re <= '0;
           resp.v0_im <= '0;
@@ -571,13 +574,13 @@ module rotation_param
         end
       end
       ROP_HOUSE_B: begin
-        if (zero_a_16) begin
+        if (zero_a_q[16]) begin
           resp.yd <= '0;
           resp.qd <= 6'd1;
         end
       end
       ROP_MAG: begin
-        if (zero_a_16) begin
+        if (zero_a_q[16]) begin
           resp.r <= '0;
         end
       end

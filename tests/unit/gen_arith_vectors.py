@@ -11,6 +11,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import arith  # noqa: E402
+import rotation_ranges  # noqa: E402
 
 OP_ROT, OP_MAC_FIRST, OP_MAC = 0, 1, 2
 RED_NONE, RED_ALL, RED_HALVES = 0, 1, 2
@@ -60,6 +61,11 @@ def pack(layout, values):
 
 def width(layout):
     return sum(field[1] for field in layout)
+
+
+def field_offset(layout, name):
+    names = [field[0] for field in layout]
+    return width(layout[names.index(name) + 1:])
 
 
 def write_hex(path, layout, words):
@@ -125,13 +131,15 @@ def lane_vectors(generator, count):
     return stimuli, outputs
 
 
+# saturations by the kind of vector that reached them; none while tracing
 SATURATIONS = {}
+CONTEXT = ["lane"]
 
 
 def count_saturation(function, low, high, name):
     def counted(value):
-        if value < low or value > high:
-            key = (name, "low" if value < low else "high")
+        if CONTEXT[0] is not None and (value < low or value > high):
+            key = (CONTEXT[0], name, "low" if value < low else "high")
             SATURATIONS[key] = SATURATIONS.get(key, 0) + 1
         return function(value)
     return counted
@@ -200,6 +208,10 @@ def givens_inputs(generator):
     for power in range(48):
         yield ((-(1 << power), 0), (0, (1 << power) - 1))
         yield ((0, min(1 << power, (1 << 47) - 1)), (-(1 << power), 0))
+    # every part normalizes to -2^16, so n = 2^34, the largest norm
+    for power in (17, 30, 47):
+        part = -((1 << power) - 1)
+        yield ((part, part), (part, part))
     while True:
         style = generator.randrange(6)
         if style == 0:
@@ -229,6 +241,9 @@ def house_a_inputs(generator):
     yield 4, (0, 0)
     yield (1 << 32) - 1, (0, 0)
     yield (1 << 32) - 1, (-32768, 0)
+    # a phase of 65537 takes t to 32769, and R_kk saturates low
+    yield (1 << 32) - 1, (115, 0)
+    yield (1 << 32) - 1, (0, 115)
     while True:
         x0 = random_element(generator, generator.choice(["random", "small", "extreme"]))
         if generator.random() < 0.15:
@@ -257,6 +272,9 @@ def hu_inputs(generator):
     yield (0, 0), 0, 1
     yield (65535, -65536), (1 << 18) - 1, 1
     yield (-65536, -65536), (1 << 18) - 1, 24
+    # |e*yd| just under 2^34 about the shift where u becomes zero
+    for qd in (35, 36, 37, 63):
+        yield (65535, -65536), (1 << 18) - 1, qd
     while True:
         e = tuple(generator.randrange(-65536, 65536) for _ in range(2))
         yd = generator.choice([0, generator.randrange(65536, 131072), generator.randrange(0, 1 << 18)])
@@ -274,7 +292,125 @@ def mag_inputs(generator):
         yield random_element(generator, generator.choice(["random", "small", "extreme"]))
 
 
-def rotation_vectors(generator, count):
+OP_NAMES = ["GIVENS", "HOUSE_A", "HOUSE_B", "HU", "MAG"]
+
+
+def pair_order(kinds):
+    """Operations in an order that has every ordered pair once in succession.
+
+    This is a de Bruijn sequence of order 2, opened out.
+    """
+    word = [0] * 3
+    order = []
+
+    def extend(position, period):
+        if position > 2:
+            if 2 % period == 0:
+                order.extend(word[1:period + 1])
+            return
+        word[position] = word[position - period]
+        extend(position + 1, period)
+        for kind in range(word[position - period] + 1, kinds):
+            word[position] = kind
+            extend(position + 1, position)
+
+    extend(1, 1)
+    return order + order[:1]
+
+
+def rotation_request(generator, sources, op, ranges, coverage):
+    """A request of kind op, its response by the model and the checked fields."""
+    tag = {"dest": generator.randrange(4), "index": generator.randrange(16),
+           "job": generator.randrange(4)}
+    request = {"valid": 1, "op": op, **tag}
+    response = {"valid": 1, "op": op, **tag}
+    CONTEXT[0] = OP_NAMES[op]
+
+    if op == ROP_GIVENS:
+        x, y = next(sources[op])
+        c, s, r = arith.givens(x, y)
+        request.update(x_re=x[0], x_im=x[1], y_re=y[0], y_im=y[1])
+        response.update(c=c, s_re=s[0], s_im=s[1], r_re=r[0], r_im=r[1])
+        model = {"c": c, "s": s, "r": r}
+        operands = {"x": x, "y": y}
+        coverage["GIVENS bit length"].add(max(abs(part) for part in x + y).bit_length())
+        if x == (0, 0):
+            coverage["zero"].add("GIVENS x = 0 and y = 0" if y == (0, 0) else "GIVENS x = 0")
+        elif y == (0, 0):
+            coverage["zero"].add("GIVENS y = 0")
+    elif op == ROP_HOUSE_A:
+        sigma, x0 = next(sources[op])
+        r_kk, v0, d2 = arith.house_a(sigma, x0)
+        assert all(-(1 << 16) <= part < (1 << 16) for part in v0)
+        request.update(x_re=sigma, e_re=x0[0], e_im=x0[1])
+        response.update(r_re=r_kk[0], r_im=r_kk[1], v0_re=v0[0], v0_im=v0[1], d2=d2)
+        model = {"r": r_kk, "v0": v0, "d2": d2}
+        operands = {"sigma": sigma, "e": x0}
+        if sigma == 0:
+            coverage["zero"].add("HOUSE_A sigma = 0")
+        elif x0 == (0, 0):
+            coverage["zero"].add("HOUSE_A x0 = 0")
+    elif op == ROP_HOUSE_B:
+        d2 = next(sources[op])
+        yd, qd = arith.house_b(d2)
+        request.update(x_re=d2)
+        response.update(yd=yd, qd=qd)
+        model = {"yd": yd, "qd": qd}
+        operands = {"d2": d2}
+        if d2 == 0:
+            coverage["zero"].add("HOUSE_B D2 = 0")
+    elif op == ROP_HU:
+        e, yd, qd = next(sources[op])
+        u = arith.hu(e, yd, qd)
+        request.update(hu_re=e[0], hu_im=e[1], yd=yd, qd=qd)
+        response.update(s_re=u[0], s_im=u[1])
+        model = {"s": u}
+        operands = {"hu_e": e, "yd": yd, "qd": qd}
+    else:
+        e = next(sources[op])
+        request.update(e_re=e[0], e_im=e[1])
+        response.update(r_re=arith.mag(e), r_im=0)
+        model = {"r": (arith.mag(e), 0)}
+        operands = {"e": e}
+        if e == (0, 0):
+            coverage["zero"].add("MAG e = 0")
+
+    # the pipeline's own arithmetic, traced bit for bit, gives the same results
+    CONTEXT[0] = None
+    traced = rotation_ranges.trace(ranges, op, **operands)
+    if traced != model:
+        raise SystemExit(f"{OP_NAMES[op]} {operands}: traced {traced}, model {model}")
+
+    # unused request fields carry noise, which the unit must ignore
+    for name, bits in (("y_re", 48), ("y_im", 48), ("x_im", 48), ("e_re", 16), ("e_im", 16),
+                       ("hu_re", 17), ("hu_im", 17), ("yd", 18), ("qd", 6)):
+        if name not in request:
+            request[name] = generator.randrange(-(1 << (bits - 1)), 1 << (bits - 1))
+    if op != ROP_GIVENS and op != ROP_HOUSE_A and op != ROP_HOUSE_B:
+        request["x_re"] = random_wide(generator)
+
+    mask_fields = {"valid": 1, "op": 7, "dest": 3, "index": 15, "job": 3}
+    for name in RESP_FIELDS[op]:
+        mask_fields[name] = -1
+    return pack(ROT_REQ, request), pack(ROT_RESP, response), pack(ROT_RESP, mask_fields)
+
+
+def rotation_gap(generator):
+    """Cycles from one request to the next: mostly two, the least allowed."""
+    draw = generator.random()
+    if draw < 0.75:
+        return 2
+    if draw < 0.9:
+        return 3
+    return generator.randrange(4, 13)
+
+
+def rotation_vectors(generator, count, ranges, successive=False):
+    """A request stream of count operations, at least two cycles apart.
+
+    The cycles between requests carry invalid requests with noise. With
+    successive, one request follows the one before in the next cycle.
+    """
     sources = {
         ROP_GIVENS: givens_inputs(generator),
         ROP_HOUSE_A: house_a_inputs(generator),
@@ -282,62 +418,56 @@ def rotation_vectors(generator, count):
         ROP_HU: hu_inputs(generator),
         ROP_MAG: mag_inputs(generator),
     }
+    coverage = {"GIVENS bit length": set(), "zero": set(), "pair": set()}
+    order = pair_order(len(OP_NAMES))
     requests, expected, masks = [], [], []
+    previous = None
     for index in range(count):
-        if generator.random() < 0.08:
-            junk = {"valid": 0, "op": generator.randrange(5), "x_re": random_wide(generator)}
+        if index < len(order):
+            op = order[index]
+            gap = 2
+        else:
+            op = generator.choice([ROP_GIVENS, ROP_GIVENS, ROP_GIVENS, ROP_HOUSE_A, ROP_HOUSE_B,
+                                   ROP_HU, ROP_MAG])
+            gap = rotation_gap(generator)
+        if successive and index == count // 2:
+            gap = 1
+        if previous is not None and gap == 2:
+            coverage["pair"].add((previous, op))
+        previous = op
+
+        word, response, mask = rotation_request(generator, sources, op, ranges, coverage)
+        requests.append(word)
+        expected.append(response)
+        masks.append(mask)
+        for _ in range(gap - 1):
+            junk = {"valid": 0, "op": generator.randrange(8), "x_re": random_wide(generator),
+                    "y_im": random_wide(generator), "e_re": generator.randrange(-32768, 32768),
+                    "qd": generator.randrange(64)}
             requests.append(pack(ROT_REQ, junk))
             expected.append(0)
             masks.append(pack(ROT_RESP, {"valid": 1}))
-            continue
+    CONTEXT[0] = "lane"
 
-        op = generator.choice([ROP_GIVENS, ROP_GIVENS, ROP_GIVENS, ROP_HOUSE_A, ROP_HOUSE_B,
-                               ROP_HU, ROP_MAG])
-        tag = {"dest": generator.randrange(4), "index": generator.randrange(16),
-               "job": generator.randrange(4)}
-        request = {"valid": 1, "op": op, **tag}
-        response = {"valid": 1, "op": op, **tag}
-
-        if op == ROP_GIVENS:
-            x, y = next(sources[op])
-            c, s, r = arith.givens(x, y)
-            request.update(x_re=x[0], x_im=x[1], y_re=y[0], y_im=y[1])
-            response.update(c=c, s_re=s[0], s_im=s[1], r_re=r[0], r_im=r[1])
-        elif op == ROP_HOUSE_A:
-            sigma, x0 = next(sources[op])
-            r_kk, v0, d2 = arith.house_a(sigma, x0)
-            assert all(-(1 << 16) <= part < (1 << 16) for part in v0)
-            request.update(x_re=sigma, e_re=x0[0], e_im=x0[1])
-            response.update(r_re=r_kk[0], r_im=r_kk[1], v0_re=v0[0], v0_im=v0[1], d2=d2)
-        elif op == ROP_HOUSE_B:
-            d2 = next(sources[op])
-            yd, qd = arith.house_b(d2)
-            request.update(x_re=d2)
-            response.update(yd=yd, qd=qd)
-        elif op == ROP_HU:
-            e, yd, qd = next(sources[op])
-            u = arith.hu(e, yd, qd)
-            request.update(hu_re=e[0], hu_im=e[1], yd=yd, qd=qd)
-            response.update(s_re=u[0], s_im=u[1])
-        else:
-            e = next(sources[op])
-            request.update(e_re=e[0], e_im=e[1])
-            response.update(r_re=arith.mag(e), r_im=0)
-
-        # unused request fields carry noise, which the unit must ignore
-        for name, bits in (("y_re", 48), ("y_im", 48), ("x_im", 48), ("e_re", 16), ("e_im", 16),
-                           ("hu_re", 17), ("hu_im", 17), ("yd", 18), ("qd", 6)):
-            if name not in request:
-                request[name] = generator.randrange(-(1 << (bits - 1)), 1 << (bits - 1))
-        if op != ROP_GIVENS and op != ROP_HOUSE_A and op != ROP_HOUSE_B:
-            request["x_re"] = random_wide(generator)
-
-        mask_fields = {"valid": 1, "op": 7, "dest": 3, "index": 15, "job": 3}
-        for name in RESP_FIELDS[op]:
-            mask_fields[name] = -1
-        requests.append(pack(ROT_REQ, request))
-        expected.append(pack(ROT_RESP, response))
-        masks.append(pack(ROT_RESP, mask_fields))
+    # what the stream must reach
+    missing = []
+    pairs = {(first, second) for first in range(5) for second in range(5)}
+    missing += [f"{OP_NAMES[a]} then {OP_NAMES[b]} two cycles later"
+                for a, b in sorted(pairs - coverage["pair"])]
+    missing += [f"GIVENS inputs of bit length {bits}"
+                for bits in range(1, 49) if bits not in coverage["GIVENS bit length"]]
+    zeros = {"GIVENS x = 0", "GIVENS y = 0", "GIVENS x = 0 and y = 0", "HOUSE_A sigma = 0",
+             "HOUSE_A x0 = 0", "HOUSE_B D2 = 0", "MAG e = 0"}
+    missing += sorted(zeros - coverage["zero"])
+    for key in (("GIVENS", "E", "low"), ("GIVENS", "E", "high"), ("HOUSE_A", "E", "low"),
+                ("HOUSE_A", "E", "high"), ("MAG", "E", "high"), ("HU", "K", "low"),
+                ("HU", "K", "high")):
+        if key not in SATURATIONS:
+            missing.append("saturation " + " ".join(key))
+    if ranges.largest.get("norm_sum") != 1 << 34:
+        missing.append("the largest norm, 2^34")
+    if missing:
+        raise SystemExit("the rotation vectors miss: " + "; ".join(missing))
     return requests, expected, masks
 
 
@@ -372,6 +502,11 @@ def main():
     parser.add_argument("--count", type=int, default=4000)
     parser.add_argument("--break-one", action="store_true",
                         help="flip one expected bit, to see the testbenches fail")
+    parser.add_argument("--successive", action="store_true",
+                        help="issue two rotation requests in successive cycles once")
+    parser.add_argument("--narrow", metavar="SIGNAL",
+                        help="take one bit off a register of the rotation unit, "
+                             "to see the range check fail")
     args = parser.parse_args()
 
     if check_rtl_tables():
@@ -380,21 +515,32 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     lane_stim, lane_out = lane_vectors(generator, args.count)
-    lane_saturations = dict(SATURATIONS)
+    lane_saturations = {key[1:]: value for key, value in SATURATIONS.items()}
     SATURATIONS.clear()
     reduce_stim, reduce_out = reduce_vectors(generator, args.count // 4)
-    rot_req, rot_expect, rot_mask = rotation_vectors(generator, args.count)
-    for name, found in (("lane", lane_saturations), ("rotation", SATURATIONS)):
-        print(name, "saturations:", ", ".join(f"{k[0]} {k[1]} {v}" for k, v in sorted(found.items())))
+    ranges = rotation_ranges.Ranges()
+    rot_req, rot_expect, rot_mask = rotation_vectors(generator, args.count, ranges, args.successive)
+    print("lane saturations:",
+          ", ".join(f"{k[0]} {k[1]} {v}" for k, v in sorted(lane_saturations.items())))
+    print("rotation saturations:",
+          ", ".join(f"{k[0]} {k[1]} {k[2]} {v}" for k, v in sorted(SATURATIONS.items())))
     if not {("E", "low"), ("E", "high")} <= set(lane_saturations):
         raise SystemExit("the lane vectors reach neither or only one saturation bound")
-    if not {("E", "low"), ("E", "high"), ("K", "low"), ("K", "high")} <= set(SATURATIONS):
-        raise SystemExit("the rotation vectors miss a saturation bound")
+
+    with open(os.path.join(ROOT, "rtl", "rotation_param.sv")) as handle:
+        rtl_text = handle.read()
+    too_narrow = rotation_ranges.check(ranges, rtl_text, args.narrow)
+    too_narrow += rotation_ranges.check_rsq_bounds()
+    if too_narrow:
+        raise SystemExit(f"rotation unit: {too_narrow} ranges exceed their registers")
 
     if args.break_one:
         lane_out[len(lane_out) // 2] ^= 1 << 20
-        rot_expect[len(rot_expect) // 2] ^= 1 << 30
-        rot_mask[len(rot_mask) // 2] |= 1 << 30
+        # the job bit of a response is checked whatever the operation
+        middle = len(rot_expect) // 2
+        while not rot_expect[middle] >> (width(ROT_RESP) - 1):
+            middle += 1
+        rot_expect[middle] ^= 1 << field_offset(ROT_RESP, "job")
         reduce_out[len(reduce_out) // 2] ^= 1
 
     write_hex(os.path.join(args.out, "lane_stim.hex"), LANE_STIM, lane_stim)
@@ -407,7 +553,8 @@ def main():
     with open(os.path.join(args.out, "counts.hex"), "w") as handle:
         for count in (len(lane_stim), len(reduce_stim), len(rot_req)):
             handle.write(f"{count:08x}\n")
-    print(f"{len(lane_stim)} lane, {len(reduce_stim)} reduction and {len(rot_req)} rotation vectors")
+    print(f"{len(lane_stim)} lane, {len(reduce_stim)} reduction and {len(rot_req)} rotation vectors"
+          f" ({args.count} requests)")
 
 
 if __name__ == "__main__":

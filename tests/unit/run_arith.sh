@@ -21,9 +21,24 @@ python3 tests/unit/gen_arith_vectors.py "$build/vectors" --seed "$seed" --count 
 # one expected bit is flipped in vectors_broken, so every run on it must fail
 python3 tests/unit/gen_arith_vectors.py "$build/vectors_broken" --seed "$seed" --count "$count" \
   --break-one > /dev/null
+# two rotation requests come in successive cycles once, which the unit must refuse
+python3 tests/unit/gen_arith_vectors.py "$build/vectors_successive" --seed "$seed" --count "$count" \
+  --successive > /dev/null
 
 passed=0
 failed=0
+
+# the range check must fail on a register of the rotation unit one bit short
+status=0
+python3 tests/unit/gen_arith_vectors.py "$build/vectors_narrow" --seed "$seed" --count "$count" \
+  --narrow product_0 > "$build/narrow.log" 2>&1 || status=$?
+if [ "$status" -ne 0 ] && grep -q "^product_0 .*OVERFLOW" "$build/narrow.log"; then
+  passed=$((passed + 1))
+  echo "rotation ranges with product_0 one bit short: caught"
+else
+  failed=$((failed + 1))
+  echo "rotation ranges with product_0 one bit short: not caught (exit $status), see $build/narrow.log"
+fi
 
 check() {
   local name=$1 log=$2 expect=$3 status=$4
@@ -33,6 +48,9 @@ check() {
   elif [ "$expect" = fail ] && [ "$status" -ne 0 ] && grep -q "FAIL $unit: 1 of" "$log"; then
     passed=$((passed + 1))
     echo "$name: flipped bit caught"
+  elif [ "$expect" = refuse ] && [ "$status" -ne 0 ] && grep -q "requests in successive cycles" "$log"; then
+    passed=$((passed + 1))
+    echo "$name: successive requests caught"
   else
     failed=$((failed + 1))
     echo "$name: unexpected outcome (exit $status, wanted $expect), see $log"
@@ -54,11 +72,16 @@ for unit in cmac_lane lane_reduce rotation_param; do
     --top-module "tb_$unit" -Mdir "$build/obj_$unit" -o sim -f "$list" \
     > "$build/verilator_$unit.log" 2>&1 || { tail -20 "$build/verilator_$unit.log"; exit 1; }
 
-  for run in vectors vectors_broken; do
-    expect=pass
-    if [ "$run" = vectors_broken ]; then
-      expect=fail
-    fi
+  runs="vectors vectors_broken"
+  if [ "$unit" = rotation_param ]; then
+    runs="$runs vectors_successive"
+  fi
+  for run in $runs; do
+    case $run in
+      vectors_broken) expect=fail ;;
+      vectors_successive) expect=refuse ;;
+      *) expect=pass ;;
+    esac
 
     log=$build/$run/verilator_$unit.log
     status=0

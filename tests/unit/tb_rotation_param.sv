@@ -2,7 +2,7 @@
 module tb_rotation_param;
   import dalby_pkg::*;
 
-  localparam int DEPTH = 65536;
+  localparam int DEPTH = 131072;
 
   rot_req_t requests [DEPTH];
   rot_resp_t expected [DEPTH];
@@ -50,12 +50,14 @@ module tb_rotation_param;
     if (errors != 0) begin
       $fatal(1, "FAIL rotation_param: %0d of %0d vectors differ", errors, count);
     end
-    $display("PASS rotation_param: %0d vectors (GIVENS %0d, HOUSE_A %0d, HOUSE_B %0d, HU %0d, MAG %0d), latency %0d",
-             count, per_op[0], per_op[1], per_op[2], per_op[3], per_op[4], LAT_ROT);
+    $display("PASS rotation_param: %0d cycles, %0d requests (GIVENS %0d, HOUSE_A %0d, HOUSE_B %0d, HU %0d, MAG %0d), latency %0d",
+             count, per_op[0] + per_op[1] + per_op[2] + per_op[3] + per_op[4],
+             per_op[0], per_op[1], per_op[2], per_op[3], per_op[4], LAT_ROT);
     $finish;
   end
 
-  // one vector a cycle, from the first cycle after reset
+  // one vector a cycle, from the first cycle after reset; the vectors
+  // themselves space the requests
   always_ff @(posedge clk) begin
     if (!rst && cycle < count + LAT_ROT + 1) begin
       cycle <= cycle + 1;
