@@ -2,7 +2,7 @@
 module tb_rotation_param;
   import dalby_pkg::*;
 
-  localparam int DEPTH = 65536;
+  localparam int DEPTH = 131072;
 
   rot_req_t requests [DEPTH];
   rot_resp_t expected [DEPTH];
@@ -24,7 +24,6 @@ module tb_rotation_param;
   always #5 clk = ~clk;
 
   int count;
-  int interval;
   int cycle = -1;
   int errors = 0;
   int checked = 0;
@@ -39,13 +38,10 @@ module tb_rotation_param;
     if (count <= 0 || count > DEPTH) begin
       $fatal(1, "rotation vector count %0d out of range", count);
     end
-    if (!$value$plusargs("interval=%d", interval)) begin
-      interval = 2;
-    end
 
     repeat (3) @(posedge clk);
     rst <= 1'b0;
-    wait (cycle == interval * count + LAT_ROT + 1);
+    wait (cycle == count + LAT_ROT + 1);
     @(negedge clk);
 
     if (checked != count) begin
@@ -54,28 +50,25 @@ module tb_rotation_param;
     if (errors != 0) begin
       $fatal(1, "FAIL rotation_param: %0d of %0d vectors differ", errors, count);
     end
-    $display("PASS rotation_param: %0d vectors (GIVENS %0d, HOUSE_A %0d, HOUSE_B %0d, HU %0d, MAG %0d), latency %0d",
-             count, per_op[0], per_op[1], per_op[2], per_op[3], per_op[4], LAT_ROT);
+    $display("PASS rotation_param: %0d cycles, %0d requests (GIVENS %0d, HOUSE_A %0d, HOUSE_B %0d, HU %0d, MAG %0d), latency %0d",
+             count, per_op[0] + per_op[1] + per_op[2] + per_op[3] + per_op[4],
+             per_op[0], per_op[1], per_op[2], per_op[3], per_op[4], LAT_ROT);
     $finish;
   end
 
-  // one vector every interval cycles, from the first cycle after reset
+  // one vector a cycle, from the first cycle after reset; the vectors
+  // themselves space the requests
   always_ff @(posedge clk) begin
-    if (!rst && cycle < interval * count + LAT_ROT + 1) begin
+    if (!rst && cycle < count + LAT_ROT + 1) begin
       cycle <= cycle + 1;
-      req <= ((cycle + 1) % interval == 0 && (cycle + 1) / interval < count) ? requests[(cycle+1)/interval] : '0;
+      req <= (cycle + 1 < count) ? requests[cycle+1] : '0;
     end
   end
 
-  // The response to request n is due in cycle interval * n + LAT_ROT, and no
-  // response comes in the cycles between.
+  // the response to request n is due in cycle n + LAT_ROT
   always @(negedge clk) begin
-    if (cycle >= LAT_ROT && (cycle - LAT_ROT) % interval != 0 && resp.valid !== 1'b0) begin
-      errors++;
-      $display("response in cycle %0d, where none is due", cycle);
-    end
-    if (cycle >= LAT_ROT && (cycle - LAT_ROT) % interval == 0 && (cycle - LAT_ROT) / interval < count) begin
-      automatic int n = (cycle - LAT_ROT) / interval;
+    if (cycle >= LAT_ROT && cycle - LAT_ROT < count) begin
+      automatic int n = cycle - LAT_ROT;
       checked++;
       if (expected[n].valid) begin
         per_op[expected[n].op]++;
