@@ -193,6 +193,64 @@ rows below).
 ``MAG(x)`` returns the magnitude of an element: with n = \|x\|^2 (Q28),
 ``satE(rnd(mn18(n)*y, 34 - q))`` for (y, q) = RSQ(n), and 0 for n = 0.
 
+Rotation-unit pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The jobs issue far fewer than one request a cycle (at most one GIVENS every
+two cycles in a merge wave or an SVD step, and bursts of HU and MAG only), so
+the unit is built for one request every two cycles. From stage 2 on an
+operation passes as two halves one cycle apart: half B carries the x side and
+its norm nx, half A the full norm n. Each multiplier takes one product of the
+operation in each of its two cycles. Stage s is written at the end of cycle
+t+s for a request in cycle t, and the response leaves stage 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Work
+     - Multipliers
+   * - 0 to 2
+     - operands into their slots, bit length of the largest part, normalizing
+       shift
+     -
+   * - 3
+     - squares of the x parts (half B), then of the y parts (half A)
+     - 2, 17 by 17 bits
+   * - 4
+     - nx (34 bits) in half B, then n = nx + \|yn\|^2 (35 bits) or the wide
+       operand (sigma, D2) in half A
+     -
+   * - 5 to 11
+     - one reciprocal square root (48-bit input): nx enters in cycle t+5 and
+       n in t+6. HU puts its yd and shift in the nx slot.
+     - 5, at most 18 by 18 bits
+   * - 12
+     - mn18*y and x*y with their rounding constants: the magnitude a and the
+       phase in half B, rootn and v in half A
+     - 3
+   * - 13
+     - shifts and the unit phase
+     -
+   * - 14 to 17
+     - a pool: r = ph*rootn (or HOUSE_A's diagonal), then c = a*y and the
+       four sine products, two of them added in the multiplier's own stage,
+       or HOUSE_A's t*(x0 + v0)
+     - 4, 18 by 18 bits
+   * - 18
+     - rounding of s, D2 = sigma + 4*(p2 + p3), zero overrides, response
+     -
+
+That is 14 multipliers, where the unit of release 1.0 had 27 (four squares,
+two reciprocal square roots of five each and 13 in its back end). Every
+product and sum has the width that its operands' ranges need: y < 2^17,
+mn18*y < 2^34 and rootn < 2^17, so every pool factor fits 18 bits. A check
+over every mn18 (``tests/unit/rotation_ranges.py``) confirms the first two
+bounds and runs the pipeline's registers against their declared widths. The
+bound on rootn, and that c and s never saturate, come from enumerations made
+while the unit was designed, which are not kept as a check. Fields that an
+operation does not define (c of HOUSE_B, for example) carry no fixed value.
+
 Jobs
 ====
 
