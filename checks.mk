@@ -5,7 +5,9 @@ PARASITICS ?= $(abspath $(B)/final.spef)
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
 CHECK_TARGETS := check-scan check-slvt check-power check-skew check-crossbar check-chain
-.PHONY: checks power-reports check-views $(CHECK_TARGETS)
+.PHONY: checks power-reports check-views hold-classes $(CHECK_TARGETS)
+
+include tools/analysis.mk
 
 checks: $(CHECK_TARGETS)
 
@@ -100,3 +102,50 @@ check-views: $(B)/dalby_svd.lef $(foreach view,ss ss_early ff ff_early,$(HANDOFF
 	  --fast-hold $(HANDOFF_WORK)/dalby_svd_func_ff_early.lib --slow-sdc $(HANDOFF_WORK)/dalby_svd_func_ss.sdc \
 	  --fast-sdc $(HANDOFF_WORK)/dalby_svd_func_ff.sdc --def $(B)/final.def --platform $(PLATFORM_DIR) \
 	  --signoff $(SIGNOFF_OUT)
+
+# Hold buffers of the routed layout by the ends they serve, with each end's
+# slack before repair: the clock-tree and global-route stages are run again up
+# to their repair, and the routed layout is timed as the ECO stage reads it.
+# Not one of the checks: it reports, and passes or fails nothing.
+HOLD := $(CHECKS)/hold
+HOLD_MARGIN = $(shell sed -n 's/^set hold_margin //p' flow/settings/cts.tcl)
+# Ends are reported up to 40 ps, well past the margin, because later stages
+# repair ends that lay above it before the clock-tree stage's repair
+HOLD_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) SDC=$(abspath constraints/dalby_svd.func.sdc) \
+  HOLD_SDC_func=$(abspath constraints/dalby_svd.func.sdc) HOLD_SDC_shift=$(abspath constraints/dalby_svd.shift.sdc) \
+  HOLD_SLACK_LIMIT=40
+HOLD_FLOW := flow/libraries.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  scripts/check_sram_clock.tcl scripts/hold_ends.tcl tools/pnr_script.tcl $(SDC)
+
+# Before the clock-tree stage's repair, in the view it repairs and in both modes
+$(HOLD)/cts/repair.slow.txt: $(PLACED).odb flow/cts.tcl $(HOLD_FLOW)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(PLACED).odb $(@D)/detailed_place.odb
+	$(HOLD_TIMING) HOLD_REPLAY=cts FLOW_BUILD=$(abspath $(@D)) HOLD_OUT=$(abspath $(@D)) \
+	  $(call LAYOUT_SCRIPT,scripts/hold_ends.tcl) > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; false)
+	@rm $(@D)/detailed_place.odb
+
+$(HOLD)/cts/%.slow.txt: $(HOLD)/cts/repair.slow.txt constraints/dalby_svd.%.sdc
+	$(HOLD_TIMING) HOLD_LAYOUT=$(abspath $(@D))/before_repair.odb HOLD_VIEW=$* HOLD_OUT=$(abspath $(@D)) \
+	  $(call LAYOUT_SCRIPT,scripts/hold_ends.tcl) > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+
+# Before the global-route stage's repair
+$(HOLD)/global_route/repair.slow.txt: $(B)/cts.odb flow/global_route.tcl $(HOLD_FLOW)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(B)/cts.odb $(@D)/cts.odb
+	$(HOLD_TIMING) HOLD_REPLAY=global_route FLOW_BUILD=$(abspath $(@D)) HOLD_OUT=$(abspath $(@D)) \
+	  $(call LAYOUT_SCRIPT,scripts/hold_ends.tcl) > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; false)
+	@rm $(@D)/cts.odb $(@D)/before_repair.odb
+
+# The routed layout on its extraction, as the ECO stage starts
+$(HOLD)/eco/repair.slow.txt: $(B)/route.odb $(HOLD_FLOW)
+	mkdir -p $(@D)
+	$(HOLD_TIMING) HOLD_LAYOUT=$(abspath $(B)/route.odb) HOLD_PARASITICS=$(abspath $(B)/route.spef) HOLD_VIEW=repair \
+	  HOLD_OUT=$(abspath $(@D)) $(call LAYOUT_SCRIPT,scripts/hold_ends.tcl) > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; false)
+
+hold-classes: $(HOLD)/cts/repair.slow.txt $(HOLD)/cts/func.slow.txt $(HOLD)/cts/shift.slow.txt \
+  $(HOLD)/global_route/repair.slow.txt $(HOLD)/eco/repair.slow.txt $(B)/final.gds scripts/hold_classes.py scripts/cells_by_unit.py
+	$(PYTHON) scripts/hold_classes.py --paths $(HOLD) --layout $(B) --stages cts global_route route eco final \
+	  --margin $(HOLD_MARGIN) --sdc constraints/dalby_svd.func.sdc --platform $(PLATFORM_DIR) --out $(HOLD)

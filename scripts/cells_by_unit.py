@@ -88,6 +88,22 @@ def read_liberty(paths):
     return cells
 
 
+def sequential_cells(liberty_paths):
+    """Cells with a clock pin."""
+    found = set()
+    for path in liberty_paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        with opener(path, "rt") as text:
+            for line in text:
+                match = CELL_RE.match(line)
+                if match:
+                    cell = match.group(1)
+                elif cell and re.match(r"^\s*clock\s*:\s*true", line):
+                    found.add(cell)
+    return found
+
+
 # ----------------------------------------------------------------------------
 # Structural Verilog
 
