@@ -34,7 +34,7 @@ export RTL_LIST := $(abspath $(B)/rtl.list)
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
+.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit added-cells rotation-by-stage check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -125,6 +125,31 @@ cells-by-unit: $(B)/final.gds
 	$(PYTHON) scripts/cells_by_unit.py --layout $(B) --netlist $(NETLIST) --rtl-list $(RTL_LIST) \
 	  --synthesize-units "$(abspath $(SYNTHESIZE_UNITS))" --variant $(B)/synth_units --threads $(FLOW_THREADS) \
 	  --out $(B)/cells_by_unit
+
+# Cells that placement added to the synthesized netlist, by stage and by the net they buffer
+added-cells: $(PLACED).odb scripts/added_cells.py
+	@mkdir -p $(B)/cells_by_unit
+	$(PYTHON) scripts/added_cells.py --layout $(B) --stages $(wordlist 1,6,$(STAGES)) --platform $(PLATFORM_DIR) \
+	  --out $(B)/cells_by_unit/added_cells.json
+
+# Cells of the rotation-parameter unit by its stages, from the netlists that
+# cells-by-unit read
+ROTATION_GROUPS := \
+  --group 'operand front end and normalizer=^(a_0|b_0|power_0|length_1|a_1|b_1|xn_re_2|xn_im_2|yn_re_2|yn_im_2|wide_2|round_shift_2)$$' \
+  --group 'squares and norms=^(square_\w+_3|norm_x_4|norm_4)$$' \
+  --group 'reciprocal square root A, 48 bits=^u_rsqrt_a\.' \
+  --group 'reciprocal square root B, 34 bits=^u_rsqrt_b\.' \
+  --group 'stage 12 products=^(root_a_12|root_b_12|phase_re_12|phase_im_12|vraw_re_12|vraw_im_12)$$' \
+  --group 'stage 13 shifts=^(root_13|magnitude_13|phase_re_13|phase_im_13|v_re_13|v_im_13)$$' \
+  --group 'stage 14 products=^(cosine_14|diagonal_re_14|diagonal_im_14)$$' \
+  --group 'stage 15 shifts=^(cosine_15|r_re_15|r_im_15|factor_a_15|factor_b_15|v0_re_15|v0_im_15)$$' \
+  --group 'stage 16 products=^product_16$$' \
+  --group 'stage 17 response=^resp$$'
+
+rotation-by-stage: $(PLACED).odb scripts/cells_by_group.py
+	@test -f $(B)/synth_units/dalby_svd.v || (echo "rotation-by-stage reads the netlist of make cells-by-unit"; false)
+	$(PYTHON) scripts/cells_by_group.py --layout $(B) --unit u_datapath.u_rotation $(ROTATION_GROUPS) \
+	  --rest 'pipeline registers' --platform $(PLATFORM_DIR) --out $(B)/cells_by_unit/rotation_by_stage.json
 
 # Checks of the routed design
 # The SRAM clock window, timed afresh by OpenROAD on its own extraction
