@@ -11,6 +11,12 @@ requirements and the changed specification alone, gave T1 to T16. The last
 column names the test or run that covers each finding; a finding whose test
 is not yet in place says so.
 
+Release 1.1 rebuilt the rotation-parameter unit for one request every two
+cycles and the job schedules for it. Its plan was reviewed (V1 to V4), and
+the changed specification was then reviewed by working cases through it from
+the requirements and that specification alone (V5 to V8). Those rows follow
+T16.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -428,3 +434,89 @@ is not yet in place says so.
        of ``u_wb0`` (port A) and ``u_wb1`` (port B).
      - The datapath's read-write assertion and the bit-exact comparison,
        bench runs ``middle`` and ``last_workload``.
+   * - V1
+     - The parameter loop had one cycle to spare. With LAT_ROT 18 it was 20
+       cycles from Rc_kk and up to 23 from Rl_ik (the wave-4 partners leave
+       three cycles before Rc_44), so a unit two cycles slower fails the
+       loop in the first merge. An interval of three is ruled out by GIVENS
+       two cycles apart in the merge and the SVD, and the SVD's eight MAG
+       requests on successive cycles were left out of the bursts.
+     - high
+     - LAT_ROT grows by one cycle to 19 with the slot map kept, the interval
+       is exactly two, and the HU and MAG bursts are spread to one request
+       every two cycles (specification, sections Rotation-parameter unit,
+       Merge schedule, QR and SVD schedules).
+     - Loop assertion in every bench run and in the merge unit bench (loop
+       21 from Rc_kk, 22 to 24 from Rl_ik; a frame of 27 cycles fails it);
+       the unit's assertion on successive requests, seen to fire in the
+       rotation unit bench; sign-off goals on merge and group cycles.
+   * - V2
+     - HU on a lane would break bit-exactness. A column step with x0 = 8192
+       and zeros below gives yd = 131071 and qd = 16, so the model's u_k is
+       65536 while a lane rounds by 16 bits and saturates to 32767.
+     - high
+     - HU stays in the rotation unit, and the QR issues it every other cycle.
+     - Locked bench, bit for bit; QR cycles (1,190) in the cycle budget.
+   * - V3
+     - The SRAM clock window has no room for hold recovery. The leads of
+       126.4 to 140.9 ps at SS and 55.2 to 69.9 ps at FF leave 9.1 and
+       10.2 ps, and the branch moves in whole buffer stages.
+     - medium
+     - The window is not a lever. SRAM-output hold is repaired at the read
+       registers.
+     - ``check-sram-clock`` on every layout.
+   * - V4
+     - A lower hold repair margin gives away the hand-off margin. The chain
+       input of P15 had 15 ps before routing, 5.2 ps after it and 2.2 ps in
+       sign-off, so a 10 ps margin would leave sign-off near 7 ps, under the
+       14.1 ps of release 1.0 at FF.
+     - high
+     - The 15 ps repair margin and the ECO's 10 ps stay. Hold buffers are
+       saved only by removing causes: repair only the ends under the margin,
+       and restitch the scan chains by leaf clock buffer after the clock tree
+       (specification, section Clock trees and routing).
+     - Sign-off hold at SS and FF against release 1.0's; the ECO report of
+       every layout.
+   * - V5
+     - Section Planned size still gave the unit of release 1.0 (fully
+       pipelined, 31,833 synthesized cells), and the freeze paragraph did not
+       name the change. The die area is frozen, so the saving lowers the
+       utilization in the same outline.
+     - medium
+     - Planned size gives the cells by unit of the release 1.1 layout and
+       what the saving buys, and the freeze paragraph names the change with
+       its reason. The floorplan check's utilization bound is restated for an
+       outline frozen before the area was recovered.
+     - ``make cells-by-unit`` and ``check-floorplan`` on the final layout.
+   * - V6
+     - The QR text said the dot-product pass starts after the last u has
+       returned. It starts at 2n+64, while HU j returns at n+66+2j, so row
+       k+j has n-1-j cycles to spare and the last row none.
+     - low
+     - Specification: the slack of each row, and that the rows must be read
+       in order.
+     - Bit-exact comparison in the QR unit bench and the locked bench; a copy
+       with the dot-product pass one cycle early fails the unit bench.
+   * - V7
+     - The merge slot map was inconsistent and incomplete: frames were
+       numbered twice, the Rl shift-in slots were not given, and the order
+       of an engine's micro-operations was not stated. With Rc, Rl, Rc, Rl
+       engine 4 would take its partner one cycle earlier and its loop would
+       be 25 cycles.
+     - low
+     - Specification: one frame numbering (wave t in frame t + 2), the Rc and
+       Rl shift-in frames of every engine, the order Rc, Rc, Rl, Rl, and the
+       engine whose loop is exactly 24.
+     - Loop assertion in every bench run; the merge unit bench prints the
+       loop range.
+   * - V8
+     - The text of ``wb_row_check`` did not say what happens when a row write
+       and the next micro-operation's loads fall in one cycle, which they do
+       in every merge frame and SVD row. Resetting the flags at the write
+       would fire on a correct row.
+     - low
+     - Specification: at a row write the flags restart from that cycle's
+       loads. The RTL already did so.
+     - Every bench run with the assertion (the sequencer unit bench checked
+       8,364 rows of ``first_last``); it fires on copies with a missing
+       clear.

@@ -754,7 +754,10 @@ value. The jobs use ``wb_clear`` as follows:
 
 The datapath asserts the clears (``wb_row_check``). It keeps one flag per
 slot, set when the slot is cleared or written by a lane or the external
-element and reset at every row write. A write to ``u_vs``, or to word 24 or
+element. A row write and the next micro-operation's loads can fall in one
+cycle (in the merge, Rc row k is written in the cycle in which the Rl
+micro-operation after it clears the register), so at a row write the flags
+restart from the loads of that cycle, and otherwise they add them. A write to ``u_vs``, or to word 24 or
 above of ``u_wb0`` or ``u_wb1``, must find all eight flags set. Words 0 to 16
 hold the QR's working rows and W row, which may keep stale slots. The check
 covers the merge's rows, the QR's factor rows, the SVD's shift-in, its
@@ -865,20 +868,33 @@ The norm pass takes 20 micro-operations. Each reads row r of Rc (``u_cq``,
 port A) and of Rl (a ``u_wb1`` slot, port B), and the column pairs (7, 6),
 (5, 4), (3, 2) and (1, 0) are taken in turn. Lanes 0 and 1 hold Rc columns,
 lanes 2 and 3 Rl columns, and the sum of column j is read from the lane
-accumulator at row j. Wave t of the rotations then takes frame t, 24 cycles
-long. Engine k (row k of Rc) issues at frame offsets 0, 4, 8 and 12 for k = 0
-to 3, 17, 19 and 21 for k = 4 to 6, and 23 for k = 7, two micro-operations
-for each row when k is 3 or less and one otherwise. The shift-in of each row
-happens in the same slots one frame ahead of its first rotation. Rc_kk leaves
-lane 0 of the first Rc micro-operation, and the GIVENS of the next rotation of
-engine k is issued into parameter entry k in that cycle. The parameter loop is
-then 21 cycles from Rc_kk and 22 to 24 from Rl_ik, against the limit of 24.
-The frame is ``LAT_ROT`` + 5 cycles, so a slower unit lengthens it and the
-loop assertion fails. Engine 7's second micro-operation, at frame offset 24,
-falls in slot 0 of the next frame, which engine 0 uses in frame 1 only,
-while engine 7 runs in frames 8 to 15. Within every wave the GIVENS requests
-are at least two cycles apart. A merge issues 137 micro-operations in 418
-cycles.
+accumulator at row j.
+
+The rotations then run on frames of ``LAT_ROT`` + 5 = 24 cycles. Engine k
+owns row k of Rc and rotates it with Rl row i (i = 0 to k) in frame
+i + k + 2, so wave t = i + k of the dependent chain runs in frame t + 2 and
+the 36 rotations take frames 2 to 16. Engine k issues at frame offsets 4k to
+4k + 3 for k = 0 to 3, in the order Rc, Rc, Rl, Rl (each row in two halves),
+and at 17 + 2(k - 4) and the cycle after for k = 4 to 7, in the order Rc,
+Rl. Engine k shifts its Rc row in during frame k + 1, one frame before its
+first rotation, and shifts Rl row k + 1 in during frame 2k + 3 in its Rl
+slots, one frame before engine k + 1 first rotates that row. Rl row 0 is
+shifted in during the last two cycles of frame 0.
+
+Rc_kk leaves lane 0 of the first Rc micro-operation, and the GIVENS of the
+next rotation of engine k is issued into parameter entry k in that cycle.
+The parameter loop is then 21 cycles from Rc_kk and 22 to 24 from Rl_ik,
+against the limit of 24. Engine 4 takes its Rl partner from engine 3's first
+Rl micro-operation at offset 14 and issues its own Rc micro-operation at 17,
+so its loop is exactly 24,
+and the order Rc, Rc, Rl, Rl of engines 0 to 3 is what keeps it there. A
+slower unit lengthens the frame, and the loop assertion then fails. Engine
+7's Rl micro-operation, at offset 24, falls in slot 0 of the next frame.
+Engine 0 uses slot 0 in frames 1 to 3 only, and engine 7 spills in frames 10
+to 17. The GIVENS requests of a frame go out at offsets 6, 10, 14, 18, 23,
+25, 27 and 29 (the last in the next frame), at least two cycles apart. A
+merge issues 137 micro-operations in 418 cycles: 20 in the norm pass, 2 for
+Rl row 0, 23 for the other shift-ins and 92 for the rotations.
 
 QR and SVD schedules
 --------------------
@@ -918,11 +934,15 @@ columns in the last half (3 - k for k < 3, else 7 - k).
      - U+Pn+6
 
 The HU requests go out every other cycle, because the rotation unit takes
-one request every two cycles. The dot-product pass starts after the last u
-has returned, and not at half rate beside the HU requests, because each lane
+one request every two cycles. HU j returns at n+66+2j and the uop of row
+k+j in the first dot-product pass reaches the crossbar at 2n+66+j, so row
+k+j has n-1-j cycles to spare and the last row none. The pass starts late
+rather than running at half rate beside the HU requests, because each lane
 has one accumulator, so a second pass (k < 3) can start only when the first
 has read every row. Both choices end the pass in the same cycle, and the
-later start keeps the pass and the W timing as they were. For k < 3 the W of
+later start keeps the pass and the W timing as they were. The rows must be
+read in this order, and the bit-exact comparison with the model fails if
+one u is read a cycle early. For k < 3 the W of
 the first pass rides on uops 7-10 of the second pass. Step 7 only runs sigma
 and HOUSE_A and writes row 7 (R_77 alone) at frame 43. The
 QR yields after the scaling pass, at the end of every column step, and in the
