@@ -1485,10 +1485,12 @@ the last column says.
      - the first layout of run P6 (31 ps at FF)
    * - floorplan
      - ``check-floorplan``
-     - utilization, outline, keep-outs, pin sides, macro orientation, chains,
+     - utilization at most 5 points over the 46% at which the outline was
+       frozen, outline, keep-outs, pin sides, macro orientation, chains,
        routing layers, every clock gate within 30 um of the ``clk`` pin
-     - run P6's placement with ``u_ing0`` turned from ``FN`` to ``N``, and
-       run P6's placement as it is (its gates stood 67 to 167 um away)
+     - run P6's placement with ``u_ing0`` turned from ``FN`` to ``N``, run
+       P6's placement as it is (its gates stood 67 to 167 um away), and the
+       first release 1.1 placement against settings that claim 38%
    * - power reports
      - ``power-reports``
      - the clock network's branches (trunk, each gate's subtree, the SRAM

@@ -154,8 +154,11 @@ def check_outline(layout, cells, settings, report):
             area += cell.width * cell.height
     utilization = area / (width * height)
     target = float(settings["core_utilization"])
-    report.check("utilization", target - 0.01 <= utilization <= target + 0.05,
-                 f"cells and macros {100 * utilization:.1f}% of the core; the floorplan starts at {100 * target:.0f}% "
+    # The outline was frozen from the starting utilization with release 1.0's
+    # cells. Release 1.1 has fewer cells in the same outline, so only the
+    # headroom that placement may use is bounded here.
+    report.check("utilization", utilization <= target + 0.05,
+                 f"cells and macros {100 * utilization:.1f}% of the core; the outline was frozen at {100 * target:.0f}% "
                  f"and placement may add up to 5 points")
 
 
