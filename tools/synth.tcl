@@ -44,7 +44,10 @@ read_rtl -top dalby_svd {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Build
-synthesize -stages $out/stages
+# High effort: with the rotation unit of release 1.1 the medium build missed the
+# clock by 74 ps in a lane and grew the lanes by a fifth; the high build has
+# 1,824 fewer cells and misses by 30 ps, on the bus reset's synchronizer path.
+synthesize -effort high -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 write_netlist $out/dalby_svd.v
