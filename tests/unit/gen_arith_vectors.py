@@ -202,6 +202,9 @@ def givens_inputs(generator):
         ((1, 0), ((1 << 40), 0)),
         ((-1, -1), (-1, -1)),
         ((0, 1), (0, 0)),
+        # r of a negative phase that its rounding constant's bit 17 decides
+        ((-264161, 0), (1 << 17, 0)),
+        ((-33555457, 0), (1 << 24, 0)),
     ]
     for corner in corners:
         yield corner

@@ -95,5 +95,41 @@ for unit in cmac_lane lane_reduce rotation_param; do
   done
 done
 
+# No job reads r of a GIVENS, so the top-level testbench can't see a fault in
+# its rounding. Each copy below breaks that rounding and must fail the
+# vectors, in no operation but GIVENS.
+mutant() {
+  local name=$1 edit=$2 changed=$3
+  local copy=$build/rotation_param_$name.sv
+  local log=$build/vectors/verilator_rotation_param_$name.log
+  local status=0
+  sed "$edit" rtl/rotation_param.sv > "$copy"
+  if [ "$(grep -cF "$changed" "$copy")" -ne 1 ]; then
+    failed=$((failed + 1))
+    echo "rotation_param $name: the edit did not apply once"
+    return
+  fi
+  printf '%s\n' "$root/rtl/dalby_pkg.sv" "$root/rtl/rsqrt_pipe.sv" "$copy" \
+    "$root/tests/unit/tb_rotation_param.sv" > "$build/rotation_param_$name.f"
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_rotation_param -Mdir "$build/obj_rotation_param_$name" -o sim \
+    -f "$build/rotation_param_$name.f" > "$build/verilator_rotation_param_$name.log" 2>&1 \
+    || { tail -20 "$build/verilator_rotation_param_$name.log"; exit 1; }
+  (cd "$build/vectors" && "$build/obj_rotation_param_$name/sim") > "$log" 2>&1 || status=$?
+  if [ "$status" -ne 0 ] && grep -q "FAIL rotation_param: [0-9]* of" "$log" \
+      && ! grep -q "^rotation vector .*(op [1-7])" "$log"; then
+    passed=$((passed + 1))
+    echo "rotation_param $name: caught, $(grep -o "[0-9]* of [0-9]* vectors differ" "$log")"
+  else
+    failed=$((failed + 1))
+    echo "rotation_param $name: not caught (exit $status), see $log"
+  fi
+}
+
+# bit 17 of the rounding constant lost for a negative phase, in product_0 only
+mutant constant_bit_17 \
+  "s/round_constant(factor_shift\[0\], factor_a\[0\]\[17\])/(& \& ~(36'(factor_a[0][17]) << 17))/" \
+  "& ~(36'(factor_a[0][17]) << 17))"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
