@@ -131,5 +131,10 @@ mutant constant_bit_17 \
   "s/round_constant(factor_shift\[0\], factor_a\[0\]\[17\])/(& \& ~(36'(factor_a[0][17]) << 17))/" \
   "& ~(36'(factor_a[0][17]) << 17))"
 
+# rounding shift of GIVENS held from the operation before
+mutant held_shift \
+  "s/ROP_GIVENS: round_shift_q\[2\] <= .*;/ROP_GIVENS: round_shift_q[2] <= round_shift_q[2];/" \
+  "ROP_GIVENS: round_shift_q[2] <= round_shift_q[2];"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
