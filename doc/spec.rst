@@ -1412,13 +1412,23 @@ exponent, last) against the model's vectors, and ``ERROR``, ``DROPPED``,
        core reset during a waiting read, and a reset from idle with the clock
        gates closed
 
-Four mutants of sign-off's draw survive, and we found none that can change a
-port. With the SVD's prologue condition stuck true in its valid logic, the
-job adds micro-operations whose every field is zero, and an idle valid bit
-that the sequencer masks; only the assertion on the jobs' clock gate sees it,
-and the mutant runs leave assertions out. A set tag bit in the send's
-micro-operations is never read, because a send enables no lane and no
-reduction, and tags are read only with a result or reduction strobe. Lane
+Six mutants of sign-off's draw survive the top testbench, and we found none
+that can change a port. Three came with release 1.1. Two of them change only
+the r of a GIVENS (a rounding-constant bit of the pool's first product, and
+the GIVENS rounding shift held from the operation before), which no job
+reads: the QR takes r from HOUSE_A, the SVD from MAG, and the merge takes
+its diagonal from the lanes. The rotation unit's bench catches both, and
+``run_arith.sh`` keeps each as a run that must fail. The third forces the
+QR's ``half`` flag for one cycle at the end of the HU window in steps 0 to
+2, where no window reads it; a shadow copy of the flag beside the real one
+differed only in those cycles, in the QR and sequencer benches and in all
+twelve top-bench runs.
+
+The other three survived release 1.0 too. With the SVD's prologue condition
+stuck true in its valid logic, the job adds micro-operations whose every
+field is zero, and an idle valid bit that the sequencer masks; only the
+assertion on the jobs' clock gate sees it, and the mutant runs leave
+assertions out. Lane
 0's valid bit stuck at 1 changes the lane's result and accumulator only while
 the lane is off, and every job reads a lane only at ``ST_RESULT`` of a
 micro-operation that enables it. The jobs' gate closing at once is described
