@@ -8,4 +8,7 @@ proc net_routing_layers {layers nets} {
 proc detailed_route_bounded {drc_report seconds} {
   detailed_route -output_drc $drc_report -droute_time_limit $seconds
 }
+proc repair_timing_missed_hold {args} {
+  repair_timing {*}$args -hold_missed_only
+}
 source $::env(LAYOUT_SCRIPT)

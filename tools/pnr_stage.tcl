@@ -35,4 +35,9 @@ proc net_routing_layers {layers nets} {
 proc detailed_route_bounded {drc_report seconds} {
   detailed_route -output_drc $drc_report -droute_time_limit $seconds
 }
+# Timing repair whose hold part pads only the ends under the hold margin. By
+# default the router also pads ends that already meet the margin.
+proc repair_timing_missed_hold {args} {
+  repair_timing {*}$args -hold_missed_only
+}
 source $::env(FLOW_DIR)/$stage.tcl
