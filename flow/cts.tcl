@@ -45,6 +45,142 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 report_cts -out_file $::env(FLOW_BUILD)/cts.tree.txt
 
+# Scan chains by leaf buffer
+# A shift path between flops on two leaf buffers sees the skew between them,
+# and hold repair pads it. So each chain is stitched again before the repair:
+# it keeps its flops, its first and last flop and its ports, and the flops in
+# between follow one leaf buffer after another. The next flop is the nearest
+# one on the same leaf, or else the nearest on another. The last flop's leaf
+# comes last, so that the chain's end stays on one leaf too.
+proc cell_pin {cell pin} {
+  get_pins -of_objects $cell -filter "name == $pin"
+}
+
+proc leaf_buffer {flop} {
+  set clock_net [get_nets -of_objects [cell_pin $flop CLK]]
+  get_full_name [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+}
+
+proc scan_load {net} {
+  get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "name == SI"]
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc wire_length {flops} {
+  set length 0
+  foreach flop [lrange $flops 1 end] previous [lrange $flops 0 end-1] {
+    incr length [distance [[sta::sta_to_db_inst $previous] getLocation] [[sta::sta_to_db_inst $flop] getLocation]]
+  }
+  return $length
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  foreach flop [lrange $flops 1 end] previous [lrange $flops 0 end-1] {
+    incr changes [expr {[leaf_buffer $flop] ne [leaf_buffer $previous]}]
+  }
+  return $changes
+}
+
+proc order_by_leaf {members} {
+  set first [lindex $members 0]
+  set last [lindex $members end]
+  set end_leaf [leaf_buffer $last]
+  set groups {}
+  foreach flop [lrange $members 1 end-1] {
+    dict lappend groups [leaf_buffer $flop] [list $flop {*}[[sta::sta_to_db_inst $flop] getLocation]]
+  }
+
+  set order [list $first]
+  set here [[sta::sta_to_db_inst $first] getLocation]
+  set leaf [leaf_buffer $first]
+  while {[dict size $groups]} {
+    if {[dict exists $groups $leaf]} {
+      set candidates [list $leaf]
+    } else {
+      set candidates [lsearch -all -inline -exact -not [dict keys $groups] $end_leaf]
+      if {![llength $candidates]} {
+        set candidates [list $end_leaf]
+      }
+    }
+    set best ""
+    foreach candidate $candidates {
+      foreach entry [dict get $groups $candidate] {
+        set gap [distance $here [lrange $entry 1 2]]
+        if {$best eq "" || $gap < $best} {
+          set best $gap
+          set next $entry
+          set leaf $candidate
+        }
+      }
+    }
+    lappend order [lindex $next 0]
+    set here [lrange $next 1 2]
+    set rest [lsearch -all -inline -exact -not [dict get $groups $leaf] $next]
+    if {[llength $rest]} {
+      dict set groups $leaf $rest
+    } else {
+      dict unset groups $leaf
+    }
+  }
+  lappend order $last
+  return $order
+}
+
+# A chain's flops from its scan_in port on, through the port's buffer
+proc chain_members {port} {
+  set net [get_nets -of_objects $port]
+  set flop [scan_load $net]
+  if {$flop eq ""} {
+    set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set flop [scan_load [get_nets -of_objects [cell_pin $buffer Y]]]
+  }
+  set members {}
+  while {[llength $flop] == 1} {
+    lappend members $flop
+    set flop [scan_load [get_nets -of_objects [cell_pin $flop QN]]]
+  }
+  if {[llength $flop] > 1 || [llength $members] < 3} {
+    error "cts: the scan chain from [get_full_name $port] could not be traced ([llength $members] flops)"
+  }
+  return $members
+}
+
+# Chains as stitched after placement, every one traced before any is changed
+set chains {}
+foreach port [get_ports scan_in*] {
+  dict set chains $port [chain_members $port]
+}
+set on_chains [llength [concat {*}[dict values $chains]]]
+set scan_flops [llength [get_cells -filter "ref_name =~ SDFH*"]]
+if {$on_chains != $scan_flops} {
+  error "cts: the scan chains hold $on_chains of $scan_flops scan flops"
+}
+
+# Restitch
+set totals {0 0 0 0}
+dict for {port members} $chains {
+  set order [order_by_leaf $members]
+  foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
+    set scan_input [cell_pin $flop SI]
+    disconnect_pin [get_nets -of_objects $scan_input] $scan_input
+    connect_pin [get_nets -of_objects [cell_pin $previous QN]] $scan_input
+  }
+  if {[chain_members $port] ne $order} {
+    error "cts: the scan chain from [get_full_name $port] did not come out in the order wanted"
+  }
+
+  set figures [list [leaf_changes $members] [leaf_changes $order] \
+                 [expr {[wire_length $members] / double($dbu)}] [expr {[wire_length $order] / double($dbu)}]]
+  puts [format "cts: scan chain from %s, %d flops, leaf changes %d to %d, scan wire %.0f to %.0f um" \
+          [get_full_name $port] [llength $order] {*}$figures]
+  set totals [lmap total $totals figure $figures {expr {$total + $figure}}]
+}
+puts [format "cts: scan chains restitched, leaf changes %d to %d, scan wire %.0f to %.0f um" {*}$totals]
+
 # SRAM branch
 # The SRAM clocks arrive well ahead of the registers, so that the SRAMs' 50 ps
 # hold is met by the clock and not by buffers on 1,584 inputs. The branch
@@ -239,7 +375,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Repair at both corners
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_missed_hold -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 
 # Repair moves the registers' mean arrival a little, so the delay stages are
@@ -247,7 +383,7 @@ detailed_placement
 set count [center_sram_lead $stages]
 if {$count != $stages} {
   set stages $count
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing_missed_hold -hold -hold_margin $hold_margin
 }
 detailed_placement
 check_placement -verbose
@@ -263,6 +399,7 @@ report_clock_skew > $reports/cts.skew.txt
 # leads are only reported, as estimated
 check_sram_clock $reports/cts.sram_clock.txt
 write_summary cts [dict create clock_buffers [llength [get_cells clkbuf_*]] delay_stages $stages \
-                   sram_margin_ps [format %.1f [sram_margin]]]
+                   sram_margin_ps [format %.1f [sram_margin]] scan_leaf_changes [lindex $totals 1] \
+                   scan_wire_um [format %.0f [lindex $totals 3]]]
 
 save_stage cts

@@ -169,7 +169,7 @@ while {$setup_failing + $hold_failing + $limits_failing > 0 && $round < $eco_rou
   # alone as its cue, each round would pad every end under it again.
   set hold_ends [concat [failing_ends min slow $eco_hold_target] [failing_ends min fast $eco_hold_target]]
   if {[llength $hold_ends] > 0} {
-    repair_timing -hold -hold_margin [expr {max($hold_margin, $eco_hold_target)}]
+    repair_timing_missed_hold -hold -hold_margin [expr {max($hold_margin, $eco_hold_target)}]
   }
 
   # Ends that hold repair left behind (RSZ-0064) each get a buffer ahead of their pin

@@ -21,7 +21,7 @@ global_route
 # Repair on the routes, then the whole route again, which takes seconds
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing_missed_hold -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 file delete $reports/global_route.congestion.rpt
 global_route -congestion_report_file $reports/global_route.congestion.rpt

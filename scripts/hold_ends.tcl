@@ -3,7 +3,7 @@
 set timing_corners {slow fast}
 set out $::env(HOLD_OUT)
 
-# HOLD_REPLAY runs a stage of flow/ up to its first repair_timing, in the view
+# HOLD_REPLAY runs a stage of flow/ up to its first timing repair, in the view
 # that its repair reads, and keeps the database for the two modes. Else
 # HOLD_LAYOUT is timed in HOLD_VIEW, on HOLD_PARASITICS where given, or on
 # wires estimated from the placement as the clock-tree stage estimates them.
@@ -11,11 +11,10 @@ if {[info exists ::env(HOLD_REPLAY)]} {
   set stage [open $::env(FLOW_DIR)/$::env(HOLD_REPLAY).tcl]
   set text [read $stage]
   close $stage
-  set cut [string first "\nrepair_timing " $text]
-  if {$cut < 0} {
+  if {![regexp -indices {\nrepair_timing\w* } $text cut]} {
     error "hold_ends: flow/$::env(HOLD_REPLAY).tcl has no repair_timing line"
   }
-  eval [string range $text 0 $cut]
+  eval [string range $text 0 [lindex $cut 0]]
   write_db $out/before_repair.odb
   write_verilog $out/before_repair.v
   set view repair
