@@ -26,7 +26,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement, and after the clock tree each chain is restitched with the same flops, ends and ports so that flops on one leaf clock buffer are neighbours"
 
 [[crossing]]
 scheme = "reset"
