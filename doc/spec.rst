@@ -1328,9 +1328,17 @@ M2 rails, M5 and M6 strap pairs every 5.4 um that cross the SRAMs' M4 supply,
 and 1.6 um M8 and M9 straps every 21.6 um; M9 carries the supply pins.
 
 The ``clk`` flops form eight scan chains, cut into eight strips of equal
-count from west to east; each chain runs up one half of its strip and back
-down the other. The ``hclk`` flops form chain 8. The design has one level and
-is timed flat, so no timing crosses a hierarchy.
+count from west to east after global placement; each chain runs up one half
+of its strip and back down the other. The ``hclk`` flops form chain 8. Once
+the clock trees are built, each chain is stitched again inside its own
+members, first and last flop: the next flop is the nearest one on the same
+leaf clock buffer, or else the nearest on another leaf, and the last flop's
+leaf comes last. A shift path between two leaves sees their skew, 24 ps in
+the median on release 1.0's layout, which hold repair paid for in buffers.
+On the first release 1.1 layout with it, the restitch cut the changes of
+leaf along the chains from 7,039 to 625 and the scan wire from 54.7 to
+26.1 mm. The design has one level and is timed flat, so no timing crosses a
+hierarchy.
 
 Clock trees and routing
 -----------------------
@@ -1353,6 +1361,17 @@ put the SRAM clocks 100 to 150 ps ahead of the registers' mean at SS and at
 least 45 ps ahead at FF, because the SRAM's clock-to-output is the same at
 both corners while the tree slows at SS. Signals route on M2 to M7, with M1
 for pin access only; M8 and M9 carry power.
+
+Hold is repaired after the clock tree, after global routing and in the ECO
+stage, each time at ends under the margin only (15 ps, and 10 ps in the
+ECO). By default the router's repair also pads ends that already meet the
+margin, and on release 1.0's layout 40% of the 10,581 hold buffers sat on
+such ends (run P21). With the restitched chains and this rule the first
+release 1.1 layout took 4,327 hold buffers instead of 9,341, with the same
+margins. The causes that stay are the input ports' minimum delay of 0 from
+the registers' mean clock (about 2,000 buffers on the channel and chain
+inputs), which the interface sets, and the SRAM outputs, which the SRAM
+clock window covers.
 
 After detailed routing an ECO stage extracts the routed layout and repairs
 what is left at SS and FF: setup under 0 ps, hold under 10 ps, and slew,
