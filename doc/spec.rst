@@ -29,7 +29,11 @@ named in the commit that makes it. Since the freeze: the assertions wait for
 their unit's reset (4d88fc4), a ``CTRL`` write takes one wait state and is
 decided from registered ``hwdata`` (9a0dd00), and a bus reset starts the
 ``CORE_IDLE`` hold-off (7443fcf); the design review record lists the finding
-behind each.
+behind each. Release 1.1 changed the RTL to recover area in the same
+outline, with the same function, ports and pins: the rotation-parameter unit
+takes one request every two cycles (a59218b) and the QR, merge and SVD
+schedules were rebuilt for it (cb5fffd), for the reasons in run P21's record
+and design review findings V1 to V8.
 
 Number formats
 ==============
@@ -503,71 +507,73 @@ Planned size
 ============
 
 The requirements estimated about 50,000 placed cells. The design as built
-has about twice that, and the limits plan 100,000 synthesized cells (the
+has nearly twice that, and the limits plan 100,000 synthesized cells (the
 sign-off setting ``cells``, which bounds synthesis at 1.5 times the plan).
-The table gives the cells by unit of run P15, from ``make cells-by-unit``:
-after synthesis, and after detailed placement, ahead of the clock tree and
-hold repair. The routed layout of P15 holds 108,080 cells, taps and fillers
-not counted. The 10,180 cells that routing adds to placement are mostly hold
-buffers (8,527) and the clock trees.
+The table gives the cells by unit of run P25, the final layout of release
+1.1, from ``make cells-by-unit``: after synthesis, and after detailed
+placement, ahead of the clock tree and hold repair. The routed layout holds
+96,430 cells, taps and fillers not counted, of which 3,599 are hold buffers.
 
-.. list-table:: Cells by unit (run P15)
+.. list-table:: Cells by unit (run P25)
    :header-rows: 1
 
    * - Unit
      - Synthesized
      - Placed
      - Share of placed
-   * - Lanes (4, each about 6,090 placed)
-     - 23,642
-     - 24,361
-     - 24.9%
+   * - Lanes (4, each about 7,520 placed)
+     - 29,340
+     - 30,100
+     - 32.9%
    * - Rotation-parameter unit
-     - 31,833
-     - 32,362
-     - 33.1%
+     - 21,572
+     - 21,696
+     - 23.7%
    * - Coefficient files
-     - 5,769
-     - 6,055
-     - 6.2%
+     - 5,672
+     - 5,990
+     - 6.5%
    * - Crossbar, write-back register, reduction tree, read ports, stage
        delay lines
-     - 8,194
-     - 9,299
-     - 9.5%
+     - 7,749
+     - 9,028
+     - 9.9%
    * - Jobs and sequencer
-     - 8,575
-     - 8,910
-     - 9.1%
+     - 8,106
+     - 8,464
+     - 9.3%
    * - Ingest buffer, chain receiver and transmitter, AHB registers, reset
        synchronizers
-     - 11,005
-     - 11,563
-     - 11.8%
+     - 10,834
+     - 11,379
+     - 12.4%
    * - SRAM wrappers
-     - 843
-     - 859
-     - 0.9%
+     - 833
+     - 871
+     - 1.0%
    * - Top level
-     - 2,590
-     - 3,500
-     - 3.6%
+     - 2,409
+     - 3,113
+     - 3.4%
    * - Scan-enable buffers
      - 0
-     - 991
-     - 1.0%
+     - 854
+     - 0.9%
    * - Total
-     - 92,451
-     - 97,900
+     - 86,515
+     - 91,495
      - 100%
 
-The rotation-parameter unit is the largest, because it is fully pipelined
-and accepts one operation every cycle, so each multiply and reciprocal
-square root of its operations has hardware of its own (section
-Rotation-parameter unit).
+Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
+(32,362 placed, run P15) to 21,572, because it now takes one request every
+two cycles and each of its 14 multipliers serves two products of one
+operation (section Rotation-unit pipeline). The lanes did not change, but
+synthesis gives each about 7,340 cells in release 1.1 against about 5,950 in
+release 1.0, and we have not found why (run record of P22 to P26). The hold
+buffers fell from 10,581 to 3,599 (section Clock trees and routing).
 
-LANES stays 4. One lane is 6.2% of the placed cells, so a lane less would
-save about 6% of the block. At 3 lanes the cycle budget (section Cycle
+LANES stays 4. One lane is 8.2% of the placed cells, so a lane less would
+save about 8% of the block. At 3 lanes the cycle budget (section Cycle
 budget) estimates the merge with its wait at 655 of its 640 cycles, and the
 QR and SVD schedules would have to be rewritten for it. A fifth lane adds 6%
 and buys nothing that a limit asks for, since the last node already runs a
@@ -1335,9 +1341,9 @@ members, first and last flop: the next flop is the nearest one on the same
 leaf clock buffer, or else the nearest on another leaf, and the last flop's
 leaf comes last. A shift path between two leaves sees their skew, 24 ps in
 the median on release 1.0's layout, which hold repair paid for in buffers.
-On the first release 1.1 layout with it, the restitch cut the changes of
-leaf along the chains from 7,039 to 625 and the scan wire from 54.7 to
-26.1 mm. The design has one level and is timed flat, so no timing crosses a
+On the final layout of release 1.1 (run P25) the restitch cut the changes
+of leaf along the chains from 6,626 to 530 and the scan wire from 55.7 to
+25.7 mm. The design has one level and is timed flat, so no timing crosses a
 hierarchy.
 
 Clock trees and routing
@@ -1366,9 +1372,9 @@ Hold is repaired after the clock tree, after global routing and in the ECO
 stage, each time at ends under the margin only (15 ps, and 10 ps in the
 ECO). By default the router's repair also pads ends that already meet the
 margin, and on release 1.0's layout 40% of the 10,581 hold buffers sat on
-such ends (run P21). With the restitched chains and this rule the first
-release 1.1 layout took 4,327 hold buffers instead of 9,341, with the same
-margins. The causes that stay are the input ports' minimum delay of 0 from
+such ends (run P21). With the restitched chains and this rule run P25 took
+3,599 hold buffers, against 9,341 on the same RTL without them (run P22),
+with the same margins. The causes that stay are the input ports' minimum delay of 0 from
 the registers' mean clock (about 2,000 buffers on the channel and chain
 inputs), which the interface sets, and the SRAM outputs, which the SRAM
 clock window covers.
@@ -1383,8 +1389,10 @@ violation. Its report lists the violations before and after and every cell
 it added or resized. Hold repair aims at the clock tree stage's margin of
 15 ps. We keep 10 ps of hold
 in the block because a chip top that times it flat reads hold a few ps worse
-than the block alone does. On the final layout (run P17) the stage took one
-round and added 2,054 hold buffers. On a layout with nothing under its
+than the block alone does. On the final layout of release 1.0 (run P17) the
+stage took one round and added 2,054 hold buffers, most of them on ends that
+already met the margin; on that of release 1.1 (run P25) it found two ends at
+FF under 10 ps and added 65 buffers at the ends under 15 ps. On a layout with nothing under its
 targets it passes the routed database on unchanged.
 
 Verification

@@ -1,0 +1,141 @@
+========================================================
+Runs P22 to P26: the layouts and sign-off of release 1.1
+========================================================
+
+Release 1.1 rebuilt the rotation-parameter unit for one request every two
+cycles (14 multipliers instead of 27, ``LAT_ROT`` 19), spread the QR's HU
+and the SVD's MAG requests to every other cycle, and removed two causes of
+hold buffers that run P21 found. Four layouts decided the changes, each from
+``make final`` on a clean build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Synthesized
+     - Routed
+     - Hold buffers
+     - Setup at SS (flow, ps)
+     - Hold at FF / SS (flow, ps)
+   * - P17 (1.0)
+     - 7443fcf
+     -
+     - 92,451
+     - 110,134
+     - 10,581
+     - +15.0
+     - 14.2 / 31.5
+   * - P22
+     - 29940eb
+     - new unit and schedules
+     - 88,345
+     - 104,374
+     - 9,341
+     - +27.7
+     - 11.1 / 25.0
+   * - P23
+     - 838279c
+     - synthesis at high effort
+     - 86,521
+     - 100,841
+     - not classed
+     - +13.1
+     - 10.9 / 29.9
+   * - P24
+     - b617ff4
+     - P22 with the hold changes
+     - 88,345
+     - 99,400
+     - 4,327
+     - +13.6
+     - 15.1 / 30.0
+   * - P25
+     - 57e10cb
+     - both
+     - 86,515
+     - 96,430
+     - 3,599
+     - +26.4
+     - 15.0 / 24.5
+
+P22 placed the new unit at 21,833 cells, down from 32,362, but the routed
+block fell by only 5,760. Synthesis at the default effort missed its clock
+estimate by 74 ps in a lane, and the four lanes came out at about 7,500
+cells each instead of 5,950. High effort (P23) gave 1,824 fewer cells and a
+miss of 30 ps on the bus reset's synchronizer, as in release 1.0, but the
+lanes stayed at about 7,340. A synthesis of release 1.0's RTL at high effort
+with the modules kept gives lanes of about 5,600 cells, so the lanes grow
+with the new RTL around them, not with the effort. A trial that made the
+cosine an unsigned 17-bit value, in case synthesis had used its sign in 1.0,
+left the lanes as large (7,300 to 8,600). The cause was not found. The lanes
+are the same RTL as in release 1.0 and pass the same bench.
+
+The hold changes (P24, P25) repair hold only at ends under the margin and
+restitch the scan chains by leaf clock buffer after the clock tree. On P25
+the restitch cut the changes of leaf along the chains from 6,626 to 530 and
+the scan wire from 55.7 to 25.7 mm. Hold buffers by class on P25 (``make
+hold-classes``), against release 1.0 (run P21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - P21: clock tree / global route / ECO
+     - P21 total
+     - P25: clock tree / global route / ECO
+     - P25 total
+   * - scan inputs
+     - 3,294 / 1,327 / 1,421
+     - 6,042
+     - 955 / 73 / 38
+     - 1,066
+   * - SRAM outputs
+     - 218 / 3 / 0
+     - 221
+     - 62 / 8 / 0
+     - 70
+   * - chain inputs
+     - 577 / 17 / 143
+     - 737
+     - 682 / 1 / 0
+     - 683
+   * - other ends (channel input 1,263 on P25)
+     - 1,784 / 1,300 / 490
+     - 3,581
+     - 1,517 / 233 / 27
+     - 1,777
+   * - scan enable
+     - in other ends
+     -
+     - 3 / 0 / 0
+     - 3
+   * - total
+     - 5,895 / 2,647 / 2,054
+     - 10,581
+     - 3,219 / 315 / 65
+     - 3,599
+
+The chain and channel inputs keep their buffers, because their cause is the
+ports' minimum input delay of 0, which the interface sets (run P21). On P25
+the ECO stage found two ends at FF under its 10 ps target and added 65
+buffers at ends under the 15 ps margin; the flow's hold at SS is 24.5 ps
+instead of 31.5 ps, because ends are no longer padded past the margin.
+
+P25's cells by unit (``make cells-by-unit``): the rotation unit has 21,572
+synthesized and 21,696 placed cells, of them 2,739 flip-flops, and each lane
+7,305 to 7,359 synthesized. The unit is held at 14 multipliers by the
+interval of two, which the parameter loop's one spare cycle allows (design
+review, V1); a second fold would need an interval of three, which the
+GIVENS two cycles apart rule out.
+
+Every check of our own passed on P25: ``make checks`` (scan shift through
+all nine chains with 0 wrong bits, SLVT 8.0%, idle power 7.4% of full load,
+port registers within their skew bound, crossbar +160.9 ps, chain 474.3 ps at
+SS and 121.8 ps of hold at FF), ``check-floorplan`` (utilization 44.3%),
+``check-sram-clock`` (leads 136.4 to 145.6 ps at SS and 58.9 to 71.1 ps at
+FF) and ``make equivalence`` of the placed netlist against the RTL. Global
+routing left 3 gcell edges over their adjusted capacity, all with free
+tracks, as release 1.0 did, so the crossbar's density limit of 60% stays and
+the rotation unit needs no region of its own.
