@@ -252,3 +252,69 @@ is in the file named in the last column.
      - 0 judged markers
      - 16,013
      - ``p19_release_1_0.rst``
+   * - P21
+     - 7443fcf (1.0, clone of 9677a2c)
+     - P17 rebuilt and measured: cells by stage, hold buffers by class
+     - 110,134
+     - +15.0 (flow's extraction)
+     - 0
+     - +14.2 at FF
+     - 0
+     - 0 router markers
+     - 16,013
+     - ``p21_release_1_0_measured.rst``
+   * - P22
+     - bf794df (1.1), at 29940eb
+     - routed, GDS: rotation unit at interval two, new schedules
+     - 104,374
+     - +27.7 (flow's extraction)
+     - 0
+     - +11.1 at FF
+     - 0
+     - 0 router markers
+     - 14,914
+     - ``p22_release_1_1_layouts.rst``
+   * - P23
+     - bf794df, at 838279c
+     - routed, GDS: synthesis at high effort
+     - 100,841
+     - +13.1 (flow's extraction)
+     - 0
+     - +10.9 at FF
+     - 0
+     - 0 router markers
+     - 14,685
+     - ``p22_release_1_1_layouts.rst``
+   * - P24
+     - bf794df, at b617ff4
+     - routed, GDS: hold repair under the margin only, chains restitched by leaf
+     - 99,400
+     - +13.6 (flow's extraction)
+     - 0
+     - +15.1 at FF
+     - 0
+     - 0 router markers
+     - 14,477
+     - ``p22_release_1_1_layouts.rst``
+   * - P25
+     - bf794df, at 57e10cb
+     - routed, GDS: release 1.1 layout (both changes)
+     - 96,430
+     - +26.4 (flow's extraction)
+     - 0
+     - +15.0 at FF
+     - 0
+     - 0 router markers
+     - 14,339
+     - ``p22_release_1_1_layouts.rst``
+   * - P26
+     - bf794df, at 57e10cb
+     - whole sign-off of P25, recorded: SIGNOFF PASS, 28 checks
+     - 96,430
+     - +33.5 (sign-off)
+     - 0
+     - +13.4 at FF
+     - 0
+     - 0 judged markers
+     - 14,339
+     - ``p22_release_1_1_layouts.rst``
