@@ -139,3 +139,53 @@ FF) and ``make equivalence`` of the placed netlist against the RTL. Global
 routing left 3 gcell edges over their adjusted capacity, all with free
 tracks, as release 1.0 did, so the crossbar's density limit of 60% stays and
 the rotation unit needs no region of its own.
+
+Sign-off of P25
+===============
+
+Run P26 was the whole ``signoff run signoff/dalby_svd.toml --record -j 4``
+on P25, in a clone at 57e10cb with no local changes. Its last lines::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dalby_svd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P18 (release 1.0)
+     - P26 (release 1.1)
+   * - setup at SS
+     - +28.1 ps
+     - +33.5 ps (``u_rotation.factor_b[3]`` to ``product_3``)
+   * - hold at SS
+     - +32.1 ps
+     - +26.8 ps (inside the reciprocal square root)
+   * - hold at FF
+     - +14.1 ps
+     - +13.4 ps (``scan_in[8]`` to the ``hclk`` chain's first flop)
+   * - port skew, clock skew, clock slew
+     - 6.9 ps, 16.4 ps, 36.3 ps
+     - 9.0 ps, 18.1 ps, 39.8 ps
+   * - power at TT, full load
+     - 64.5 mW
+     - 62.5 mW (SRAMs 35.0, clock 5.3)
+   * - IR drop, VDD and VSS
+     - 0.77%, 0.82%
+     - 0.77%, 0.81%
+   * - mutants, all and control
+     - 93.3%, 90.0%
+     - 93.3%, 80.0% (bars 85% and 70%)
+   * - compare points left to random runs
+     - 2,136 of 49,945
+     - 1,738 of 45,526
+   * - bench: cycles a group, largest merge
+     - 4,100, 545
+     - 4,267, 578
+
+Hold at both corners came out lower than in release 1.0. Release 1.0's
+margins at SS were mostly padding beyond the 15 ps repair margin, which
+release 1.1 no longer adds, and the worst end at FF is now a scan input port
+of the ``hclk`` chain, which the ECO left above its 10 ps target. Only this
+one layout was run, so the aim of keeping 1.0's hold figures stays open.
