@@ -68,7 +68,7 @@ $(NETLIST): $(B)/synth.sums
 	@$(SYNTHESIS_SUMMARY) $(B)/synth/synth.log || true
 
 # Layout stages
-$(B)/floorplan.sums: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl
+$(B)/floorplan.sums: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.tcl
 $(B)/scan_swap.sums: $(B)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl
 $(B)/power_grid.sums: $(B)/scan_swap.odb flow/power_grid.tcl flow/settings/power_grid.tcl
 $(B)/global_place.sums: $(B)/power_grid.odb flow/global_place.tcl flow/settings/place.tcl

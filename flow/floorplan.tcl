@@ -168,13 +168,24 @@ set middle [expr {$track_offset + round(($die_width / 2 - $track_offset) / $trac
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
 place_pin -pin_name hclk -layer $pin_layer_vertical -location [list [expr {$middle + 8 * $track_pitch}] 0] -force_to_die_boundary
 
-# Other pins by side
-set quarter [expr {$die_width / 4}]
-set_io_pin_constraint -pin_names {ch_tdata[*] ch_tvalid ch_tlast ch_tuser[*] ch_tready} \
-  -region top:[expr {$quarter / 2}]-[expr {$die_width - $quarter / 2}]
-set_io_pin_constraint -pin_names {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hreadyout hrdata[*] hresp irq
-                                  rst_n hresetn scan_en test_mode scan_in[*] scan_out[*]} \
-  -region bottom:$quarter-[expr {$die_width - $quarter}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Other pins from the pin table
+# The channel, bus, reset and test pins keep the positions that release 1.0
+# gave them, because the chip's top is routed to them. The table was written
+# from that layout by scripts/pin_table.py.
+source $::env(FLOW_DIR)/settings/pins.tcl
+foreach row $pin_table {
+  lassign $row name layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] pins have no place, such as [lindex $unplaced 0]"
+}
 
 save_stage floorplan
