@@ -189,3 +189,22 @@ margins at SS were mostly padding beyond the 15 ps repair margin, which
 release 1.1 no longer adds, and the worst end at FF is now a scan input port
 of the ``hclk`` chain, which the ECO left above its 10 ps target. Only this
 one layout was run, so the aim of keeping 1.0's hold figures stays open.
+
+The pins of release 1.0 (P29)
+=============================
+
+A comparison of P25's DEF with release 1.0's (run P21) found 336 of the 922
+pins at other positions: all 256 ``ch_tdata`` pins and the other channel
+pins on the north edge, and most bus, reset and test pins on the south edge.
+Only the chain pins and the clocks were placed by rule; the pin placer put
+the rest from the netlist, which release 1.1 changed. A chip's top is routed
+to those pins, so release 1.1 must keep them. The floorplan now places every
+signal pin but the chain ports and the clocks from a table of release 1.0's
+positions (``flow/settings/pins.tcl``, written by ``scripts/pin_table.py``
+from P21's DEF), and stops when any pin is left without a place.
+
+P29 is P25's design and flow with that table (commit bc2e496). All 922 pins
+stand where release 1.0 has them, on the same layers. The layout has 96,622
+routed cells, flow setup slack +24.9 ps at SS, hold 15.1 ps at FF and 23.6 ps
+at SS, and SRAM clock leads of 129.4 to 135.4 ps at SS and 57.8 to 67.1 ps at
+FF (``check-sram-clock``), 14.6 ps and 12.8 ps inside the window's edges.
