@@ -509,59 +509,59 @@ Planned size
 The requirements estimated about 50,000 placed cells. The design as built
 has nearly twice that, and the limits plan 100,000 synthesized cells (the
 sign-off setting ``cells``, which bounds synthesis at 1.5 times the plan).
-The table gives the cells by unit of run P25, the final layout of release
+The table gives the cells by unit of run P29, the final layout of release
 1.1, from ``make cells-by-unit``: after synthesis, and after detailed
 placement, ahead of the clock tree and hold repair. The routed layout holds
-96,430 cells, taps and fillers not counted, of which 3,599 are hold buffers.
+96,622 cells, taps and fillers not counted, of which 3,740 are hold buffers.
 
-.. list-table:: Cells by unit (run P25)
+.. list-table:: Cells by unit (run P29)
    :header-rows: 1
 
    * - Unit
      - Synthesized
      - Placed
      - Share of placed
-   * - Lanes (4, each about 7,520 placed)
+   * - Lanes (4, each about 7,500 placed)
      - 29,340
-     - 30,100
-     - 32.9%
+     - 30,004
+     - 32.8%
    * - Rotation-parameter unit
      - 21,572
-     - 21,696
+     - 21,719
      - 23.7%
    * - Coefficient files
      - 5,672
-     - 5,990
-     - 6.5%
+     - 6,013
+     - 6.6%
    * - Crossbar, write-back register, reduction tree, read ports, stage
        delay lines
      - 7,749
-     - 9,028
+     - 9,073
      - 9.9%
    * - Jobs and sequencer
      - 8,106
-     - 8,464
+     - 8,524
      - 9.3%
    * - Ingest buffer, chain receiver and transmitter, AHB registers, reset
        synchronizers
      - 10,834
-     - 11,379
-     - 12.4%
+     - 11,399
+     - 12.5%
    * - SRAM wrappers
      - 833
-     - 871
-     - 1.0%
+     - 866
+     - 0.9%
    * - Top level
      - 2,409
-     - 3,113
-     - 3.4%
+     - 3,022
+     - 3.3%
    * - Scan-enable buffers
      - 0
-     - 854
+     - 863
      - 0.9%
    * - Total
      - 86,515
-     - 91,495
+     - 91,483
      - 100%
 
 Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
@@ -569,8 +569,8 @@ Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
 two cycles and each of its 14 multipliers serves two products of one
 operation (section Rotation-unit pipeline). The lanes did not change, but
 synthesis gives each about 7,340 cells in release 1.1 against about 5,950 in
-release 1.0, and we have not found why (run record of P22 to P26). The hold
-buffers fell from 10,581 to 3,599 (section Clock trees and routing).
+release 1.0, and we have not found why (run record of P22 to P31). The hold
+buffers fell from 10,581 to 3,740 (section Clock trees and routing).
 
 LANES stays 4. One lane is 8.2% of the placed cells, so a lane less would
 save about 8% of the block. At 3 lanes the cycle budget (section Cycle
@@ -1329,7 +1329,11 @@ sits, is held to 60% density during global placement.
 The chain pins sit on M4, two tracks apart, centred on ``u_cq`` (west) and
 ``u_vs`` (east), at the same heights bit for bit. The channel pins are on the
 north edge, and the AHB, clock, reset and test pins on the south edge with
-``clk`` at its centre. Signals route on M1 to M7 (M1 for pin access only). The power grid uses M1 and
+``clk`` at its centre. Every pin other than the chain pins and the clocks
+stands where release 1.0 put it: the floorplan places them from a table
+written from release 1.0's layout (``flow/settings/pins.tcl``, by
+``scripts/pin_table.py``), because a chip's top is routed to them and the
+pin placer moves them when the netlist changes. Signals route on M1 to M7 (M1 for pin access only). The power grid uses M1 and
 M2 rails, M5 and M6 strap pairs every 5.4 um that cross the SRAMs' M4 supply,
 and 1.6 um M8 and M9 straps every 21.6 um; M9 carries the supply pins.
 
@@ -1341,9 +1345,8 @@ members, first and last flop: the next flop is the nearest one on the same
 leaf clock buffer, or else the nearest on another leaf, and the last flop's
 leaf comes last. A shift path between two leaves sees their skew, 24 ps in
 the median on release 1.0's layout, which hold repair paid for in buffers.
-On the final layout of release 1.1 (run P25) the restitch cut the changes
-of leaf along the chains from 6,626 to 530 and the scan wire from 55.7 to
-25.7 mm. The design has one level and is timed flat, so no timing crosses a
+On layout P25 of release 1.1 the restitch cut the changes of leaf along the
+chains from 6,626 to 530 and the scan wire from 55.7 to 25.7 mm. The design has one level and is timed flat, so no timing crosses a
 hierarchy.
 
 Clock trees and routing
@@ -1372,9 +1375,9 @@ Hold is repaired after the clock tree, after global routing and in the ECO
 stage, each time at ends under the margin only (15 ps, and 10 ps in the
 ECO). By default the router's repair also pads ends that already meet the
 margin, and on release 1.0's layout 40% of the 10,581 hold buffers sat on
-such ends (run P21). With the restitched chains and this rule run P25 took
-3,599 hold buffers, against 9,341 on the same RTL without them (run P22),
-with the same margins. The causes that stay are the input ports' minimum delay of 0 from
+such ends (run P21). With the restitched chains and this rule the final
+layout of release 1.1 (run P29) took 3,740 hold buffers, against 9,341 on
+the same RTL without them (run P22), with the same margins. The causes that stay are the input ports' minimum delay of 0 from
 the registers' mean clock (about 2,000 buffers on the channel and chain
 inputs), which the interface sets, and the SRAM outputs, which the SRAM
 clock window covers.
@@ -1392,7 +1395,8 @@ in the block because a chip top that times it flat reads hold a few ps worse
 than the block alone does. On the final layout of release 1.0 (run P17) the
 stage took one round and added 2,054 hold buffers, most of them on ends that
 already met the margin; on that of release 1.1 (run P25) it found two ends at
-FF under 10 ps and added 65 buffers at the ends under 15 ps. On a layout with nothing under its
+FF under 10 ps and added 65 buffers at the ends under 15 ps, and on run P29
+it added 29. On a layout with nothing under its
 targets it passes the routed database on unchanged.
 
 Verification
