@@ -321,9 +321,11 @@ def check_scan(layout, cells, report):
             seen.add(flop)
             members.append(flop)
             net = netlist.pin_net.get((flop, "QN"))
+        # The last flop's output may also feed buffers of its own function,
+        # so any of its buffers may be the one that drives the port.
         ends = [inst for inst, pin in netlist.members.get(net, []) if inst != "PIN" and netlist.master(inst).startswith("BUF")]
-        out_net = netlist.pin_net.get((ends[0], "Y")) if ends else net
-        if ("PIN", f"scan_out[{index}]") not in netlist.members.get(out_net, []):
+        out_nets = [net] + [netlist.pin_net.get((end, "Y")) for end in ends]
+        if not any(("PIN", f"scan_out[{index}]") in netlist.members.get(out_net, []) for out_net in out_nets):
             problems.append(f"chain {index} does not reach scan_out[{index}]")
         chains[index] = members
     missing = flops - seen
