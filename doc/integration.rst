@@ -9,17 +9,21 @@ factor, or in the last node the SVD result, on the east edge. The bus, the
 clocks, the resets and the test pins are on the south edge, and the supply
 pins on M9. These notes give what the chip's top must provide for it.
 
-The final layout of the block is run P17, and run P18 is its whole sign-off.
-Every figure measured on a layout or in sign-off names its run. The other
-figures come from the specification (dalby-svd specification) and the
-interface document (dalby-svd interface). The SRAM has a typical timing view
-only, and its power is the stated 3 mW per macro, so some figures are
-estimates. Section Estimates lists them.
+The figures are of release 1.1. Its final layout is run P29, and run P30 is
+the whole sign-off of that layout for the release. Run P31 built the same
+commit again from a clean checkout and ran ``make checks``. Its routed layout,
+netlist and parasitics are the same files as those of run P29 (equal SHA-256),
+so the checks of run P31 hold for P29 as they stand. Every figure measured on
+a layout or in sign-off names its run. The other figures come from the
+specification (dalby-svd specification) and the interface document (dalby-svd
+interface). The SRAM has a typical timing view only, and its power is the
+stated 3 mW per macro, so some figures are estimates. Section Estimates lists
+them.
 
 Placement and abutment
 ======================
 
-The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (run P17).
+The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (run P29).
 That is the area frozen with the RTL (54,168 um2) in an outline whose width
 suits the chip's grid (section Grid). The eight nodes stand in one row in
 orientation R0, each 233.28 um east of its western neighbour, so that the east
@@ -27,7 +31,7 @@ edge of node k meets the west edge of node k+1 with no gap. The layout
 supports nothing else. The LEF abstract declares no symmetry, and a mirrored
 copy would put its chain pins on the wrong edge or at other heights.
 
-.. list-table:: Pins by edge (LEF abstract of run P17)
+.. list-table:: Pins by edge (LEF abstract of run P29)
    :header-rows: 1
 
    * - Edge
@@ -66,6 +70,13 @@ copy would put its chain pins on the wrong edge or at other heights.
      - M9
      - section Power
 
+The chain pins and the two clock pins are placed by rule. Every other signal
+pin is placed from a table of the positions it had in the routed layout of
+release 1.0, so each of the 922 pins of run P29 stands exactly where release
+1.0 had it. The LEF abstract of run P29 is the same file as that of release
+1.0's run P17, byte for byte (SHA-256 ``68f377036ef4d337``), and a chip top
+routed to release 1.0's pins needs no change at the block's edges.
+
 Every signal pin is a 24 nm wide rectangle that reaches 84 nm in from its
 edge, centred on a track of its layer. The chain pins stand two M4 tracks (96
 nm) apart, centred on the bottom SRAM of each column. From the bottom up,
@@ -75,7 +86,7 @@ followed by ``cin_valid`` (37.212), ``cin_last`` (37.308), ``cin_tag[0]`` to
 38.460) and ``cin_ready`` (38.556). The east edge repeats every height, with
 each ``cout_*`` output of node k opposite the ``cin_*`` input of the same name
 and bit of node k+1, and ``cout_ready`` opposite ``cin_ready``. In the
-abstract of run P17 all 271 pairs stand at the same height on the same layer,
+abstract of run P29 all 271 pairs stand at the same height on the same layer,
 so the two pins of a pair touch at the common edge and the chain needs no
 wiring between abutted nodes.
 
@@ -93,11 +104,11 @@ Grid
 
 The north and south pins and the supply pins lie on vertical layers. A copy
 moved east keeps them on the chip's grid only if the move is a whole number of
-tracks of each of those layers. The die width of run P17 is a whole number of
+tracks of each of those layers. The die width of run P29 is a whole number of
 tracks of every vertical layer and of placement sites, counted with the
 platform's track pitches:
 
-.. list-table:: Die width in tracks (run P17)
+.. list-table:: Die width in tracks (run P29)
    :header-rows: 1
 
    * - Layer
@@ -124,7 +135,7 @@ in x and in y, is 8.64 um, and the die width is 27 times that. Node 0 must be
 placed with its origin a whole multiple of 8.64 um from the chip's origin in
 both directions, on a chip whose tracks follow the platform's pitches and
 offsets from that origin. Every signal pin of every node then lies on the
-chip's tracks. In the abstract and the layout of run P17, the 378 M5 pins of
+chip's tracks. In the abstract and the layout of run P29, the 378 M5 pins of
 the north and south edges lie on the M5 tracks of node 0 for each of the eight
 nodes, and the 542 chain pins lie on the M4 tracks. The supply straps are not
 centred on M9 tracks (``VDD`` 24 nm and ``VSS`` 64 nm off them), but their
@@ -132,7 +143,7 @@ offset is the same in every node, and the chip's vias may land anywhere on
 their 1.6 um width. The die is 232.2 um high, 860 row heights, which does
 not matter for the abutment, because the nodes stand side by side in x only.
 
-The LEF abstract of run P17 obstructs every layer from M1 to M9 over the whole
+The LEF abstract of run P29 obstructs every layer from M1 to M9 over the whole
 block, so chip wiring crosses a node only above M9. The channel buses come
 across the die from the channel estimator and reach each node's north edge
 from the north, with 550 ps of the cycle outside the block (specification,
@@ -141,7 +152,7 @@ section Constraints and floorplan).
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay of run P17, extracted wires)
+.. list-table:: Clocks (insertion delay of run P29, extracted wires)
    :header-rows: 1
 
    * - Pin
@@ -153,20 +164,20 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 15,924
-     - 401.6 (392.1 to 412.5)
-     - 218.2 (211.8 to 225.3)
+     - 14,453
+     - 391.2 (384.4 to 400.8)
+     - 213.2 (204.1 to 221.7)
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
      - 90
-     - 88.4 (88.1 to 88.9)
-     - 47.5 (46.9 to 47.9)
+     - 89.0 (88.5 to 89.6)
+     - 47.2 (46.8 to 47.5)
 
 The insertion delay runs from the clock pin to the registers' clock pins, as a
 mean with the earliest and the latest register in parentheses. It was measured
 by ``make check-skew`` (``scripts/check_clock_skew.tcl``) on the routed
-layout's extracted wires.
+layout's extracted wires, in run P31.
 
 The source constraints (``constraints/``) count every port budget from the
 mean clock arrival at the block's registers, which they find through a
@@ -177,9 +188,9 @@ with every port delay as a number against the clock pin. That number is the
 budget plus the clock's arrival at the register nearest the mean, as the
 source constraints time it. The late arrival is added to a ``-max`` input
 delay and the early one to a ``-min`` input delay, and an output delay
-subtracts them. The arrivals in the files of run P17 are these.
+subtracts them. The arrivals in the files of run P29 are these.
 
-.. list-table:: Clock arrival behind the hand-off SDC (run P17, ps)
+.. list-table:: Clock arrival behind the hand-off SDC (run P29, ps)
    :header-rows: 1
 
    * - Clock
@@ -188,19 +199,19 @@ subtracts them. The arrivals in the files of run P17 are these.
      - FF, late
      - FF, early
    * - ``clk``
-     - 437.8
-     - 370.0
-     - 235.8
-     - 205.2
+     - 425.9
+     - 359.8
+     - 232.4
+     - 197.5
    * - ``hclk``
-     - 96.2
-     - 79.7
-     - 51.5
-     - 43.1
+     - 97.1
+     - 82.6
+     - 51.3
+     - 43.9
 
 Every input, the clock pins among them, is timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load. The hand-off SDC
-keeps those lines. On the routed layout of run P17, the setup and hold slack
+keeps those lines. On the routed layout of run P29, the setup and hold slack
 of every port under the hand-off SDC came within 0.002 ps of its slack under
 the source SDC, in both modes at SS and FF (``make handoff``, which fails
 beyond 1 ps).
@@ -210,23 +221,24 @@ and the ``cin`` flip-flop of the next. The chain budget allows 50 ps of skew
 between them (specification, section Checks of our own). Clock to ``cout``
 plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and clock to
 ``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. Timed from the
-hand-off views of run P17 by ``check-views``, with each output loaded by its
-own pin and its partner's, the worst pair (``cout_data[34]``) takes 505.9 ps
-at SS, 414.1 ps inside the limit, and the least hold figure at FF is 120.3 ps,
-60.3 ps over the need. ``check-chain``, which loads each output with its
-partner's pin alone, gave 490.8 ps and 132.8 ps on the same layout. The chip's
-tree must therefore bring ``clk`` to the clock pins of neighbouring nodes
-within 50 ps of each other at every corner. Every node has the same tree, so
-that is also the bound on their mean register arrivals.
+hand-off views of run P29 by ``check-views``, with each output loaded by its
+own pin and its partner's, the worst pair (``cout_data[205]``) takes 464.0 ps
+at SS, 456.0 ps inside the limit, and the least hold figure at FF is 110.2 ps
+(a ``cout_data`` pair), 50.2 ps over the need. ``check-chain``, which loads
+each output with its partner's pin alone, gave 464.7 ps and 119.8 ps on the
+same layout in run P31. The chip's tree must therefore bring ``clk`` to the
+clock pins of neighbouring nodes within 50 ps of each other at every corner.
+Every node has the same tree, so that is also the bound on their mean register
+arrivals.
 
 The SRAM clock pins take a branch of their own from the ``clk`` pin, with a
 repeater every 50 um on M6 and M7 since run P13. It runs ahead of the register
 tree, because the SRAM's clock to output is the same at every corner in its
 typical view while the tree slows at SS. The window is 100 to 150 ps ahead of
 the registers' mean at SS and at least 45 ps at FF (specification, section
-Clock trees and routing). Run P17 measured leads of 126.4 to 140.9 ps at SS
-and 55.2 to 69.9 ps at FF (``check-sram-clock``), the least at ``u_ing0`` at
-both corners. The closest to a bound is ``u_ing1`` at SS, 9.1 ps under 150 ps.
+Clock trees and routing). Run P29 measured leads of 129.4 to 135.4 ps at SS
+and 57.8 to 67.1 ps at FF (``check-sram-clock``), the least at ``u_cq`` at both
+corners. The closest to a bound is ``u_cq`` at FF, 12.8 ps over 45 ps.
 These leads rest on the typical view and are estimates. Both branches start at
 the ``clk`` pin, so the chip's clock arrival does not move them.
 
@@ -288,7 +300,7 @@ clocks running, for at least their minimum lengths.
 Power
 =====
 
-The supply pins are on M9 only (LEF abstract of run P17). Each net has 11
+The supply pins are on M9 only (LEF abstract of run P29). Each net has 11
 straps, 1.6 um wide, that run from y = 2.151 to 230.049 um, across every row,
 and repeat every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n
 um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
@@ -296,26 +308,27 @@ um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
 tracks, so the straps of every node stand at the same place against the chip's
 M9 tracks. The pitch does not carry on across a common edge, where the last
 ``VSS`` strap of one node stands 17.28 um from the first of the next. M8 and
-M9 carry only the block's supply. In the routed layout of run P17 signal wires
+M9 carry only the block's supply. In the routed layout of run P29 signal wires
 run on M2 to M7, with M1 for pin access only. The chip's grid reaches the pins
 from the layer above M9, with straps that cross all 22 of them.
 
 The requirements allow a static drop of 2% per rail, and the drops of the
-levels add. Sign-off run P18 measured 0.77% (5.42 mV) on ``VDD`` and 0.82%
-(5.71 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins
-with each SRAM at its stated 3 mW, so the figures are estimates. The chip's
+levels add. Sign-off run P30 measured 0.77% (5.42 mV) on ``VDD`` and 0.81%
+(5.66 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
+Each SRAM drew 5.8 mW in that analysis, its Liberty model's clock and leakage
+power with the stated 3 mW added, so the figures are estimates. The chip's
 grid must therefore hold the drop from its supply to every node's M9 pins
-within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.18% (8.3 mV) on ``VSS``,
+within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.19% (8.3 mV) on ``VSS``,
 with all eight nodes at full load.
 
-Sign-off run P18 put a node's full-load power at 64.5 mW at TT, in the
+Sign-off run P30 put a node's full-load power at 62.4 mW at TT, in the
 testbench's ``last_workload`` run, of which 35.0 mW is the SRAMs' (an
-estimate) and 6.0 mW the clock. Eight nodes at full load therefore draw about
-516 mW. Our power reports of run P17, which the hand-off carries with their
+estimate) and 5.2 mW the clock. Eight nodes at full load therefore draw about
+499 mW. Our power reports of run P29, which the hand-off carries with their
 activity, split the standard cells' power between full load and idle (no
 channel data, a quiet chain and a still bus):
 
-.. list-table:: Power at TT (run P17, mW)
+.. list-table:: Power at TT (run P29, mW)
    :header-rows: 1
 
    * - Window
@@ -324,17 +337,17 @@ channel data, a quiet chain and a still bus):
      - SRAMs at 3 mW each
      - Total
    * - full load
-     - 33.69
-     - 6.84
+     - 31.14
+     - 5.93
      - 18.0
-     - 51.7
+     - 49.1
    * - idle
-     - 2.45
-     - 1.06
+     - 2.29
+     - 0.90
      - 18.0
-     - 20.5
+     - 20.3
 
-Idle standard-cell power is 7.3% of that at full load. The SRAM clocks are
+Idle standard-cell power is 7.4% of that at full load. The SRAM clocks are
 never gated, so the SRAMs draw power in idle as well. Their Liberty model
 charges 16.9 mW of clock and leakage power in both windows, and the stated 3
 mW each, which the totals take, is an upper bound in idle.
@@ -350,20 +363,20 @@ port 20% of the 10 ns cycle outside the block. In functional use both test
 pins are held at 0. ``test_mode`` is not read inside the block, because every
 clock gate's test enable is ``scan_en``.
 
-.. list-table:: Scan chains (run P17)
+.. list-table:: Scan chains (run P29)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops in each
      - ``scan_out`` inverted
-   * - 0, 2, 4, 6
+   * - 0, 2, 5
      - ``clk``
-     - 1,990
+     - 1,806
      - no
-   * - 1, 3, 5, 7
+   * - 1, 3, 4, 6, 7
      - ``clk``
-     - 1,991
+     - 1,807
      - yes
    * - 8
      - ``hclk``
@@ -373,11 +386,11 @@ clock gate's test enable is ``scan_en``.
 The scan flip-flops have an inverted output only, so a chain with an odd
 number of inversions returns the complement of what was shifted in. Our scan
 shift check (``check-scan``) traced every chain in the routed netlist of run
-P17, shifted a pseudo-random pattern through each, and compared every bit
-after the chain's length with no error. No chain crosses between ``clk`` and
-``hclk``, so there is no lockup latch, and the tester may shift the two groups
-without a fixed phase between their clocks. Shift timing reads the functional
-Liberty views with the shift SDC (section Hand-off views).
+P29 (in run P31), shifted a pseudo-random pattern through each, and compared
+every bit after the chain's length with no error. No chain crosses between
+``clk`` and ``hclk``, so there is no lockup latch, and the tester may shift
+the two groups without a fixed phase between their clocks. Shift timing reads
+the functional Liberty views with the shift SDC (section Hand-off views).
 
 Programming
 ===========
@@ -447,7 +460,7 @@ Hand-off views
 a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
 script and target that made it, together with the checkout and the run.
 
-.. list-table:: Hand-off of run P17
+.. list-table:: Hand-off of run P29
    :header-rows: 1
 
    * - View
@@ -512,13 +525,13 @@ moved earlier by the difference between the early and the late arrival that
 the same run measured at that output. The setup and hold checks at the inputs
 are the same in both views.
 
-What the chip should know about the views, as measured on those of run P17:
+What the chip should know about the views, as measured on those of run P29:
 
 * Every arc of the views is a setup or hold check at an input, a
   clock-to-output arc from ``clk`` or ``hclk``, or the clock tree's own delay
   at those two pins. There is no combinational arc.
 * The hold views move the 632 clock-to-output tables of each corner earlier
-  than the setup views, by 8.5 to 273.3 ps at SS and 4.1 to 131.9 ps at FF,
+  than the setup views, by 6.9 to 329.6 ps at SS and 3.5 to 160.2 ps at FF,
   the most at ``hresp``. A chip that times hold on the setup views takes a
   late arrival for an early one.
 * ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage (0.63 V
@@ -529,18 +542,18 @@ What the chip should know about the views, as measured on those of run P17:
   with no value more than 0.01 ps apart, so shift timing reads the functional
   views with the shift SDC.
 * ``check-views`` reads the views as the chip's top does, and passed on those
-  of run P17 against the timing of sign-off run P18. It placed two LEF
+  of run P29 against the timing of sign-off run P30. It placed two LEF
   abstracts side by side and found every ``cout`` pin on its ``cin`` pin,
   every north and south pin of the east node on the M5 tracks, the supply pins
   on M9 and every routing layer obstructed. It timed the chain between the two
   nodes from the views (section Clocks), and compared the arcs at the chain,
   channel and bus ports with sign-off's timing at the same corner, the setup
   views for setup and the hold views for hold. Every compared arc agrees with
-  sign-off within 5.9 ps at SS and 3.3 ps at FF, except the setup of the bus
-  inputs, where the setup views ask for up to 144.0 ps more than sign-off
-  (``hwdata[2]`` at SS), which errs on the safe side. Another 31 checks at
-  ``haddr``, ``hready``, ``hsel``, ``hsize`` and ``htrans[1]`` had no sign-off
-  path to compare with.
+  sign-off within 5.8 ps at SS and 3.7 ps at FF, except the setup of the bus
+  inputs. There the setup views ask for up to 205.9 ps more than sign-off
+  (``hwdata[0]`` at SS), which errs on the safe side, and at most 1.6 ps
+  less. Another 32 checks at ``haddr``, ``hready``, ``hsel``, ``hsize``,
+  ``htrans[1]`` and ``hwrite`` had no sign-off path to compare with.
 
 Estimates
 =========

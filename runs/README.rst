@@ -318,3 +318,47 @@ is in the file named in the last column.
      - 0 judged markers
      - 14,339
      - ``p22_release_1_1_layouts.rst``
+   * - P29
+     - bf794df, at bc2e496
+     - routed, GDS: P25 with the pins of release 1.0 from a table
+     - 96,622
+     - +24.9 (flow's extraction)
+     - 0
+     - +15.1 at FF
+     - 0
+     - 0 router markers
+     - 14,329
+     - ``p22_release_1_1_layouts.rst``
+   * - P30
+     - bf794df, at bc2e496
+     - ``--release`` on P29: SIGNOFF PASS, 29 checks, record of P26 within 2%
+     - 96,622
+     - +30.2 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0 judged markers
+     - 14,329
+     - ``p22_release_1_1_layouts.rst``
+   * - P31
+     - bf794df, at bc2e496
+     - ``make signoff`` from a clean checkout: layout equal to P29, own checks passed, stopped at a fault of the floorplan check
+     - 96,622
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 14,329
+     - ``p22_release_1_1_layouts.rst``
+   * - P32
+     - bf794df, at 357845d
+     - ``make signoff`` from a clean checkout after the floorplan check's fix: not finished when recorded
+     - 96,622
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - 14,329
+     - ``p22_release_1_1_layouts.rst``

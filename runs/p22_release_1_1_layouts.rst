@@ -208,3 +208,45 @@ stand where release 1.0 has them, on the same layers. The layout has 96,622
 routed cells, flow setup slack +24.9 ps at SS, hold 15.1 ps at FF and 23.6 ps
 at SS, and SRAM clock leads of 129.4 to 135.4 ps at SS and 57.8 to 67.1 ps at
 FF (``check-sram-clock``), 14.6 ps and 12.8 ps inside the window's edges.
+
+Release runs of P29
+===================
+
+Run P30 was ``signoff run signoff/dalby_svd.toml --release -j 4`` on P29 in
+a clone at bc2e496. Its record check compared P29's figures with P26's
+``runs/signoff.csv`` (layout P25) and found every one within 2%::
+
+    rec hold_slack_ns 0.008692, recorded as 0.013407 (within 0.02)
+    rec setup_slack_ns 0.030231, recorded as 0.033538 (within 0.02)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS is +30.2 ps (a lane's ``rr_low`` to ``z_re``), hold +26.2 ps at
+SS and +8.7 ps at FF. The FF figure is the scan input port ``scan_in[3]`` to
+the first flop of chain 3, where the flow's extraction saw 15.1 ps, so the
+ECO stage did not repair it. It passes sign-off but is under the 10 ps that
+the block keeps for a chip top and under release 1.0's 14.1 ps. No further
+layout was run for it.
+
+Run P31 was ``make signoff`` in a fresh clone of bc2e496 with an empty build
+folder. It rebuilt P29 exactly (the same final DEF, netlist and SPEF) and
+passed ``make checks``: scan shift through all nine chains, SLVT 9.1%, idle
+7.4% of full load (2.29 of 31.14 mW), port registers within their bound
+(clock skew 16.4 ps at SS), crossbar +158.2 ps, chain 464.7 ps at SS and
+119.8 ps of hold at FF. It then stopped at ``check-floorplan``::
+
+    FAIL  scan_chains    chain 7 does not reach scan_out[7]
+
+The chain was whole. Chain 7's last flop also fed a buffer of its own
+function, and the check followed the first buffer on that flop's output
+instead of the one that drives the port. The check now accepts any of them
+(357845d), passes on P29, and still fails on P29's placed DEF with the
+port's connection removed. Run P32, ``make signoff`` from a clean clone of
+357845d, was started and had not finished when this record was written.
+
+Sign-off's DRC ran on three draws of P29's windows (P30's default, ``--seed
+1`` and ``--seed 2``), 239 of the 576 windows together, with no violation
+(``scripts/drc_window_coverage.py``). ``make handoff HANDOFF_RUN=P29`` built
+every hand-off view (``runs/p29_handoff_manifest.rst``), and ``make
+check-views`` against P30 passed; P29's LEF abstract is the same file as
+release 1.0's.
