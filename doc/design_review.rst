@@ -475,10 +475,11 @@ T16.
        saved only by removing causes: repair only the ends under the margin,
        and restitch the scan chains by leaf clock buffer after the clock tree
        (specification, section Clock trees and routing).
-     - Sign-off hold at SS and FF against release 1.0's: run P26 gave
-       +26.8 ps and +13.4 ps against +32.1 ps and +14.1 ps, because ends are
-       no longer padded past the margin (open in the README); the ECO report
-       of every layout.
+     - Sign-off hold at SS and FF against release 1.0's: run P30 on the
+       final layout gave +26.2 ps and +8.7 ps against +32.1 ps and +14.1 ps.
+       Ends are no longer padded past the margin, and the worst end at FF, a
+       scan input port, read 15.1 ps in the flow's extraction, so the ECO
+       left it. Open in the README; the ECO report of every layout.
    * - V5
      - Section Planned size still gave the unit of release 1.0 (fully
        pipelined, 31,833 synthesized cells), and the freeze paragraph did not
