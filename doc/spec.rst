@@ -1530,8 +1530,9 @@ the last column says.
        frozen, outline, keep-outs, pin sides, macro orientation, chains,
        routing layers, every clock gate within 30 um of the ``clk`` pin
      - run P6's placement with ``u_ing0`` turned from ``FN`` to ``N``, run
-       P6's placement as it is (its gates stood 67 to 167 um away), and the
-       first release 1.1 placement against settings that claim 38%
+       P6's placement as it is (its gates stood 67 to 167 um away), the
+       first release 1.1 placement against settings that claim 38%, and run
+       P29's placement with the ``scan_out[7]`` connection removed
    * - power reports
      - ``power-reports``
      - the clock network's branches (trunk, each gate's subtree, the SRAM
