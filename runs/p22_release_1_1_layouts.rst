@@ -244,8 +244,8 @@ instead of the one that drives the port. The check now accepts any of them
 port's connection removed. Run P32, ``make signoff`` from a clean clone of
 357845d, was started and had not finished when this record was written.
 
-Sign-off's DRC ran on three draws of P29's windows (P30's default, ``--seed
-1`` and ``--seed 2``), 239 of the 576 windows together, with no violation
+Sign-off's DRC ran on four draws of P29's windows (P30's default and seeds
+1, 2 and 3), 265 of the 576 windows together, with no violation
 (``scripts/drc_window_coverage.py``). ``make handoff HANDOFF_RUN=P29`` built
 every hand-off view (``runs/p29_handoff_manifest.rst``), and ``make
 check-views`` against P30 passed; P29's LEF abstract is the same file as
