@@ -353,12 +353,12 @@ is in the file named in the last column.
      - ``p22_release_1_1_layouts.rst``
    * - P32
      - bf794df, at 357845d
-     - ``make signoff`` from a clean checkout after the floorplan check's fix: not finished when recorded
+     - ``make signoff`` from a clean checkout after the floorplan check's fix: layout equal to P29, own checks passed, SIGNOFF PASS, 29 checks
      - 96,622
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - +30.2 (sign-off)
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0 judged markers
      - 14,329
      - ``p22_release_1_1_layouts.rst``

@@ -242,7 +242,14 @@ function, and the check followed the first buffer on that flop's output
 instead of the one that drives the port. The check now accepts any of them
 (357845d), passes on P29, and still fails on P29's placed DEF with the
 port's connection removed. Run P32, ``make signoff`` from a clean clone of
-357845d, was started and had not finished when this record was written.
+357845d with an empty build folder, rebuilt P29 again (the same final DEF),
+passed every check of our own, ``check-floorplan`` included, and ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its setup (+30.2 ps), hold (+26.2 ps at SS, +8.7 ps at FF), power
+(62.4 mW) and cycle figures are those of P30.
 
 Sign-off's DRC ran on four draws of P29's windows (P30's default and seeds
 1, 2 and 3), 265 of the 576 windows together, with no violation
