@@ -96,7 +96,8 @@ $(B)/final.gds: $(B)/stream.sums
 	LAYOUT_DEF=$(B)/final.def LAYOUT_GDS=$@ klayout -b -r flow/stream_gds.py > $(B)/stream.log 2>&1 || (tail -20 $(B)/stream.log; false)
 	@tail -1 $(B)/stream.log
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL. The routed netlist is proved
+# against the placed one in checks.mk (equivalence-final).
 $(B)/equivalence.sums: $(B)/rtl.list $(RTL) $(PLACED).odb $(EQUIVALENCE) FORCE
 	$(sums)
 

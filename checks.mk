@@ -4,8 +4,8 @@ CHECKS ?= $(B)/checks
 PARASITICS ?= $(abspath $(B)/final.spef)
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
-CHECK_TARGETS := check-scan check-slvt check-power check-skew check-crossbar check-chain
-.PHONY: checks power-reports check-views hold-classes $(CHECK_TARGETS)
+CHECK_TARGETS := equivalence-final check-scan check-slvt check-power check-skew check-crossbar check-chain
+.PHONY: checks power-reports check-views hold-classes equivalence-final-negative $(CHECK_TARGETS)
 
 include tools/analysis.mk
 
@@ -21,6 +21,30 @@ $(CHECKS)/cells.v: $(B)/final.gds $(B)/final.v scripts/cell_models.py scripts/ne
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py $(B)/final.v $@ --platform $(PLATFORM_DIR) \
 	  --clock-gate tb/models/ICGx1_ASAP7_75t_R.sv --macro fakeram7_64x256
+
+# Equivalence of the routed netlist with the placed one, which the equivalence
+# target proves against the RTL. Functional mode only: the scan outputs are
+# left out on both sides, because the chains are stitched again after the
+# clock tree. Every compare point must be proved.
+EQUIVALENCE_FINAL := $(B)/equivalence_final
+
+$(B)/equivalence_final.sums: $(PLACED).odb $(B)/final.odb $(EQUIVALENCE_NETLISTS_FILES) FORCE
+	$(sums)
+
+$(EQUIVALENCE_FINAL)/passed: $(B)/equivalence_final.sums
+	@rm -f $@
+	GOLDEN=$(PLACED).v REVISED=$(B)/final.v OUT=$(EQUIVALENCE_FINAL) $(EQUIVALENCE_NETLISTS) \
+	  > $(B)/equivalence_final.log 2>&1 || (tail -20 $(B)/equivalence_final.log; false)
+	@cat $(EQUIVALENCE_FINAL)/compare_points.txt
+	@touch $@
+
+equivalence-final: $(EQUIVALENCE_FINAL)/passed
+
+# The same check on a copy of the routed netlist with one AND gate of the
+# datapath made an OR, which must fail at the register that the gate feeds
+equivalence-final-negative: $(PLACED).odb $(B)/final.odb
+	GOLDEN=$(PLACED).v REVISED=$(B)/final.v OUT=$(EQUIVALENCE_FINAL)_negative PYTHON=$(PYTHON) \
+	  EQUIVALENCE_NETLISTS=$(abspath $(EQUIVALENCE_NETLISTS)) bash tests/equivalence/run_negative.sh
 
 # Scan shift through every chain
 check-scan: $(CHECKS)/cells.v
