@@ -1487,6 +1487,13 @@ the last column says.
      - Target
      - Bar
      - Seen to fail on
+   * - routed netlist equivalence
+     - ``equivalence-final``
+     - the routed netlist equal to the placed one, register by register,
+       with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left out,
+       every compare point proved (60,084 on layout P29)
+     - P29's routed netlist with one datapath AND gate made an OR
+       (``equivalence-final-negative``, the register it feeds differs)
    * - scan shift
      - ``check-scan``
      - every chain shifts a pseudo-random pattern, with the inversion its
