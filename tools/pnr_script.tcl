@@ -1,7 +1,7 @@
 # One of our scripts under the router, on a layout from the clock tree on. The
 # messages of those stages may pass (pnr_stage.tcl gives the reasons). No end
 # checks are made, because no layout of the flow is written.
-check_run -allow {STA-1140:fakeram7_64x256 STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 STA-1556 STA-9764 DRT-9890} {}
+check_run -allow {STA-1140:fakeram7_64x256 STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 STA-1556 STA-9764 DRT-9890 EST-0329} {}
 proc net_routing_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }

@@ -23,8 +23,10 @@ set checks {
 # their constraints themselves (check_constraints in flow/libraries.tcl) in
 # place of "timed" (STA-9764). The technology LEF's metal density rules on M5
 # and Pad are held by no step of the router, and sign-off asks for them only
-# with its density check turned on (DRT-9890).
-set allowed {STA-1140:fakeram7_64x256 STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 STA-1556 STA-9764 DRT-9890}
+# with its density check turned on (DRT-9890). Detailed routing drops the
+# estimated wires, and the router says so when the extraction is read after it
+# (EST-0329); the SPEF then annotates the same drivers as without the routing.
+set allowed {STA-1140:fakeram7_64x256 STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407 STA-1556 STA-9764 DRT-9890 EST-0329}
 check_run -allow $allowed [dict get $checks $stage]
 # The router's own commands that the flow's scripts reach by these names.
 # Nets kept to a range of routing layers
