@@ -76,9 +76,11 @@ $(B)/scan_stitch.sums: $(B)/global_place.odb flow/scan_stitch.tcl flow/settings/
 $(B)/detailed_place.sums: $(B)/scan_stitch.odb flow/detailed_place.tcl flow/settings/place.tcl
 $(B)/cts.sums: $(B)/detailed_place.odb flow/cts.tcl flow/settings/place.tcl flow/settings/cts.tcl scripts/check_sram_clock.tcl
 $(B)/global_route.sums: $(B)/cts.odb flow/global_route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
-$(B)/route.sums: $(B)/global_route.odb flow/route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
-$(B)/eco.sums: $(B)/route.odb flow/eco.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl
-$(B)/final.sums: $(B)/eco.odb flow/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl
+$(B)/route.sums: $(B)/global_route.odb flow/route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  scripts/extract_spef.tcl
+$(B)/eco.sums: $(B)/route.odb flow/eco.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl \
+  scripts/extract_spef.tcl
+$(B)/final.sums: $(B)/eco.odb flow/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl scripts/extract_spef.tcl
 
 $(foreach stage,$(STAGES),$(B)/$(stage).sums): flow/libraries.tcl tools/pnr_stage.tcl tools/tools.mk $(SDC) FORCE
 	$(sums)

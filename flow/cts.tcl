@@ -368,12 +368,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Constraints behind the tree
-read_clocked_constraints
-set_wire_rc -clock -layer $clock_wire_layer
+# Constraints behind the tree, over wires estimated from the placement
+read_clocked_constraints "set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement"
 
 # Repair at both corners
-estimate_parasitics -placement
 repair_design
 repair_timing_missed_hold -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -8,19 +8,14 @@ source $::env(FLOW_DIR)/settings/eco.tcl
 
 set reports $::env(FLOW_BUILD)
 read_db $reports/route.odb
-read_clocked_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 
-# One extraction serves both corners, as in the route stage
-proc extract_timing {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
+# Constraints over the route stage's extraction of the same layout. One
+# extraction serves both corners, since the kit's rules hold one model.
+read_clocked_constraints [list read_spef $reports/route.spef]
 
 # Names of the ends under a slack target at one corner
 proc failing_ends {delay scene target} {
@@ -114,7 +109,6 @@ proc violation_counts {state} {
     [expr {[count $state slew] + [count $state capacitance] + [count $state fanout]}]
 }
 
-extract_timing $reports/eco.spef
 set before [timing_state]
 set after $before
 lassign [violation_counts $before] setup_failing hold_failing limits_failing
@@ -255,7 +249,7 @@ while {$setup_failing + $hold_failing + $limits_failing > 0 && $round < $eco_rou
   save_stage eco
 
   # Timing on the new wires
-  extract_timing $reports/eco.spef
+  extract_stage eco
   set after [timing_state]
   set changes [cell_changes $snapshot]
   set failing [violation_counts $after]

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/settings/final.tcl
 source $::env(FLOW_DIR)/../scripts/check_sram_clock.tcl
 
 read_db $::env(FLOW_BUILD)/eco.odb
-read_clocked_constraints
+source $platform/setRC.tcl
 
 # Fill
 filler_placement $fill_cells
@@ -50,19 +50,15 @@ foreach net {VDD VSS} {
 
 save_stage final
 
-# Timing on extracted wires, after the database is written (the extraction
-# drops the router's patches)
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/final.spef
-read_spef $reports/final.spef
+# Constraints over the extracted wires, from the DEF just written. This is
+# the SPEF that our own checks read.
+read_clocked_constraints {extract_stage final}
 check_constraints $reports/final.check_setup.txt
 report_checks -path_delay max -scene slow -group_path_count 10 -format full_clock_expanded > $reports/final.setup.txt
 report_checks -path_delay min -scene fast -group_path_count 10 -format full_clock_expanded > $reports/final.hold.txt
 report_clock_skew > $reports/final.skew.txt
-# The SRAM clock window is held where sign-off's extraction and timer read
-# the layout (check-sram-clock in the Makefile). This extraction reads the
-# leads about 10 ps longer, so here they are only reported.
+# The SRAM clock window is held where sign-off's timer reads the layout
+# (check-sram-clock in the Makefile), so here the leads are only reported.
 set outside [check_sram_clock $reports/final.sram_clock.txt]
 write_summary final [dict create router_markers $markers scan_en_buffers $scan_buffers scan_en_fanout $scan_fanout \
                      sram_leads_outside [llength $outside]]

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/settings/cts.tcl
 source $::env(FLOW_DIR)/settings/route.tcl
 
 read_db $::env(FLOW_BUILD)/cts.odb
-read_clocked_constraints
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -18,8 +18,9 @@ foreach {layers adjustment} $route_layer_adjustments {
 set reports $::env(FLOW_BUILD)
 global_route
 
-# Repair on the routes, then the whole route again, which takes seconds
-estimate_parasitics -global_routing
+# Constraints over the routes' wires. Repair on the routes, then the whole
+# route again, which takes seconds.
+read_clocked_constraints {estimate_parasitics -global_routing}
 repair_design
 repair_timing_missed_hold -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

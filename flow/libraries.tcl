@@ -41,15 +41,64 @@ proc read_constraints {} {
 }
 
 # Constraints for the stages behind the clock tree. Port budgets now count from
-# the registers' mean clock arrival. scan_en is left free, so that the shift
-# paths from QN to SI get their hold repair. Its own setup is cut, because in
-# function it is held at 0 and in shift the clock is ten times slower.
-proc read_clocked_constraints {} {
+# the register nearest the registers' mean clock arrival, which the SDC finds
+# as it is read. Sign-off reads its extracted wires first, so the wires given
+# (a command that estimates or reads them) go in first here too. Read on bare
+# pins instead, the budgets at FF on layout P29 counted from a register 4 ps
+# late, and the flow saw port hold paths that much better than sign-off did.
+# scan_en is left free, so that the shift paths from QN to SI get their hold
+# repair. Its own setup is cut, because in function it is held at 0 and in
+# shift the clock is ten times slower.
+proc read_clocked_constraints {wires} {
   set ::clock_tree_built 1
-  read_constraints
+  source $::platform/setRC.tcl
+  uplevel #0 $wires
+  read_sdc $::env(SDC)
+  set_dont_use $::dont_use_cells
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# Cut resistances
+# The technology LEF gives no cut resistance, so OpenRCX would take every via
+# as a short. Each cut layer gets the kit's own value from its wire settings,
+# in ohms a cut, as the router's estimates and sign-off's extraction take it.
+# V0 lies below the lowest routing layer and the cuts above M7 carry supplies
+# only, so those that the kit leaves out stay at 0. Returns layer and ohms.
+proc set_cut_resistances {} {
+  set found [open $::platform/setRC.tcl]
+  set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $found]]
+  close $found
+  if {![llength $vias]} {
+    error "no via resistance in $::platform/setRC.tcl"
+  }
+  set tech [ord::get_db_tech]
+  set set {}
+  foreach {line layer resistance} $vias {
+    set ohms [expr {[sta::resistance_ui_sta $resistance]}]
+    [$tech findLayer $layer] setResistance $ohms
+    lappend set $layer $ohms
+  }
+  return $set
+}
+
+# Extracted wires of a routed stage, made as the hand-off SPEF is: OpenRCX with
+# the kit's cut resistances, in a session of its own, from the stage's DEF.
+# The router's own extraction gave data nets about a fifth more capacitance
+# than sign-off's on layout P29, so the repairs now read sign-off's wires.
+proc extract_stage {name} {
+  set folder $::env(FLOW_BUILD)
+  set ::env(LAYOUT_DEF) $folder/$name.def
+  set ::env(EXTRACTION_CORNER) slow
+  set ::env(EXTRACTION_MODEL) 0
+  set ::env(SPEF) $folder/$name.spef
+  set ::env(SPEF_RECORD) $folder/$name.spef.txt
+  if {[catch {exec openroad -exit -no_init -threads $::env(FLOW_THREADS) \
+                $::env(FLOW_DIR)/../scripts/extract_spef.tcl > $folder/$name.extract.log 2>@1} message]} {
+    error "$name: extraction failed ($folder/$name.extract.log): $message"
+  }
+  read_spef $folder/$name.spef
 }
 
 # check_setup, less the input ports that drive nothing. Once their delays name

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/settings/cts.tcl
 source $::env(FLOW_DIR)/settings/route.tcl
 
 read_db $::env(FLOW_BUILD)/global_route.odb
-read_clocked_constraints
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $::env(FLOW_BUILD)
@@ -18,12 +18,8 @@ if {$violations > 0} {
 
 save_stage route
 
-# Timing on extracted wires. The extraction drops the router's patches, so it
-# comes after the database is written.
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/route.spef
-read_spef $reports/route.spef
+# Constraints over the extracted wires, from the DEF just written
+read_clocked_constraints {extract_stage route}
 check_constraints $reports/route.check_setup.txt
 report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded > $reports/route.setup.txt
 report_checks -path_delay min -scene fast -group_path_count 5 -format full_clock_expanded > $reports/route.hold.txt

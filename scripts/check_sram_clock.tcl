@@ -115,10 +115,8 @@ if {[info exists ::env(LAYOUT_DEF)]} {
   source $::env(FLOW_DIR)/libraries.tcl
   read_cell_lefs
   read_def $::env(LAYOUT_DEF)
-  set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
 
+  # Wires ahead of the constraints, as sign-off reads them
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -127,14 +125,19 @@ if {[info exists ::env(LAYOUT_DEF)]} {
     }
   }
   if {$routed} {
+    set_cut_resistances
     define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file rootname $::env(SRAM_CLOCK_REPORT)].spef
     write_spef $spef
     read_spef $spef
   } else {
+    source $platform/setRC.tcl
     estimate_parasitics -placement
   }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
 
   set outside [check_sram_clock $::env(SRAM_CLOCK_REPORT)]
   puts [exec cat $::env(SRAM_CLOCK_REPORT)]

@@ -21,26 +21,14 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_cell_lefs
 read_def $::env(LAYOUT_DEF)
 
-# Via resistances
-# The technology LEF gives no cut resistance, so extraction would take every
-# via as a short. Each cut layer gets the kit's own value from its wire
-# settings, in ohms a cut. V0 lies below the lowest routing layer and the
-# cuts above M7 carry supplies only, so those the kit leaves out stay at 0.
-set found [open $platform/setRC.tcl]
-set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $found]]
-close $found
-if {![llength $vias]} {
-  error "no via resistance in $platform/setRC.tcl"
-}
-set tech [ord::get_db_tech]
+# Cut resistances, and what the SPEF was made from
+set cuts [set_cut_resistances]
 set record [open $::env(SPEF_RECORD) w]
 puts $record "corner $::env(EXTRACTION_CORNER)"
 puts $record "rules $rules"
 puts $record "rules_sha256 [lindex [exec sha256sum $rules] 0]"
 puts $record "model $model of [llength $indices]"
-foreach {line layer resistance} $vias {
-  set ohms [expr {[sta::resistance_ui_sta $resistance]}]
-  [$tech findLayer $layer] setResistance $ohms
+foreach {layer ohms} $cuts {
   puts $record "via_ohms $layer [format %.2f $ohms]"
 }
 close $record

@@ -24,20 +24,22 @@ if {[info exists ::env(HOLD_REPLAY)]} {
   source $::env(FLOW_DIR)/settings/cts.tcl
   read_db $::env(HOLD_LAYOUT)
   set view $::env(HOLD_VIEW)
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {[info exists ::env(HOLD_PARASITICS)]} {
+    set wires [list read_spef $::env(HOLD_PARASITICS)]
+  } else {
+    set wires "set_wire_rc -clock -layer $clock_wire_layer
+      estimate_parasitics -placement"
+  }
   if {$view eq "repair"} {
-    read_clocked_constraints
+    read_clocked_constraints $wires
   } else {
     set ::clock_tree_built 1
+    source $platform/setRC.tcl
+    uplevel #0 $wires
     set ::env(SDC) $::env(HOLD_SDC_$view)
     read_constraints
     set_propagated_clock [all_clocks]
-  }
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  if {[info exists ::env(HOLD_PARASITICS)]} {
-    read_spef $::env(HOLD_PARASITICS)
-  } else {
-    set_wire_rc -clock -layer $clock_wire_layer
-    estimate_parasitics -placement
   }
 }
 
