@@ -33,6 +33,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Lanes
+# Each lane is built once, apart, for its own paths, and the netlist is written
+# flat with the same names. Built inside the whole design, the lanes of release
+# 1.1 took a final adder made for speed (about 1,790 cells a lane against 680)
+# that their own paths do not need: the timing of the rotation unit steered it,
+# and with its paths left out the lanes came back to about 6,000 cells. The rest
+# of the design is then built against a timing of the whole, which left the
+# read ports' select slower at placement (run P33).
+set_keep_hierarchy -ports cmac_lane
+
 # Design
 set sources {}
 set list [open $::env(RTL_LIST)]
@@ -50,4 +60,4 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 synthesize -effort high -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
-write_netlist $out/dalby_svd.v
+write_netlist -flat $out/dalby_svd.v
