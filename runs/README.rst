@@ -362,3 +362,14 @@ is in the file named in the last column.
      - 0 judged markers
      - 14,329
      - ``p22_release_1_1_layouts.rst``
+   * - P33
+     - 357845d, lane built apart in synthesis
+     - detailed placement
+     - 86,872 and 4,674 taps
+     - -74.8
+     - -1,525.6
+     - -8.5 (no hold repair yet)
+     - not routed
+     - not routed
+     - not measured
+     - ``p33_lane_area.rst``
