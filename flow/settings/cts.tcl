@@ -38,5 +38,9 @@ set sram_estimate_bias {slow 27 fast 20}
 set sram_delay_most 12
 
 # Repair behind the tree (ps)
-set setup_margin 0
+# Setup is repaired up to 30 ps. With the lanes built apart in synthesis, their
+# multiplier stage left routing at +23.6 ps with a margin of 0 (layout P36),
+# under the +25 ps that sign-off is to keep; with 30 it left at +46.1 ps for
+# 101 more cells (layout P37).
+set setup_margin 30
 set hold_margin 15
