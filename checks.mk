@@ -149,3 +149,74 @@ hold-classes: $(HOLD)/cts/repair.slow.txt $(HOLD)/cts/func.slow.txt $(HOLD)/cts/
   $(HOLD)/global_route/repair.slow.txt $(HOLD)/eco/repair.slow.txt $(B)/final.gds scripts/hold_classes.py scripts/cells_by_unit.py
 	$(PYTHON) scripts/hold_classes.py --paths $(HOLD) --layout $(B) --stages cts global_route route eco final \
 	  --margin $(HOLD_MARGIN) --sdc constraints/dalby_svd.func.sdc --platform $(PLATFORM_DIR) --out $(HOLD)
+
+# Endpoint slacks of the flow's timing against sign-off's, on a sign-off run
+# of the same layout: make timing-correlation SIGNOFF_RUN=DIR, where DIR holds
+# the run's parasitics/ and timing/. It times the final files in $(B) as they
+# stand and builds no layout, so it also runs on a copy of a build's final files.
+# Not one of the checks, because it reads a sign-off run.
+SIGNOFF_RUN ?=
+CORRELATION := $(CHECKS)/correlation
+CORRELATION_INPUTS = $(B)/final.odb $(B)/final.def $(B)/final.spef \
+  $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/FF.spef
+ENDPOINT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) ENDPOINT_SLACKS=$(abspath $@)
+VIEW_CORNER_SS := slow
+VIEW_CORNER_FF := fast
+# The flow's functional view leaves scan_en free, so it also times hold from
+# scan_en to every scan enable pin, which sign-off holds at 0 in this mode
+FLOW_ONLY_func := --flow-only-from scan_en
+FLOW_ONLY_shift :=
+
+.PHONY: timing-correlation
+
+$(CORRELATION)/inputs.sums: FORCE
+	@test -n "$(SIGNOFF_RUN)" || (echo "timing-correlation: name the sign-off run, SIGNOFF_RUN=DIR"; false)
+	@mkdir -p $(@D)
+	@sha256sum $(CORRELATION_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define correlation_mode
+# The flow's session, on its own extraction and on sign-off's. Sign-off's
+# SPEF is read once for both corners where the two are the same file, as the
+# flow reads its own.
+$(CORRELATION)/flow_$(1).tsv: $(CORRELATION)/inputs.sums scripts/endpoint_slacks.tcl flow/libraries.tcl constraints/dalby_svd.$(1).sdc
+	$$(ENDPOINT_TIMING) ENDPOINT_LOADING=flow ENDPOINT_MODE=$(1) SDC=$(abspath constraints/dalby_svd.$(1).sdc) \
+	  LAYOUT_ODB=$(abspath $(B)/final.odb) PARASITICS=$(abspath $(B)/final.spef) \
+	  $$(call LAYOUT_SCRIPT,scripts/endpoint_slacks.tcl) > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); false)
+
+$(CORRELATION)/flow_signoff_spef_$(1).tsv: $(CORRELATION)/inputs.sums scripts/endpoint_slacks.tcl flow/libraries.tcl \
+    constraints/dalby_svd.$(1).sdc
+	$$(ENDPOINT_TIMING) ENDPOINT_LOADING=flow ENDPOINT_MODE=$(1) SDC=$(abspath constraints/dalby_svd.$(1).sdc) \
+	  LAYOUT_ODB=$(abspath $(B)/final.odb) PARASITICS="$$$$(cmp -s $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/FF.spef \
+	    && echo $(abspath $(SIGNOFF_RUN)/parasitics/SS.spef) \
+	    || echo slow $(abspath $(SIGNOFF_RUN)/parasitics/SS.spef) fast $(abspath $(SIGNOFF_RUN)/parasitics/FF.spef))" \
+	  $$(call LAYOUT_SCRIPT,scripts/endpoint_slacks.tcl) > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); false)
+
+# Sign-off's session, a corner each
+$(CORRELATION)/signoff_$(1)_%.tsv: $(CORRELATION)/inputs.sums scripts/endpoint_slacks.tcl scripts/extracted_timing.tcl \
+    flow/libraries.tcl constraints/dalby_svd.$(1).sdc
+	$$(ENDPOINT_TIMING) ENDPOINT_LOADING=signoff ENDPOINT_MODE=$(1) SDC=$(abspath constraints/dalby_svd.$(1).sdc) \
+	  VIEW_CORNER=$$(VIEW_CORNER_$$*) LAYOUT_DEF=$(abspath $(B)/final.def) PARASITICS=$(abspath $(SIGNOFF_RUN))/parasitics/$$*.spef \
+	  $$(OPENROAD) scripts/endpoint_slacks.tcl > $$(@:.tsv=.log) 2>&1 || (tail -20 $$(@:.tsv=.log); false)
+
+$(CORRELATION)/$(1).txt: $(CORRELATION)/flow_$(1).tsv $(CORRELATION)/signoff_$(1)_SS.tsv $(CORRELATION)/signoff_$(1)_FF.tsv \
+    scripts/timing_correlation.py
+	$$(PYTHON) scripts/timing_correlation.py compare --mode $(1) --flow $$< --signoff $$(wordlist 2,3,$$^) $$(FLOW_ONLY_$(1)) \
+	  --label "Flow against sign-off" --out $$@ > /dev/null
+
+$(CORRELATION)/$(1).signoff_spef.txt: $(CORRELATION)/flow_signoff_spef_$(1).tsv $(CORRELATION)/signoff_$(1)_SS.tsv \
+    $(CORRELATION)/signoff_$(1)_FF.tsv scripts/timing_correlation.py
+	$$(PYTHON) scripts/timing_correlation.py compare --mode $(1) --flow $$< --signoff $$(wordlist 2,3,$$^) $$(FLOW_ONLY_$(1)) \
+	  --label "Flow's session on sign-off's SPEF against sign-off" --out $$@ > /dev/null
+
+# Our sign-off tables against the run's own reports and slack lines
+$(CORRELATION)/$(1).reports.txt: $(CORRELATION)/signoff_$(1)_SS.tsv $(CORRELATION)/signoff_$(1)_FF.tsv scripts/timing_correlation.py
+	$$(PYTHON) scripts/timing_correlation.py reports --mode $(1) --run $(SIGNOFF_RUN) --tables $$(wordlist 1,2,$$^) --all-ends \
+	  > $$@ || (grep -v "^$(1) " $$@ | tail -20; false)
+	@tail -1 $$@
+endef
+$(foreach mode,func shift,$(eval $(call correlation_mode,$(mode))))
+
+timing-correlation: $(foreach mode,func shift,$(CORRELATION)/$(mode).txt $(CORRELATION)/$(mode).signoff_spef.txt \
+  $(CORRELATION)/$(mode).reports.txt)
+	@cat $(filter %.txt,$(filter-out %.reports.txt,$^))
