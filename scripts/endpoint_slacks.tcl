@@ -6,26 +6,29 @@ set loading $::env(ENDPOINT_LOADING)
 set corner_names {slow SS fast FF}
 
 # Flow loading
-# As the final stage times the layout: both corners in one session, the
-# constraints read ahead of the wires, and one SPEF read for every corner.
+# As the final stage times the layout: both corners in one session, the wires
+# read ahead of the constraints, and one SPEF read for every corner.
 # PARASITICS may instead pair each corner with a file of its own.
 if {$loading eq "flow"} {
   set timing_corners {slow fast}
   source $::env(FLOW_DIR)/libraries.tcl
   read_db $::env(LAYOUT_ODB)
+  if {[llength $::env(PARASITICS)] == 1} {
+    set wires [list read_spef $::env(PARASITICS)]
+  } else {
+    set wires {}
+    dict for {corner file} $::env(PARASITICS) {
+      append wires [list read_spef -corner $corner $file] \n
+    }
+  }
   if {$mode eq "func"} {
-    read_clocked_constraints
+    read_clocked_constraints $wires
   } else {
     set ::clock_tree_built 1
+    source $platform/setRC.tcl
+    eval $wires
     read_constraints
     set_propagated_clock [all_clocks]
-  }
-  if {[llength $::env(PARASITICS)] == 1} {
-    read_spef $::env(PARASITICS)
-  } else {
-    dict for {corner file} $::env(PARASITICS) {
-      read_spef -corner $corner $file
-    }
   }
 
 # Sign-off loading
