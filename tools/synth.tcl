@@ -40,7 +40,7 @@ set_design_rules -same_polarity
 # that their own paths do not need: the timing of the rotation unit steered it,
 # and with its paths left out the lanes came back to about 6,000 cells. The rest
 # of the design is then built against a timing of the whole, which left the
-# read ports' select slower at placement (run P33).
+# read ports' select slower at placement (run P34).
 set_keep_hierarchy -ports cmac_lane
 
 # Design
