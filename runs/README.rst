@@ -362,7 +362,7 @@ is in the file named in the last column.
      - 0 judged markers
      - 14,329
      - ``p22_release_1_1_layouts.rst``
-   * - P33
+   * - P34
      - 357845d, lane built apart in synthesis
      - detailed placement
      - 86,872 and 4,674 taps
@@ -372,4 +372,4 @@ is in the file named in the last column.
      - not routed
      - not routed
      - not measured
-     - ``p33_lane_area.rst``
+     - ``p34_lane_area.rst``

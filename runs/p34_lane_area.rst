@@ -1,10 +1,10 @@
 ==================================================
-Run P33: why the lanes grew in release 1.1
+Run P34: why the lanes grew in release 1.1
 ==================================================
 
 Each of the four lanes (``cmac_lane``) synthesized to about 7,340 cells in
 release 1.1 (357845d) against about 5,950 in release 1.0 (7f8f815), from the
-same lane RTL. Run P33 measured both releases from their synthesized
+same lane RTL. Run P34 measured both releases from their synthesized
 netlists, found where the cells went, and builds the lane apart in
 synthesis, which brings each lane to 5,984 cells. Release 1.0 was built in a
 clone of 7f8f815 with its own synthesis script (medium effort), release 1.1
