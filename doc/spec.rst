@@ -1276,7 +1276,10 @@ ps, with an uncertainty of 30 ps for setup and 10 ps for hold, and
 10 ns and both test inputs are held at 1. Derates are 5% on cells and nets and
 10% on the SRAMs, whose only view is typical. Port budgets count from the mean
 clock arrival at the registers: channel input 550 ps, AHB and ``hresetn``
-1,125 ps, other ports 500 ps, and 20% of the period in ``shift``.
+1,125 ps, other ports 500 ps, and 20% of the period in ``shift``. The SDC
+picks the register nearest that mean as it is read, so every session of the
+flow and of our checks reads its wires first and the SDC after them, as
+sign-off does (section Clock trees and routing).
 
 The chain ports are constrained at 600 ps, tighter than their 400 ps limit.
 Two abutted nodes share one cycle between a ``cout`` flip-flop of one and the
@@ -1371,13 +1374,19 @@ least 45 ps ahead at FF, because the SRAM's clock-to-output is the same at
 both corners while the tree slows at SS. Signals route on M2 to M7, with M1
 for pin access only; M8 and M9 carry power.
 
-Hold is repaired after the clock tree, after global routing and in the ECO
-stage, each time at ends under the margin only (15 ps, and 10 ps in the
-ECO). By default the router's repair also pads ends that already meet the
-margin, and on release 1.0's layout 40% of the 10,581 hold buffers sat on
-such ends (run P21). With the restitched chains and this rule the final
-layout of release 1.1 (run P29) took 3,740 hold buffers, against 9,341 on
-the same RTL without them (run P22), with the same margins. The causes that stay are the input ports' minimum delay of 0 from
+Setup is repaired to 30 ps and hold to 15 ps after the clock tree and after
+global routing. Hold is repaired each time at ends under the margin only
+(15 ps, and 10 ps in the ECO). By default the router's repair also pads ends
+that already meet the margin, and on release 1.0's layout 40% of the 10,581
+hold buffers sat on such ends (run P21). With the restitched chains and this
+rule the final layout of release 1.1 (run P29) took 3,740 hold buffers,
+against 9,341 on the same RTL without them (run P22), with the same margins.
+Release 1.2's layout P37 takes 3,891: timed as sign-off times it, the same
+netlist as P29 took 3,463 (layout P35), and the lanes built apart in
+synthesis with the setup margin of 30 ps took the rest. The setup margin
+was 0 up to release 1.2. With the lanes built apart, routing then left their
+multiplier stage at +23.6 ps (layout P36), under the +25 ps that the release
+keeps at sign-off. The causes that stay are the input ports' minimum delay of 0 from
 the registers' mean clock (about 2,000 buffers on the channel and chain
 inputs), which the interface sets, and the SRAM outputs, which the SRAM
 clock window covers.
@@ -1398,6 +1407,41 @@ already met the margin; on that of release 1.1 (run P25) it found two ends at
 FF under 10 ps and added 65 buffers at the ends under 15 ps, and on run P29
 it added 29. On a layout with nothing under its
 targets it passes the routed database on unchanged.
+
+Every stage times the block as sign-off does, with one difference that we
+keep on purpose: both corners stay in one session, because repair has to see
+both. The wires go in ahead of the constraints. Behind the clock tree and
+after global routing they are the router's estimates, which give every via
+the kit's resistance from the platform's wire settings. From detailed
+routing on they are the hand-off extraction, OpenRCX with the kit's cut
+resistances run on the stage's DEF (``scripts/extract_spef.tcl``), which is
+also the SPEF that sign-off extracts and that our own checks read. Up to
+release 1.1 the flow read its constraints first and timed the routed stages
+on the router's own extraction. On layout P29 that put the worst hold end at
+FF 7.6 ps above sign-off's 8.7 ps, so the ECO stage's 10 ps target never saw
+it (run P33). About 4.8 ps of that came from the port budgets, which then
+counted from a register picked before any wire was read, and 2.8 ps from the
+router's extraction, which gives data nets more capacitance than OpenRCX
+and made setup at SS read 6.7 ps worse on average. With both corners in one
+session the port budgets count from the register nearest the mean at both
+corners together, where sign-off takes the nearest at each. The router also
+reads output port ends lower than OpenSTA does, by up to 50 ps at SS,
+because it takes the reference register's clock arrival from the other side
+for setup and hold. That only makes the flow pessimistic at ports that have
+hundreds of picoseconds to spare.
+
+On release 1.2's layout P37 the flow's final stage reads the same SPEF as
+sign-off (run P38), and the two agree within 0.2 ps over the 200 worst hold
+ends at FF and within 0.1 ps at every port end under 20 ps
+(``make timing-correlation``). Two ends differ by more, both because the
+router times some complex AND-OR cells differently from OpenSTA on the same
+wires, and both on the pessimistic side in the flow. Hold at SS from an
+SRAM output (``u_read_b.rd_q[20]``) reads 30.0 ps in the flow and 43.4 ps at
+sign-off, because an AO332x1 takes 22.4 ps in the router and 35.4 ps in
+OpenSTA. Setup at SS into the lanes' partial products from the crossbar
+reads up to 11.1 ps lower in the flow, because the router's worst path runs
+through an AO32x1 driven by a 135 ps edge that it times at 74.3 ps, against
+60.4 ps in OpenSTA.
 
 Verification
 ============
