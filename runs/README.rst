@@ -362,6 +362,17 @@ is in the file named in the last column.
      - 0 judged markers
      - 14,329
      - ``p22_release_1_1_layouts.rst``
+   * - P33
+     - bf794df, at 357845d
+     - timing of layout P29 against sign-off P30, end by end
+     - 96,622
+     - +24.9 (flow), +30.2 (sign-off)
+     - 0
+     - 15.1 at FF (flow), 8.7 (sign-off)
+     - 0
+     - not run
+     - 14,329
+     - ``p33_timing_correlation.rst``
    * - P34
      - 357845d, lane built apart in synthesis
      - detailed placement
@@ -373,3 +384,47 @@ is in the file named in the last column.
      - not routed
      - not measured
      - ``p34_lane_area.rst``
+   * - P35
+     - bf794df, at 7c347b1
+     - routed, filled, GDS; the flow timed as sign-off times it; sign-off's slack check
+     - 96,431
+     - +33.0 (flow), +33.4 (sign-off)
+     - 0
+     - +15.0 at FF (flow), +14.8 (sign-off)
+     - 0
+     - 0 router markers
+     - 14,307
+     - ``p35_release_1_2_layouts.rst``
+   * - P36
+     - bf794df, at a66433c
+     - routed, filled, GDS; lanes built apart in synthesis
+     - 91,980
+     - +23.6 (flow)
+     - 0
+     - +15.0 at FF (flow)
+     - 0
+     - 0 router markers
+     - 13,791
+     - ``p35_release_1_2_layouts.rst``
+   * - P37
+     - bf794df, at 1fbb5d1
+     - routed, filled, GDS; setup repaired to 30 ps; the layout of release 1.2
+     - 92,081
+     - +46.1 (flow)
+     - 0
+     - +15.0 at FF (flow)
+     - 0
+     - 0 router markers
+     - 13,806
+     - ``p35_release_1_2_layouts.rst``
+   * - P38
+     - bf794df, at 3ed352a
+     - whole sign-off of P37 with ``--record``: SIGNOFF PASS, 28 checks
+     - 92,081
+     - +46.3 (sign-off)
+     - 0
+     - +15.0 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,806
+     - ``p35_release_1_2_layouts.rst``
