@@ -9,21 +9,24 @@ factor, or in the last node the SVD result, on the east edge. The bus, the
 clocks, the resets and the test pins are on the south edge, and the supply
 pins on M9. These notes give what the chip's top must provide for it.
 
-The figures are of release 1.1. Its final layout is run P29, and run P30 is
-the whole sign-off of that layout for the release. Run P31 built the same
-commit again from a clean checkout and ran ``make checks``. Its routed layout,
-netlist and parasitics are the same files as those of run P29 (equal SHA-256),
-so the checks of run P31 hold for P29 as they stand. Every figure measured on
-a layout or in sign-off names its run. The other figures come from the
-specification (dalby-svd specification) and the interface document (dalby-svd
-interface). The SRAM has a typical timing view only, and its power is the
-stated 3 mW per macro, so some figures are estimates. Section Estimates lists
-them.
+The figures are of release 1.2. Its final layout is run P37, which keeps the
+floorplan, outline, pins and LEF abstract of release 1.1's layout P29, with a
+new netlist and new routing. Run P38 is the whole sign-off of P37 with
+``--record``. The release's own sign-off with ``--release`` is run P39, and
+run P40 builds the same commit again from a clean checkout and runs ``make
+checks``. Their results will be added when they are recorded, and until then
+no figure below comes from them. Every figure measured on a layout or in
+sign-off names its run, P37 for the layout, our own checks and the hand-off
+views, and P38 for sign-off. The other figures come from the specification
+(dalby-svd specification) and the interface document (dalby-svd interface).
+The SRAM has a typical timing view only, and its power is the stated 3 mW per
+macro, so some figures are estimates. Section Estimates lists them.
 
 Placement and abutment
 ======================
 
-The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (run P29).
+The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (layout
+P37, as sign-off run P38 measured it).
 That is the area frozen with the RTL (54,168 um2) in an outline whose width
 suits the chip's grid (section Grid). The eight nodes stand in one row in
 orientation R0, each 233.28 um east of its western neighbour, so that the east
@@ -31,7 +34,7 @@ edge of node k meets the west edge of node k+1 with no gap. The layout
 supports nothing else. The LEF abstract declares no symmetry, and a mirrored
 copy would put its chain pins on the wrong edge or at other heights.
 
-.. list-table:: Pins by edge (LEF abstract of run P29)
+.. list-table:: Pins by edge (LEF abstract of run P37)
    :header-rows: 1
 
    * - Edge
@@ -72,10 +75,11 @@ copy would put its chain pins on the wrong edge or at other heights.
 
 The chain pins and the two clock pins are placed by rule. Every other signal
 pin is placed from a table of the positions it had in the routed layout of
-release 1.0, so each of the 922 pins of run P29 stands exactly where release
-1.0 had it. The LEF abstract of run P29 is the same file as that of release
-1.0's run P17, byte for byte (SHA-256 ``68f377036ef4d337``), and a chip top
-routed to release 1.0's pins needs no change at the block's edges.
+release 1.0, so each of the 922 pins of run P37 stands exactly where release
+1.0 had it. The LEF abstract of run P37 is the same file, byte for byte
+(SHA-256 ``68f377036ef4d337``), as those of release 1.0's run P17 and release
+1.1's run P29, and a chip top routed to the pins of either release needs no
+change at the block's edges.
 
 Every signal pin is a 24 nm wide rectangle that reaches 84 nm in from its
 edge, centred on a track of its layer. The chain pins stand two M4 tracks (96
@@ -86,7 +90,7 @@ followed by ``cin_valid`` (37.212), ``cin_last`` (37.308), ``cin_tag[0]`` to
 38.460) and ``cin_ready`` (38.556). The east edge repeats every height, with
 each ``cout_*`` output of node k opposite the ``cin_*`` input of the same name
 and bit of node k+1, and ``cout_ready`` opposite ``cin_ready``. In the
-abstract of run P29 all 271 pairs stand at the same height on the same layer,
+abstract of run P37 all 271 pairs stand at the same height on the same layer,
 so the two pins of a pair touch at the common edge and the chain needs no
 wiring between abutted nodes.
 
@@ -104,11 +108,11 @@ Grid
 
 The north and south pins and the supply pins lie on vertical layers. A copy
 moved east keeps them on the chip's grid only if the move is a whole number of
-tracks of each of those layers. The die width of run P29 is a whole number of
+tracks of each of those layers. The die width of run P37 is a whole number of
 tracks of every vertical layer and of placement sites, counted with the
 platform's track pitches:
 
-.. list-table:: Die width in tracks (run P29)
+.. list-table:: Die width in tracks (run P37)
    :header-rows: 1
 
    * - Layer
@@ -135,7 +139,7 @@ in x and in y, is 8.64 um, and the die width is 27 times that. Node 0 must be
 placed with its origin a whole multiple of 8.64 um from the chip's origin in
 both directions, on a chip whose tracks follow the platform's pitches and
 offsets from that origin. Every signal pin of every node then lies on the
-chip's tracks. In the abstract and the layout of run P29, the 378 M5 pins of
+chip's tracks. In the abstract and the layout of run P37, the 378 M5 pins of
 the north and south edges lie on the M5 tracks of node 0 for each of the eight
 nodes, and the 542 chain pins lie on the M4 tracks. The supply straps are not
 centred on M9 tracks (``VDD`` 24 nm and ``VSS`` 64 nm off them), but their
@@ -143,7 +147,7 @@ offset is the same in every node, and the chip's vias may land anywhere on
 their 1.6 um width. The die is 232.2 um high, 860 row heights, which does
 not matter for the abutment, because the nodes stand side by side in x only.
 
-The LEF abstract of run P29 obstructs every layer from M1 to M9 over the whole
+The LEF abstract of run P37 obstructs every layer from M1 to M9 over the whole
 block, so chip wiring crosses a node only above M9. The channel buses come
 across the die from the channel estimator and reach each node's north edge
 from the north, with 550 ps of the cycle outside the block (specification,
@@ -152,7 +156,7 @@ section Constraints and floorplan).
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay of run P29, extracted wires)
+.. list-table:: Clocks (insertion delay of run P37, extracted wires)
    :header-rows: 1
 
    * - Pin
@@ -165,19 +169,22 @@ Clocks
      - 1.0 GHz
      - 100 MHz
      - 14,453
-     - 391.2 (384.4 to 400.8)
-     - 213.2 (204.1 to 221.7)
+     - 391.8 (381.6 to 399.3)
+     - 214.7 (205.9 to 223.0)
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
      - 90
-     - 89.0 (88.5 to 89.6)
-     - 47.2 (46.8 to 47.5)
+     - 85.9 (85.3 to 86.3)
+     - 46.2 (45.4 to 46.8)
 
 The insertion delay runs from the clock pin to the registers' clock pins, as a
 mean with the earliest and the latest register in parentheses. It was measured
-by ``make check-skew`` (``scripts/check_clock_skew.tcl``) on the routed
-layout's extracted wires, in run P31.
+by ``make check-skew`` (``scripts/check_clock_skew.tcl``) in run P37, on the
+final stage's extracted wires. From release 1.2 the routed stages and our
+checks read the hand-off extraction (OpenRCX with the kit's cut resistances),
+and the final stage's SPEF of P37 differs from that of sign-off run P38 in its
+date line only.
 
 The source constraints (``constraints/``) count every port budget from the
 mean clock arrival at the block's registers, which they find through a
@@ -188,9 +195,9 @@ with every port delay as a number against the clock pin. That number is the
 budget plus the clock's arrival at the register nearest the mean, as the
 source constraints time it. The late arrival is added to a ``-max`` input
 delay and the early one to a ``-min`` input delay, and an output delay
-subtracts them. The arrivals in the files of run P29 are these.
+subtracts them. The arrivals in the files of run P37 are these.
 
-.. list-table:: Clock arrival behind the hand-off SDC (run P29, ps)
+.. list-table:: Clock arrival behind the hand-off SDC (run P37, ps)
    :header-rows: 1
 
    * - Clock
@@ -199,20 +206,20 @@ subtracts them. The arrivals in the files of run P29 are these.
      - FF, late
      - FF, early
    * - ``clk``
-     - 425.9
-     - 359.8
-     - 232.4
-     - 197.5
+     - 426.0
+     - 357.5
+     - 232.2
+     - 197.3
    * - ``hclk``
-     - 97.1
-     - 82.6
-     - 51.3
-     - 43.9
+     - 94.0
+     - 77.9
+     - 50.3
+     - 42.2
 
 Every input, the clock pins among them, is timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load. The hand-off SDC
-keeps those lines. On the routed layout of run P29, the setup and hold slack
-of every port under the hand-off SDC came within 0.002 ps of its slack under
+keeps those lines. On the routed layout of run P37, the setup and hold slack
+of every port under the hand-off SDC came within 0.001 ps of its slack under
 the source SDC, in both modes at SS and FF (``make handoff``, which fails
 beyond 1 ps).
 
@@ -221,12 +228,12 @@ and the ``cin`` flip-flop of the next. The chain budget allows 50 ps of skew
 between them (specification, section Checks of our own). Clock to ``cout``
 plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and clock to
 ``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. Timed from the
-hand-off views of run P29 by ``check-views``, with each output loaded by its
-own pin and its partner's, the worst pair (``cout_data[205]``) takes 464.0 ps
-at SS, 456.0 ps inside the limit, and the least hold figure at FF is 110.2 ps
-(a ``cout_data`` pair), 50.2 ps over the need. ``check-chain``, which loads
-each output with its partner's pin alone, gave 464.7 ps and 119.8 ps on the
-same layout in run P31. The chip's tree must therefore bring ``clk`` to the
+hand-off views of run P37 by ``check-views``, with each output loaded by its
+own pin and its partner's, the worst pair (``cout_data[67]``) takes 453.1 ps
+at SS, 466.9 ps inside the limit, and the least hold figure at FF is 106.2 ps
+(a ``cout_data`` pair), 46.2 ps over the need. ``check-chain``, which loads
+each output with its partner's pin alone, gave 451.8 ps and 123.1 ps on the
+same layout in run P37. The chip's tree must therefore bring ``clk`` to the
 clock pins of neighbouring nodes within 50 ps of each other at every corner.
 Every node has the same tree, so that is also the bound on their mean register
 arrivals.
@@ -236,9 +243,10 @@ repeater every 50 um on M6 and M7 since run P13. It runs ahead of the register
 tree, because the SRAM's clock to output is the same at every corner in its
 typical view while the tree slows at SS. The window is 100 to 150 ps ahead of
 the registers' mean at SS and at least 45 ps at FF (specification, section
-Clock trees and routing). Run P29 measured leads of 129.4 to 135.4 ps at SS
-and 57.8 to 67.1 ps at FF (``check-sram-clock``), the least at ``u_cq`` at both
-corners. The closest to a bound is ``u_cq`` at FF, 12.8 ps over 45 ps.
+Clock trees and routing). Run P37 measured leads of 129.3 to 141.0 ps at SS
+and 57.1 to 69.6 ps at FF (``check-sram-clock``), the least at ``u_cq`` at both
+corners. The closest to a bound is ``u_ing1`` at SS, 9.0 ps under 150 ps, and
+the least margin at FF is that of ``u_cq``, 12.1 ps over 45 ps.
 These leads rest on the typical view and are estimates. Both branches start at
 the ``clk`` pin, so the chip's clock arrival does not move them.
 
@@ -300,7 +308,7 @@ clocks running, for at least their minimum lengths.
 Power
 =====
 
-The supply pins are on M9 only (LEF abstract of run P29). Each net has 11
+The supply pins are on M9 only (LEF abstract of run P37). Each net has 11
 straps, 1.6 um wide, that run from y = 2.151 to 230.049 um, across every row,
 and repeat every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n
 um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
@@ -308,27 +316,27 @@ um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
 tracks, so the straps of every node stand at the same place against the chip's
 M9 tracks. The pitch does not carry on across a common edge, where the last
 ``VSS`` strap of one node stands 17.28 um from the first of the next. M8 and
-M9 carry only the block's supply. In the routed layout of run P29 signal wires
+M9 carry only the block's supply. In the routed layout of run P37 signal wires
 run on M2 to M7, with M1 for pin access only. The chip's grid reaches the pins
 from the layer above M9, with straps that cross all 22 of them.
 
 The requirements allow a static drop of 2% per rail, and the drops of the
-levels add. Sign-off run P30 measured 0.77% (5.42 mV) on ``VDD`` and 0.81%
-(5.66 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
+levels add. Sign-off run P38 measured 0.77% (5.37 mV) on ``VDD`` and 0.81%
+(5.68 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
 Each SRAM drew 5.8 mW in that analysis, its Liberty model's clock and leakage
 power with the stated 3 mW added, so the figures are estimates. The chip's
 grid must therefore hold the drop from its supply to every node's M9 pins
 within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.19% (8.3 mV) on ``VSS``,
 with all eight nodes at full load.
 
-Sign-off run P30 put a node's full-load power at 62.4 mW at TT, in the
+Sign-off run P38 put a node's full-load power at 61.6 mW at TT, in the
 testbench's ``last_workload`` run, of which 35.0 mW is the SRAMs' (an
-estimate) and 5.2 mW the clock. Eight nodes at full load therefore draw about
-499 mW. Our power reports of run P29, which the hand-off carries with their
+estimate) and 5.4 mW the clock. Eight nodes at full load therefore draw about
+493 mW. Our power reports of run P37, which the hand-off carries with their
 activity, split the standard cells' power between full load and idle (no
 channel data, a quiet chain and a still bus):
 
-.. list-table:: Power at TT (run P29, mW)
+.. list-table:: Power at TT (run P37, mW)
    :header-rows: 1
 
    * - Window
@@ -337,17 +345,17 @@ channel data, a quiet chain and a still bus):
      - SRAMs at 3 mW each
      - Total
    * - full load
-     - 31.14
-     - 5.93
+     - 29.93
+     - 6.00
      - 18.0
-     - 49.1
+     - 47.9
    * - idle
-     - 2.29
-     - 0.90
+     - 2.58
+     - 1.19
      - 18.0
-     - 20.3
+     - 20.6
 
-Idle standard-cell power is 7.4% of that at full load. The SRAM clocks are
+Idle standard-cell power is 8.6% of that at full load. The SRAM clocks are
 never gated, so the SRAMs draw power in idle as well. Their Liberty model
 charges 16.9 mW of clock and leakage power in both windows, and the stated 3
 mW each, which the totals take, is an upper bound in idle.
@@ -363,7 +371,7 @@ port 20% of the 10 ns cycle outside the block. In functional use both test
 pins are held at 0. ``test_mode`` is not read inside the block, because every
 clock gate's test enable is ``scan_en``.
 
-.. list-table:: Scan chains (run P29)
+.. list-table:: Scan chains (run P37)
    :header-rows: 1
 
    * - Chains
@@ -386,11 +394,11 @@ clock gate's test enable is ``scan_en``.
 The scan flip-flops have an inverted output only, so a chain with an odd
 number of inversions returns the complement of what was shifted in. Our scan
 shift check (``check-scan``) traced every chain in the routed netlist of run
-P29 (in run P31), shifted a pseudo-random pattern through each, and compared
-every bit after the chain's length with no error. No chain crosses between
-``clk`` and ``hclk``, so there is no lockup latch, and the tester may shift
-the two groups without a fixed phase between their clocks. Shift timing reads
-the functional Liberty views with the shift SDC (section Hand-off views).
+P37, shifted a pseudo-random pattern through each, and compared every bit
+after the chain's length with no error. No chain crosses between ``clk`` and
+``hclk``, so there is no lockup latch, and the tester may shift the two groups
+without a fixed phase between their clocks. Shift timing reads the functional
+Liberty views with the shift SDC (section Hand-off views).
 
 Programming
 ===========
@@ -460,7 +468,7 @@ Hand-off views
 a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
 script and target that made it, together with the checkout and the run.
 
-.. list-table:: Hand-off of run P29
+.. list-table:: Hand-off of run P37
    :header-rows: 1
 
    * - View
@@ -484,8 +492,9 @@ script and target that made it, together with the checkout and the run.
    * - SPEF
      - ``dalby_svd_ss.spef``, ``dalby_svd_ff.spef``
      - parasitics of the routed layout, extracted as sign-off extracts them
-       from the kit's one set of rules, so the two files differ in their date
-       line only
+       (OpenRCX with the kit's one set of rules and its cut resistances), so
+       the two files differ in their date line only, and from the SPEF of
+       sign-off run P38 in the same line
      - SS, FF
    * - Liberty, setup
      - ``dalby_svd_func_ss.lib``, ``dalby_svd_func_ff.lib``
@@ -525,15 +534,15 @@ moved earlier by the difference between the early and the late arrival that
 the same run measured at that output. The setup and hold checks at the inputs
 are the same in both views.
 
-What the chip should know about the views, as measured on those of run P29:
+What the chip should know about the views, as measured on those of run P37:
 
 * Every arc of the views is a setup or hold check at an input, a
   clock-to-output arc from ``clk`` or ``hclk``, or the clock tree's own delay
   at those two pins. There is no combinational arc.
 * The hold views move the 632 clock-to-output tables of each corner earlier
-  than the setup views, by 6.9 to 329.6 ps at SS and 3.5 to 160.2 ps at FF,
-  the most at ``hresp``. A chip that times hold on the setup views takes a
-  late arrival for an early one.
+  than the setup views, by 8.2 to 338.9 ps at SS, the most at ``hresp``, and
+  by 3.8 to 163.0 ps at FF, the most at ``hreadyout``. A chip that times hold
+  on the setup views takes a late arrival for an early one.
 * ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage (0.63 V
   and 0.77 V) and 0 V, and every signal pin names them as its related
   supplies. In the LEF abstract they are the M9 supply pins.
@@ -542,18 +551,19 @@ What the chip should know about the views, as measured on those of run P29:
   with no value more than 0.01 ps apart, so shift timing reads the functional
   views with the shift SDC.
 * ``check-views`` reads the views as the chip's top does, and passed on those
-  of run P29 against the timing of sign-off run P30. It placed two LEF
+  of run P37 against the timing of sign-off run P38. It placed two LEF
   abstracts side by side and found every ``cout`` pin on its ``cin`` pin,
   every north and south pin of the east node on the M5 tracks, the supply pins
   on M9 and every routing layer obstructed. It timed the chain between the two
   nodes from the views (section Clocks), and compared the arcs at the chain,
   channel and bus ports with sign-off's timing at the same corner, the setup
   views for setup and the hold views for hold. Every compared arc agrees with
-  sign-off within 5.8 ps at SS and 3.7 ps at FF, except the setup of the bus
-  inputs. There the setup views ask for up to 205.9 ps more than sign-off
-  (``hwdata[0]`` at SS), which errs on the safe side, and at most 1.6 ps
-  less. Another 32 checks at ``haddr``, ``hready``, ``hsel``, ``hsize``,
-  ``htrans[1]`` and ``hwrite`` had no sign-off path to compare with.
+  sign-off within 6.7 ps at SS and 4.0 ps at FF, except the setup of the bus
+  inputs. There the setup views ask for up to 157.1 ps more than sign-off
+  (``hwdata[0]`` at SS), which errs on the safe side, and at most 1.4 ps
+  less. Another 34 checks at ``haddr``, ``hready``, ``hsel``, ``hsize``,
+  ``htrans[1]``, ``hwrite``, ``hwdata[1]`` and ``hwdata[2]`` had no sign-off
+  path to compare with.
 
 Estimates
 =========
