@@ -513,6 +513,13 @@ The table gives the cells by unit of run P29, the final layout of release
 1.1, from ``make cells-by-unit``: after synthesis, and after detailed
 placement, ahead of the clock tree and hold repair. The routed layout holds
 96,622 cells, taps and fillers not counted, of which 3,740 are hold buffers.
+Release 1.2's layout P37 holds 82,109 synthesized, 86,872 placed and 92,081
+routed cells, 3,891 of them hold buffers. Its lanes have 5,984 synthesized
+cells each, 23,936 together against 29,340 (``scripts/lane_cells.py``, run
+P34), and every other unit comes from the same RTL and synthesis. ``make
+cells-by-unit`` does not run on release 1.2's netlist, because its second
+synthesis, which keeps every module, no longer gives the flat netlist cell
+for cell once the lanes are built apart (83,093 cells against 82,109).
 
 .. list-table:: Cells by unit (run P29)
    :header-rows: 1
@@ -568,9 +575,14 @@ Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
 (32,362 placed, run P15) to 21,572, because it now takes one request every
 two cycles and each of its 14 multipliers serves two products of one
 operation (section Rotation-unit pipeline). The lanes did not change, but
-synthesis gives each about 7,340 cells in release 1.1 against about 5,950 in
-release 1.0, and we have not found why (run record of P22 to P31). The hold
-buffers fell from 10,581 to 3,740 (section Clock trees and routing).
+synthesis gave each about 7,340 cells in release 1.1 against about 5,950 in
+release 1.0. Run P34 found why: built inside the whole design, each lane's
+final adder took a form made for speed (about 1,790 cells against 680) that
+the rotation unit's timing steered and the lane's own paths do not need.
+From release 1.2 synthesis builds the lane apart, for its own paths, and the
+layout repairs setup to 30 ps to make up for the slower paths around it. The
+hold buffers fell from 10,581 to 3,740 in release 1.1 (section Clock trees
+and routing).
 
 LANES stays 4. One lane is 8.2% of the placed cells, so a lane less would
 save about 8% of the block. At 3 lanes the cycle budget (section Cycle
