@@ -428,3 +428,14 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,806
      - ``p35_release_1_2_layouts.rst``
+   * - P39
+     - bf794df, at fe94761
+     - whole sign-off of P37 with ``--release``: SIGNOFF PASS, 29 checks, nothing open
+     - 92,081
+     - +46.3 (sign-off)
+     - 0
+     - +15.0 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,806
+     - ``p35_release_1_2_layouts.rst``

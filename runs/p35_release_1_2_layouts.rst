@@ -218,3 +218,11 @@ Hold was +32.3 ps at SS (``u_rotation.pair_q[12][18]``) and +15.0 ps at FF
 Our own checks passed on P37 (``make checks``, ``make check-floorplan``),
 and the routed netlist's equivalence with the placed one proved all 60,084
 compare points.
+
+Run P39, ``signoff run signoff/dalby_svd.toml --release`` on P37 with
+nothing pending, gave SIGNOFF PASS with 29 checks. Its record check found
+every figure of ``runs/signoff.csv`` as P38 wrote it (setup +46.3 ps, hold
++15.0 ps, 61.6 mW, 4,267 cycles a group)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
