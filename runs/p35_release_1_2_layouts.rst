@@ -215,9 +215,28 @@ inputs are those of commit 3ed352a, gave SIGNOFF PASS with 28 checks and wrote
 Hold was +32.3 ps at SS (``u_rotation.pair_q[12][18]``) and +15.0 ps at FF
 (``u_crossbar.y_q[1]``) in both modes. The rtl check decided 43,791 of the
 45,526 compare points and left 1,735 to random cycles, as in release 1.1.
-Our own checks passed on P37 (``make checks``, ``make check-floorplan``),
-and the routed netlist's equivalence with the placed one proved all 60,084
-compare points.
+Our own checks passed on P37 (``make checks``, ``make check-floorplan``).
+The routed netlist's equivalence with the placed one (``equivalence-final``)
+proved every compare point, and its negative run failed as it must on a copy
+with one gate changed::
+
+    compare points     60084
+    proved             60084
+    failed             0
+    undecided          0
+    registers paired   14548
+    cells dropped      golden 4674, revised 174008 (fill, decap and tap cells)
+    result             equivalent
+
+    changed _090736_ from AND2x2_ASAP7_75t_R to OR2x2_ASAP7_75t_R: its output _015242_ feeds D of u_datapath.u_rotation.root_shift_12[1]$_DFF_P_
+    proved 0, failed 1, undecided 60083 (the check stops at the first difference)
+    PASS equivalence-final-negative: the changed netlist fails at u_datapath.u_rotation.root_shift_12[1]$_DFF_P_
+
+The 60,084 points are the 14,548 paired registers' and clock gates' inputs,
+the outputs and the SRAM pins. Scan is held off (``scan_en`` and
+``test_mode`` at 0) and ``scan_out`` is taken off both sides, because the
+chains are stitched again after the clock tree; the shift mode rests on
+``check-scan``.
 
 Run P39, ``signoff run signoff/dalby_svd.toml --release`` on P37 with
 nothing pending, gave SIGNOFF PASS with 29 checks. Its record check found
