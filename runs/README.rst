@@ -439,3 +439,14 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,806
      - ``p35_release_1_2_layouts.rst``
+   * - P40
+     - bf794df, at 3ed352a
+     - ``make signoff`` from a clean checkout: layout equal to P37, own checks passed, SIGNOFF PASS, 29 checks
+     - 92,081
+     - +46.3 (sign-off)
+     - 0
+     - +15.0 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,806
+     - ``p35_release_1_2_layouts.rst``

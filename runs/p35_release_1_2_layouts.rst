@@ -245,3 +245,15 @@ every figure of ``runs/signoff.csv`` as P38 wrote it (setup +46.3 ps, hold
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run P40, ``make signoff`` from a clean checkout of 3ed352a with an empty
+build folder and an empty ``HOME``, rebuilt the same layout (the same final
+DEF, SHA-256 ``8eb45c60131e9d48``), passed every check of our own, the
+routed netlist's equivalence among them (60,084 of 60,084 compare points),
+and gave SIGNOFF PASS with 29 checks and the same figures as P39::
+
+    figures: ... synth_cells=82103 ... power_mw=61.646 period_ns=1 setup_slack_ns=0.046257 hold_slack_ns=0.015049 ...
+    SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed on a clean checkout of fe94761 in 12 minutes 43
+seconds.
