@@ -1,8 +1,9 @@
 .. Excerpt of MANIFEST.rst, written by ``make handoff HANDOFF_RUN=P37``
-   (scripts/handoff_manifest.py) in the clone that built layout P37, from
-   commit 0ad4755, which is also the checkout it names. The LEF abstract is
-   the same file as in the hand-offs of runs P17 and P29. The rows of the
-   58 copied reference files are left out.
+   (scripts/handoff_manifest.py) in the clean checkout of commit 3ed352a that
+   rebuilt layout P37 in run P40, which is also the checkout it names. The
+   LEF abstract is the same file as in the hand-offs of runs P17 and P29.
+   ``make check-views`` against the release run P39 passed on these views.
+   The rows of the 58 copied reference files are left out.
 
 ==================
 dalby_svd hand-off
@@ -19,7 +20,7 @@ and check it. Every file of the folder is listed below with what made it.
    * - Run
      - P37
    * - Checkout
-     - ``0ad4755063fe`` (``0ad4755063fedbef42883f7fa525481b777ffea8``)
+     - ``3ed352a460d5`` (``3ed352a460d5b81f1f9c7b29eb54668db5c82f24``)
    * - Layout
      - ``final.def``, SHA-256 ``8eb45c60131e9d4803b01a5b93a2669c957591fd83b59707620cc04b10ecd118``
 
@@ -36,7 +37,7 @@ Files
      - Target
    * - ``dalby_svd.gds``
      - 133,870,640
-     - ``f32871cc0688c58d``
+     - ``806cb9908b7132ec``
      - flow/stream_gds.py
      - ``make final``
    * - ``dalby_svd.lef``
@@ -51,7 +52,7 @@ Files
      - ``make final``
    * - ``dalby_svd_ff.spef``
      - 165,398,699
-     - ``064f5ad331b80803``
+     - ``8097fcf81fabdcc3``
      - scripts/extract_spef.tcl
      - ``make handoff``
    * - ``dalby_svd_func_ff.lib``
@@ -61,7 +62,7 @@ Files
      - ``make handoff``
    * - ``dalby_svd_func_ff.sdc``
      - 5,447
-     - ``9fd8c3b6360428f8``
+     - ``5f66807575d77183``
      - scripts/standalone_sdc.tcl
      - ``make handoff``
    * - ``dalby_svd_func_ff_early.lib``
@@ -76,7 +77,7 @@ Files
      - ``make handoff``
    * - ``dalby_svd_func_ss.sdc``
      - 5,439
-     - ``d9da22c0f2e41c9c``
+     - ``6fda887a36f19111``
      - scripts/standalone_sdc.tcl
      - ``make handoff``
    * - ``dalby_svd_func_ss_early.lib``
@@ -86,17 +87,17 @@ Files
      - ``make handoff``
    * - ``dalby_svd_shift_ff.sdc``
      - 4,576
-     - ``87ef187e00b1a533``
+     - ``7be2a02e87a9aa32``
      - scripts/standalone_sdc.tcl
      - ``make handoff``
    * - ``dalby_svd_shift_ss.sdc``
      - 4,568
-     - ``ae55eda6aa47d48a``
+     - ``3bc747e9b3ffedeb``
      - scripts/standalone_sdc.tcl
      - ``make handoff``
    * - ``dalby_svd_ss.spef``
      - 165,398,699
-     - ``13aa988819916563``
+     - ``88dd118c389b618a``
      - scripts/extract_spef.tcl
      - ``make handoff``
    * - ``power/idle.saif``
@@ -105,13 +106,13 @@ Files
      - power report target
      - ``make handoff``
    * - ``power/power_full_load.txt``
-     - 4,788
-     - ``2bf9bbad77773919``
+     - 4,794
+     - ``4167c7c4840a38f8``
      - power report target
      - ``make handoff``
    * - ``power/power_idle.txt``
-     - 4,778
-     - ``c0ccec1a5b1020b3``
+     - 4,784
+     - ``76918919ecacdf29``
      - power report target
      - ``make handoff``
    * - ``power/windows.txt``
