@@ -12,10 +12,10 @@ pins on M9. These notes give what the chip's top must provide for it.
 The figures are of release 1.2. Its final layout is run P37, which keeps the
 floorplan, outline, pins and LEF abstract of release 1.1's layout P29, with a
 new netlist and new routing. Run P38 is the whole sign-off of P37 with
-``--record``. The release's own sign-off with ``--release`` is run P39, and
-run P40 builds the same commit again from a clean checkout and runs ``make
-checks``. Their results will be added when they are recorded, and until then
-no figure below comes from them. Every figure measured on a layout or in
+``--record``, and run P39 the release's sign-off with ``--release``, with
+the same figures. Run P40 built commit 3ed352a again from a clean checkout,
+got the same layout, passed ``make checks`` and signed it off, and the
+hand-off views were made in that checkout. Every figure measured on a layout or in
 sign-off names its run, P37 for the layout, our own checks and the hand-off
 views, and P38 for sign-off. The other figures come from the specification
 (dalby-svd specification) and the interface document (dalby-svd interface).
