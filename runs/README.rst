@@ -450,3 +450,14 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,806
      - ``p35_release_1_2_layouts.rst``
+   * - P41
+     - bf794df, at 3ed352a
+     - 14 more draws of sign-off's DRC on P37 (seeds 11 to 24): 374 of 576 windows with P38's, no judged marker
+     - 92,081
+     - not timed
+     - 0
+     - not timed
+     - 0
+     - 0 judged markers
+     - 13,806
+     - ``p35_release_1_2_layouts.rst``

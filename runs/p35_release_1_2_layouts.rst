@@ -257,3 +257,34 @@ and gave SIGNOFF PASS with 29 checks and the same figures as P39::
 
 CI (``.ci/run``) passed on a clean checkout of fe94761 in 12 minutes 43
 seconds.
+
+DRC draws (P41)
+===============
+
+Sign-off's DRC deck runs on 116 of the die's 576 windows of 10 um in each
+draw. Beside runs P38 to P40, run P41 drew it 14 more times on P37
+(``signoff run signoff/dalby_svd.toml --only drc --seed N``, seeds 11 to
+24, each with its own ``--out``). Every draw passed with no judged marker.
+``scripts/drc_window_coverage.py`` counts the windows covered over the
+default draw of P38 and the 14 seeds (P39's default draw adds none):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Windows covered
+   * - P38 (default)
+     - 116 (20.1%)
+   * - and seeds 11 to 14
+     - 280 (48.6%)
+   * - and seeds 15 to 19
+     - 348 (60.4%)
+   * - and seeds 20 to 24
+     - 374 (64.9%)
+
+The last five draws added 26 windows between them, so more draws would not
+have reached the aim of 90%. The draws favour the logic band: every window
+of the middle columns was drawn, most of them five times or more, while the
+windows over the west and east SRAM columns and along the north and south
+edges came up seldom or never. The 202 windows that no draw covered were not
+checked.
