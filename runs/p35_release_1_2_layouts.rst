@@ -283,8 +283,8 @@ default draw of P38 and the 14 seeds (P39's default draw adds none):
      - 374 (64.9%)
 
 The last five draws added 26 windows between them, so more draws would not
-have reached the aim of 90%. The draws favour the logic band: every window
-of the middle columns was drawn, most of them five times or more, while the
+have reached the aim of 90%. The draws favour the logic band: nearly every window
+of the middle columns below the top two rows was drawn, many five times or more, while the
 windows over the west and east SRAM columns and along the north and south
 edges came up seldom or never. The 202 windows that no draw covered were not
 checked.
