@@ -1445,15 +1445,15 @@ hundreds of picoseconds to spare.
 On release 1.2's layout P37 the flow's final stage reads the same SPEF as
 sign-off (run P38), and the two agree within 0.2 ps over the 200 worst hold
 ends at FF and within 0.1 ps at every port end under 20 ps
-(``make timing-correlation``). Two ends differ by more, both because the
-router times some complex AND-OR cells differently from OpenSTA on the same
-wires, and both on the pessimistic side in the flow. Hold at SS from an
-SRAM output (``u_read_b.rd_q[20]``) reads 30.0 ps in the flow and 43.4 ps at
-sign-off, because an AO332x1 takes 22.4 ps in the router and 35.4 ps in
-OpenSTA. Setup at SS into the lanes' partial products from the crossbar
-reads up to 11.1 ps lower in the flow, because the router's worst path runs
-through an AO32x1 driven by a 135 ps edge that it times at 74.3 ps, against
-60.4 ps in OpenSTA.
+(``make timing-correlation``). Some ends differ by more, all on the
+pessimistic side in the flow, where the router times complex AND-OR cells
+differently from OpenSTA on the same wires. Hold at SS from an SRAM output
+(``u_read_b.rd_q[20]``) reads 30.0 ps in the flow and 43.4 ps at sign-off,
+because an AO332x1 takes 22.4 ps in the router and 35.4 ps in OpenSTA.
+Setup at SS reads up to 11.1 ps lower in the flow at 10 of the 200 worst
+ends, on the lanes' inputs from the crossbar and in the rotation unit. The
+worst of them runs through an AO32x1 driven by a 135 ps edge that the router
+times at 74.3 ps, against 60.4 ps in OpenSTA.
 
 Verification
 ============

@@ -192,10 +192,12 @@ come from the two timers, on the same SPEF:
   ``u_read_b.rd_q[20]``: 30.0 ps in the flow, 43.4 ps at sign-off. The
   AO332x1 behind the SRAM pin takes 22.4 ps in the router and 35.4 ps in
   OpenSTA, with the same input slew and load.
-* Setup at SS into the lanes' partial products from the crossbar, 27 of the
-  200 worst ends more than 2 ps apart and up to 11.1 ps: the router's worst
-  path to ``g_lane[0].u_lane.ii_high[19]`` runs through an AO32x1 driven by a
-  135 ps edge, which it times at 74.3 ps and OpenSTA at 60.4 ps.
+* Setup at SS, 27 of the 200 worst ends more than 2 ps apart and 10 more
+  than 5 ps, up to 11.1 ps, on the lanes' inputs from the crossbar and in
+  the rotation unit. The router's worst path to
+  ``g_lane[0].u_lane.ii_high[19]`` runs through an AO32x1 driven by a 135 ps
+  edge, which it times at 74.3 ps and OpenSTA at 60.4 ps. The other ends
+  were not traced.
 * Output ports read up to 52 ps lower in the flow, as on P29 (run P33).
 
 Over every end, the flow reads up to 12.2 ps above sign-off on hold at FF,
