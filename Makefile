@@ -201,6 +201,9 @@ ci:
 # Our own checks of the routed layout
 include checks.mk
 
+# ECO 1 on the released layout
+include eco/eco1/eco.mk
+
 # Hand-off views of the routed block, each file listed with what made it in
 # $(HANDOFF)/MANIFEST.rst: GDS, LEF abstract, netlist, SPEF, Liberty and SDC at
 # SS and FF, and the reference model with its vectors. HANDOFF_RUN names the
