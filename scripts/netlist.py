@@ -51,7 +51,9 @@ def plain(name):
 
 def read_netlist(path):
     """{instance: (master, {pin: [nets]})} of the netlist's one module."""
-    tokens = TOKEN.findall(pathlib.Path(path).read_text())
+    # Synthesis writes a comment ahead of the module, which would parse as an instance
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", pathlib.Path(path).read_text(), flags=re.S)
+    tokens = TOKEN.findall(text)
     instances = {}
     at = 0
     count = len(tokens)
