@@ -25,3 +25,70 @@ eco1-patch: $(ECO1)/patched
 # The patched RTL through the frozen synthesis script
 eco1-synth: $(ECO1)/patched
 	$(MAKE) synth B=$(ECO1) RTL="$(ECO1_RTL)"
+
+ifneq ($(B),$(ECO1))
+# The ECO's layout, on a copy of the release's final database. Each stage
+# saves its database in $(ECO1) and runs again when its inputs' content changes.
+ECO1_START := build/flow
+ECO1_NETLIST := $(ECO1)/synth/dalby_svd.v
+ECO1_ENV = FLOW_BUILD=$(abspath $(ECO1)) ECO_START=$(abspath $(ECO1_START))/final.odb
+ECO1_ROUTE_SETTINGS := flow/libraries.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  scripts/extract_spef.tcl tools/pnr_script.tcl
+
+.PHONY: eco1-edits eco1-insert eco1-route eco1-final
+
+$(ECO1_NETLIST): $(ECO1)/patched FORCE
+	@$(MAKE) --no-print-directory synth B=$(ECO1) RTL="$(ECO1_RTL)"
+
+# The cones that change, found against the release's synthesized netlist
+$(ECO1)/edits.sums: $(ECO1_NETLIST) $(ECO1_START)/synth/dalby_svd.v $(ECO1_START)/final.odb scripts/eco_cones.py scripts/netlist.py \
+  eco/eco1/changed.txt FORCE
+	$(sums)
+
+$(ECO1)/insert/edits.tcl: $(ECO1)/edits.sums
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --start-synth $(ECO1_START)/synth/dalby_svd.v --new-synth $(ECO1_NETLIST) --layout $(ECO1_START)/final.v \
+	  --def $(ECO1_START)/final.def --platform $(PLATFORM_DIR) --prefix eco1_ --changed eco/eco1/changed.txt \
+	  --edits $@ --summary $(ECO1)/insert/summary.json
+
+$(ECO1)/insert.sums: $(ECO1)/insert/edits.tcl eco/eco1/insert.tcl flow/libraries.tcl flow/settings/place.tcl \
+  tools/pnr_script.tcl FORCE
+	$(sums)
+
+$(ECO1)/route.sums: $(ECO1)/insert.odb eco/eco1/route.tcl $(ECO1_ROUTE_SETTINGS) FORCE
+	$(sums)
+
+# Timing repair is the release's own ECO stage, with its margins, on the ECO's routed layout
+$(ECO1)/eco.sums: $(ECO1)/route.odb flow/eco.tcl flow/settings/eco.tcl $(ECO1_ROUTE_SETTINGS) tools/pnr_stage.tcl FORCE
+	$(sums)
+
+$(ECO1)/final.sums: $(ECO1)/eco.odb eco/eco1/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl \
+  $(ECO1_ROUTE_SETTINGS) FORCE
+	$(sums)
+
+$(ECO1)/insert.odb $(ECO1)/route.odb $(ECO1)/final.odb: THREADS := $(FLOW_THREADS)
+$(ECO1)/insert.odb $(ECO1)/route.odb $(ECO1)/final.odb: $(ECO1)/%.odb: $(ECO1)/%.sums
+	@echo "ECO 1 stage $*"
+	@$(ECO1_ENV) $(call LAYOUT_SCRIPT,eco/eco1/$*.tcl) > $(ECO1)/$*.log 2>&1 \
+	  || (tail -30 $(ECO1)/$*.log; false)
+	@tail -1 $(ECO1)/$*.log
+
+$(ECO1)/eco.odb: $(ECO1)/eco.sums
+	@echo "ECO 1 stage eco"
+	@FLOW_STAGE=eco $(ECO1_ENV) $(LAYOUT_STAGE) > $(ECO1)/eco.log 2>&1 \
+	  || (tail -30 $(ECO1)/eco.log; false)
+	@tail -1 $(ECO1)/eco.log
+
+$(ECO1)/stream.sums: $(ECO1)/final.odb flow/stream_gds.py FORCE
+	$(sums)
+
+$(ECO1)/final.gds: $(ECO1)/stream.sums
+	LAYOUT_DEF=$(ECO1)/final.def LAYOUT_GDS=$@ klayout -b -r flow/stream_gds.py > $(ECO1)/stream.log 2>&1 \
+	  || (tail -20 $(ECO1)/stream.log; false)
+	@tail -1 $(ECO1)/stream.log
+
+eco1-edits: $(ECO1)/insert/edits.tcl
+eco1-insert: $(ECO1)/insert.odb
+eco1-route: $(ECO1)/route.odb
+eco1-final: $(ECO1)/final.gds
+endif

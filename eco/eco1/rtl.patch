@@ -190,7 +190,7 @@ diff -ru a/rtl/ingest_buffer.sv b/rtl/ingest_buffer.sv
    // ring slot s is SRAM s mod 2, slot s div 2
 diff -ru a/rtl/message_receiver.sv b/rtl/message_receiver.sv
 --- a/rtl/message_receiver.sv	2026-12-26 09:38:31.206044402 +0000
-+++ b/rtl/message_receiver.sv	2026-12-26 09:38:46.846669180 +0000
++++ b/rtl/message_receiver.sv	2026-12-26 10:01:36.439557836 +0000
 @@ -37,7 +37,8 @@
    input  logic head_release,
  
@@ -201,23 +201,26 @@ diff -ru a/rtl/message_receiver.sv b/rtl/message_receiver.sv
  );
  
    localparam int BEAT_BITS = $clog2(BEATS);
-@@ -93,6 +94,7 @@
+@@ -93,6 +94,8 @@
    logic start_allowed;
    entry_t incoming;
    logic store_clk;
 +  logic [31:0] received_count;
++  logic last_taken;
  
    // Input pins go straight into flip-flops. Only the valid flag needs a
    // defined value, and it is qualified with ready_seen, which is reset.
-@@ -184,6 +186,20 @@
+@@ -184,6 +187,22 @@
    // straight from two flip-flops. The room kept by ready covers every beat.
    // The grant arrives late in the cycle and only moves the read pointer and
    // the counts.
 +  // Messages received, malformed ones included. The register takes the
 +  // registered last beat, so it lags the port by a cycle, and the output is
 +  // its next value: a snapshot then counts every last beat accepted before
-+  // the snapshot's edge, as if the count were taken at the port.
-+  assign received = received_count + {31'd0, beat & in_last_q};
++  // the snapshot's edge, as if the count were taken at the port. The last
++  // beat selects the incremented count, so that it stays off the carry chain.
++  assign last_taken = beat & in_last_q;
++  assign received = last_taken ? received_count + 32'd1 : received_count;
 +
 +  always_ff @(posedge store_clk) begin
 +    if (rst) begin
