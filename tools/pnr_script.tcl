@@ -11,4 +11,9 @@ proc detailed_route_bounded {drc_report seconds} {
 proc repair_timing_missed_hold {args} {
   repair_timing {*}$args -hold_missed_only
 }
+# The same hold repair, but sizing no cell down and moving none, for a layout
+# whose placed cells must stay as they are
+proc repair_hold_in_place {args} {
+  repair_timing {*}$args -hold_missed_only -skip_size_down -skip_cell_moves
+}
 source $::env(LAYOUT_SCRIPT)
