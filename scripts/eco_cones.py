@@ -298,49 +298,17 @@ def main():
     edits = []
     created_nets = set()
 
+    used_nets = set()
+
     def use_net(net):
         layout_net = leaf_net(net)
+        if layout_net:
+            used_nets.add(layout_net)
         if layout_net and layout_net.startswith(prefix) and layout_net not in created_nets:
             created_nets.add(layout_net)
             edits.append(f"eco_net {tcl_word(layout_net)}")
         return layout_net
 
-    # Dead gates: the layout's cones of the changed sinks, less what other loads keep
-    disconnected = []
-    for (name, pin) in changed:
-        if name in layout.instances:
-            net = layout.net(name, pin)
-            if net is not None:
-                disconnected.append((name, pin, net))
-    removed_loads = {(name, pin) for name, pin, _ in disconnected}
-    dead = set()
-    pending = [net for _, _, net in disconnected]
-    while pending:
-        net = pending.pop()
-        if net not in layout.driver or net in layout.outputs:
-            continue
-        driver, _ = layout.driver[net]
-        if driver in dead or layout.sequential(driver) or layout.master(driver).startswith(("TAP", "FILL", "DECAP")):
-            continue
-        master, pins = layout.instances[driver]
-        live = False
-        for pin in lef[master].outputs:
-            for out in pins.get(pin, []):
-                if out in layout.outputs:
-                    live = True
-                for load in layout.loads.get(out, []):
-                    if load not in removed_loads and load[0] not in dead:
-                        live = True
-        if live:
-            continue
-        dead.add(driver)
-        for pin in layout.input_pins(driver):
-            removed_loads.add((driver, pin))
-            input_net = layout.net(driver, pin)
-            if input_net is not None:
-                pending.append(input_net)
-    for name in sorted(dead):
-        edits.append(f"eco_remove {tcl_word(name)}")
 
     # New cells and their nets
     new_places = {}
@@ -380,6 +348,46 @@ def main():
         layout_net = use_net(new_sinks[(name, pin)])
         if layout_net:
             edits.append(f"eco_reconnect {tcl_word(name)} {pin} {tcl_word(layout_net)}")
+
+    # Dead gates: the layout's cones of the changed sinks, less what other loads
+    # keep, the new cells' leaves included
+    kept_nets = {net for net in used_nets}
+    disconnected = []
+    for (name, pin) in changed:
+        if name in layout.instances:
+            net = layout.net(name, pin)
+            if net is not None:
+                disconnected.append((name, pin, net))
+    removed_loads = {(name, pin) for name, pin, _ in disconnected}
+    dead = set()
+    pending = [net for _, _, net in disconnected]
+    while pending:
+        net = pending.pop()
+        if net not in layout.driver or net in layout.outputs:
+            continue
+        driver, _ = layout.driver[net]
+        if driver in dead or layout.sequential(driver) or layout.master(driver).startswith(("TAP", "FILL", "DECAP")):
+            continue
+        master, pins = layout.instances[driver]
+        live = False
+        for pin in lef[master].outputs:
+            for out in pins.get(pin, []):
+                if out in layout.outputs:
+                    live = True
+                for load in layout.loads.get(out, []):
+                    if load not in removed_loads and load[0] not in dead:
+                        live = True
+        if any(out in kept_nets for pin in lef[master].outputs for out in pins.get(pin, [])):
+            live = True
+        if live:
+            continue
+        dead.add(driver)
+        for pin in layout.input_pins(driver):
+            removed_loads.add((driver, pin))
+            input_net = layout.net(driver, pin)
+            if input_net is not None:
+                pending.append(input_net)
+    edits[0:0] = [f"eco_remove {tcl_word(name)}" for name in sorted(dead)]
 
     # Clocks of the new registers, by the clock port or gate that the new netlist gives them
     clocks = {}

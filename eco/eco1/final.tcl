@@ -5,17 +5,14 @@ source $::env(FLOW_DIR)/settings/final.tcl
 source $::env(FLOW_DIR)/../scripts/check_sram_clock.tcl
 
 set folder $::env(FLOW_BUILD)
-read_db $folder/eco.odb
+read_db $folder/repair.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The hold on start cells and nets ends with the repair
+# The repair's hold on start cells ends here
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
 }
 
 # Cells by row, as intervals of x

@@ -49,40 +49,6 @@ set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "route: $violations violations are left after detailed routing ($folder/route.drc.rpt)"
 }
-# Repair in the next stage may size and buffer only what the ECO made or
-# touched: every start cell and every net left alone is held, so that no
-# start cell moves or changes
-set made {}
-set found [open $folder/insert.cells.txt]
-foreach line [split [string trim [read $found]] "\n"] {
-  if {[lindex $line 0] eq "added"} {
-    dict set made [lindex $line 1] 1
-  }
-}
-close $found
-set changed_nets {}
-foreach net $touched {
-  dict set changed_nets [$net getName] 1
-}
-foreach name $unrouted {
-  dict set changed_nets $name 1
-}
-set held_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $made [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
-}
-set held_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    incr held_nets
-  }
-}
-puts "route: $held_cells start cells and $held_nets nets held from repair"
-
 save_stage route
 
 set out [open $folder/route.nets.txt w]
