@@ -4,6 +4,9 @@
 # of their SHA-256 sums, rewritten only when it differs, and depends on that list.
 
 B ?= build/flow
+# ECO 1's layout is made by its own stages (eco/eco1/eco.mk) from release 1.2's
+# layout in build/flow; with B set to its folder, make runs our checks on it
+ECO1 := build/eco1
 THREADS ?= 4
 # Synthesis and layout run at the thread count of the signed-off layout, so
 # that a rebuild repeats it; THREADS sets the checks and sign-off
@@ -12,9 +15,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Python for the model's tests (pytest, numpy) and our scripts
 PYTHON ?= python3
-# The RTL is the file list of design.json, which sign-off reads too
+# The RTL is the file list of design.json, which sign-off reads too, or of
+# the ECO's own design file for its layout
+DESIGN := $(if $(filter $(ECO1),$(B)),eco/eco1/design.json,design.json)
 ifndef RTL
-RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
 endif
 SDC ?= constraints/dalby_svd.func.sdc
 SIGNOFF ?= signoff run signoff/dalby_svd.toml -j $(THREADS)
@@ -32,7 +37,7 @@ export SDC := $(abspath $(SDC))
 export RTL_LIST := $(abspath $(B)/rtl.list)
 
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
-PLACED := $(B)/detailed_place
+PLACED := $(if $(filter $(ECO1),$(B)),$(B)/final,$(B)/detailed_place)
 
 .PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit added-cells rotation-by-stage check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop measure-rotation-use FORCE
 .DELETE_ON_ERROR:
@@ -67,6 +72,7 @@ $(NETLIST): $(B)/synth.sums
 	OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; false)
 	@$(SYNTHESIS_SUMMARY) $(B)/synth/synth.log || true
 
+ifneq ($(B),$(ECO1))
 # Layout stages
 $(B)/floorplan.sums: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.tcl
 $(B)/scan_swap.sums: $(B)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl
@@ -108,6 +114,7 @@ $(B)/equivalence/passed: $(B)/equivalence.sums
 	NETLIST=$(PLACED).v STAGES=$(B)/synth/stages OUT=$(B)/equivalence $(EQUIVALENCE) > $(B)/equivalence.log 2>&1 || (tail -20 $(B)/equivalence.log; false)
 	@$(EQUIVALENCE_SUMMARY) $(B)/equivalence.log
 	@touch $@
+endif
 
 # Checks of the placed design
 early: $(PLACED).odb

@@ -2,7 +2,7 @@
 
 CHECKS ?= $(B)/checks
 PARASITICS ?= $(abspath $(B)/final.spef)
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 
 CHECK_TARGETS := equivalence-final check-scan check-slvt check-power check-skew check-crossbar check-chain
 .PHONY: checks power-reports check-views hold-classes equivalence-final-negative $(CHECK_TARGETS)
@@ -26,14 +26,16 @@ $(CHECKS)/cells.v: $(B)/final.gds $(B)/final.v scripts/cell_models.py scripts/ne
 # target proves against the RTL. Functional mode only: the scan outputs are
 # left out on both sides, because the chains are stitched again after the
 # clock tree. Every compare point must be proved.
+# On ECO 1's layout the golden side is the patched RTL's synthesized netlist.
 EQUIVALENCE_FINAL := $(B)/equivalence_final
+EQUIVALENCE_GOLDEN := $(if $(filter $(ECO1),$(B)),$(B)/synth/dalby_svd.v,$(PLACED).v)
 
-$(B)/equivalence_final.sums: $(PLACED).odb $(B)/final.odb $(EQUIVALENCE_NETLISTS_FILES) FORCE
+$(B)/equivalence_final.sums: $(EQUIVALENCE_GOLDEN) $(B)/final.odb $(EQUIVALENCE_NETLISTS_FILES) FORCE
 	$(sums)
 
 $(EQUIVALENCE_FINAL)/passed: $(B)/equivalence_final.sums
 	@rm -f $@
-	GOLDEN=$(PLACED).v REVISED=$(B)/final.v OUT=$(EQUIVALENCE_FINAL) $(EQUIVALENCE_NETLISTS) \
+	GOLDEN=$(EQUIVALENCE_GOLDEN) REVISED=$(B)/final.v OUT=$(EQUIVALENCE_FINAL) $(EQUIVALENCE_NETLISTS) \
 	  > $(B)/equivalence_final.log 2>&1 || (tail -20 $(B)/equivalence_final.log; false)
 	@cat $(EQUIVALENCE_FINAL)/compare_points.txt
 	@touch $@
