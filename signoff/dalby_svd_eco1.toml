@@ -1,4 +1,4 @@
-include = "signoff/dalby_svd_eco1.limits.toml"
+include = ["signoff/dalby_svd_eco1.limits.toml", "eco/eco1/frozen_except.toml"]
 # The patched RTL and testbench, as make copies them into the build folder
 design = "eco/eco1/design.json"
 
@@ -60,3 +60,42 @@ reason = "the snapshot is held while the acknowledge is up, and the bus side rea
 what = "unread_input"
 names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "test_mode"]
 reason = "htrans[0] only tells NONSEQ from SEQ, which the slave serves alike; every register holds at most three bits, so hwdata[31:3] is never stored; test_mode has no function in the block, because every clock gate's test enable follows scan_en"
+
+# Release 1.2's final database as make rebuilds it is the start. Ports, pin
+# shapes and order, the outline and every start cell's place are kept. The
+# removed start cells (eco/eco1/frozen_except.toml) are the gates that the
+# patch leaves without a load and the fill under the new cells.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 removes the gates that the patched netlist no longer drives from a register, and the start fill under the new cells, which the final stage refills under the prefix ECO1_FILL_"
+
+# The ECO's own goals, counted from the patch: 130 new flip-flops (two
+# 32-bit counters, two 32-bit snapshot words, two address bits) with about
+# 500 cells of increment, enable and read multiplexer logic, up to 150
+# repair and hold buffers, and fill in the gaps that the new cells leave,
+# about one cell for every two new ones
+[[goal]]
+figure = "cells_added"
+max = 1600
+
+# Gates of the old read multiplexer and address decode, up to 300, and the
+# start fill under about 800 new cells, one fill cell for each
+[[goal]]
+figure = "cells_removed"
+max = 1300
+
+# No start cell moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Nets of the new cells and the changed registers' inputs, about 1,000, and
+# those that repair touches
+[[goal]]
+figure = "nets_rerouted"
+max = 1600

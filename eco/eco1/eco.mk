@@ -35,7 +35,7 @@ ECO1_ENV = FLOW_BUILD=$(abspath $(ECO1)) ECO_START=$(abspath $(ECO1_START))/fina
 ECO1_ROUTE_SETTINGS := flow/libraries.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   scripts/extract_spef.tcl tools/pnr_script.tcl
 
-.PHONY: eco1-edits eco1-insert eco1-route eco1-final
+.PHONY: eco1-edits eco1-insert eco1-route eco1-repair eco1-final
 
 $(ECO1_NETLIST): $(ECO1)/patched FORCE
 	@$(MAKE) --no-print-directory synth B=$(ECO1) RTL="$(ECO1_RTL)"
@@ -58,26 +58,21 @@ $(ECO1)/insert.sums: $(ECO1)/insert/edits.tcl eco/eco1/insert.tcl flow/libraries
 $(ECO1)/route.sums: $(ECO1)/insert.odb eco/eco1/route.tcl $(ECO1_ROUTE_SETTINGS) FORCE
 	$(sums)
 
-# Timing repair is the release's own ECO stage, with its margins, on the ECO's routed layout
-$(ECO1)/eco.sums: $(ECO1)/route.odb flow/eco.tcl flow/settings/eco.tcl $(ECO1_ROUTE_SETTINGS) tools/pnr_stage.tcl FORCE
+# Timing repair with the release's ECO targets and margins
+$(ECO1)/repair.sums: $(ECO1)/route.odb eco/eco1/repair.tcl flow/settings/eco.tcl $(ECO1_ROUTE_SETTINGS) FORCE
 	$(sums)
 
-$(ECO1)/final.sums: $(ECO1)/eco.odb eco/eco1/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl \
+$(ECO1)/final.sums: $(ECO1)/repair.odb eco/eco1/final.tcl flow/settings/final.tcl scripts/check_sram_clock.tcl \
   $(ECO1_ROUTE_SETTINGS) FORCE
 	$(sums)
 
-$(ECO1)/insert.odb $(ECO1)/route.odb $(ECO1)/final.odb: THREADS := $(FLOW_THREADS)
-$(ECO1)/insert.odb $(ECO1)/route.odb $(ECO1)/final.odb: $(ECO1)/%.odb: $(ECO1)/%.sums
+ECO1_STAGES := insert route repair final
+$(foreach stage,$(ECO1_STAGES),$(ECO1)/$(stage).odb): THREADS := $(FLOW_THREADS)
+$(foreach stage,$(ECO1_STAGES),$(ECO1)/$(stage).odb): $(ECO1)/%.odb: $(ECO1)/%.sums
 	@echo "ECO 1 stage $*"
 	@$(ECO1_ENV) $(call LAYOUT_SCRIPT,eco/eco1/$*.tcl) > $(ECO1)/$*.log 2>&1 \
 	  || (tail -30 $(ECO1)/$*.log; false)
 	@tail -1 $(ECO1)/$*.log
-
-$(ECO1)/eco.odb: $(ECO1)/eco.sums
-	@echo "ECO 1 stage eco"
-	@FLOW_STAGE=eco $(ECO1_ENV) $(LAYOUT_STAGE) > $(ECO1)/eco.log 2>&1 \
-	  || (tail -30 $(ECO1)/eco.log; false)
-	@tail -1 $(ECO1)/eco.log
 
 $(ECO1)/stream.sums: $(ECO1)/final.odb flow/stream_gds.py FORCE
 	$(sums)
@@ -90,5 +85,11 @@ $(ECO1)/final.gds: $(ECO1)/stream.sums
 eco1-edits: $(ECO1)/insert/edits.tcl
 eco1-insert: $(ECO1)/insert.odb
 eco1-route: $(ECO1)/route.odb
+eco1-repair: $(ECO1)/repair.odb
 eco1-final: $(ECO1)/final.gds
+# The removed start cells, for the ECO's [frozen] table; the list is committed
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1)/final.gds scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --cells $(ECO1)/insert.cells.txt --fill $(ECO1)/final.fill_removed.txt \
+	  --out eco/eco1/frozen_except.toml
 endif
