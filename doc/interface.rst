@@ -390,6 +390,20 @@ into ``hready`` for every master and slave.
      - core
      - 0
      - [7:0] tag and [11:8] exponent of the last message sent
+   * - 0x020
+     - ``BLOCKS_IN``
+     - RO
+     - core
+     - 0
+     - channel blocks received, whether processed or dropped, wrapping at
+       2^32 (from release 1.3)
+   * - 0x024
+     - ``FACTORS_IN``
+     - RO
+     - core
+     - 0
+     - chain messages received, whether merged or dropped, wrapping at 2^32
+       (from release 1.3)
 
 ``irq`` is 1 while any ``ERROR`` bit is 1 together with its ``IRQ_ENABLE``
 bit. Unused bits read as 0 and ignore writes. The Reset column gives the
@@ -397,6 +411,58 @@ values after both resets, while the bus side still sees the core reset. A
 reset of one domain alone is described in section Resets. In this document,
 "``CORE_IDLE`` in cycle n" is the value that a ``STATUS`` read whose address
 phase is cycle n returns.
+
+Input accounting
+----------------
+
+From release 1.3, ``BLOCKS_IN`` and ``FACTORS_IN`` count what reached the
+node, so that software which finds a group missing at the end of the chain
+can tell which node lost it. ``BLOCKS_IN`` counts one for every beat with
+``ch_tlast`` at 1 that transfers, and ``FACTORS_IN`` one for every beat with
+``cin_last`` at 1 that transfers, in the cycle of the transfer. A malformed
+block or message counts once, at the beat that carries its last flag: a block
+whose ``ch_tlast`` comes on beat 9 counts at beat 9, and one that runs to
+beat 20 counts at beat 20. Both are read through the same snapshot as
+``GROUPS``, ``DROPPED`` and ``LAST_SENT``, so one read request captures all
+five in one core cycle. A first node holds ``cin_ready`` at 0, so its
+``FACTORS_IN`` stands still.
+
+Both counters belong to the core. ``rst_n`` clears them with ``GROUPS`` and
+``DROPPED``, and a read while the core is in reset gets ERROR, as for the
+other core-owned registers. ``hresetn`` alone leaves them as they are, and the
+first read after it returns the counts that the core holds. The beats of a
+block or message that a core reset cuts short are lost, and its remaining
+beats arrive after the reset as a malformed block or message, which counts
+once in ``BLOCKS_IN`` or ``FACTORS_IN`` and once in ``DROPPED``.
+
+The counts obey an identity between two drained points. A drained point is
+``ENABLE`` cleared and ``CORE_IDLE`` then read as 1: the node has dropped every
+block and factor left without a partner, each counted in ``DROPPED``, and with
+``ENABLE`` at 0 it takes no input, so the counters stand still while they are
+read. Between two drained points with the same ``FIRST`` and ``LAST``, the
+increases modulo 2^32 obey:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Identity on the increases
+   * - middle or last (``FIRST`` 0)
+     - ``BLOCKS_IN`` + ``FACTORS_IN`` = 2 x ``GROUPS`` + ``DROPPED``
+   * - first (``FIRST`` 1)
+     - ``BLOCKS_IN`` = ``GROUPS`` + ``DROPPED``, and ``FACTORS_IN`` does not
+       change
+
+For example, a middle node passes groups 1 to 4 and then takes block 5,
+whose chain factor was lost upstream. At the drained point that follows,
+the increases are 5 blocks, 4 factors, 4 groups and 1 dropped, and 5 + 4 =
+2 x 4 + 1. Read with ``ENABLE`` still set, the same node shows ``CORE_IDLE``
+at 1 while its local factor waits for a partner, and the identity does not
+hold there (5 + 4 against 8). A change of ``FIRST`` or ``LAST`` between the two
+points voids the identity. A core reset clears all five counters, and the
+identity then holds on their values at the next drained point. The counts
+wrap after 2^32 blocks, about 7.3 hours at one block every 6,144 cycles,
+which is why the identity is taken modulo 2^32.
 
 Configuration
 -------------

@@ -1146,7 +1146,8 @@ Register crossing
      - clk
      - hclk
      - synchronizers, reset by ``hresetn``
-   * - ``snap_groups``, ``snap_dropped``, ``snap_last_sent``
+   * - ``snap_groups``, ``snap_dropped``, ``snap_last_sent``, and from
+       release 1.3 ``snap_blocks_in``, ``snap_factors_in``
      - clk
      - hclk
      - held while ``read_ack`` is 1, taken after the synchronized acknowledge
@@ -1454,6 +1455,107 @@ Setup at SS reads up to 11.1 ps lower in the flow at 10 of the 200 worst
 ends, on the lanes' inputs from the crossbar and in the rotation unit. The
 worst of them runs through an AO32x1 driven by a 135 ps edge that the router
 times at 74.3 ps, against 60.4 ps in OpenSTA.
+
+Release 1.3: ECO 1
+==================
+
+Release 1.3 adds ``BLOCKS_IN`` and ``FACTORS_IN`` (interface document,
+section Input accounting) and makes the change as a functional ECO on
+release 1.2's routed database. ``rtl/`` and ``tb/`` stay as released; the
+change is a patch of each in ``eco/eco1/``, which make applies to copies in
+``build/eco1``.
+
+Counting points
+---------------
+
+Each ``message_receiver`` counts its own messages. Its 32-bit
+``received_count`` adds the registered last beat, ``beat & in_last_q``, which
+is 1 in the cycle after a beat with the last flag transferred at the port,
+malformed messages included. The register sits behind the receiver's store
+gate, ``u_store_gate``: that gate is open in every cycle with a registered
+beat, so it is open whenever the count moves, and the counter takes no clock
+while the port is quiet. The receiver's output is the counter's next value,
+``received_count + (beat & in_last_q)``, and the register bridge's snapshot
+takes that value at the edge at which it takes ``GROUPS``. A snapshot at
+edge n therefore holds every last beat that transferred at edges before n,
+exactly as a counter that moved at the port's edge would. ``ingest_buffer``
+brings the channel receiver's count out as ``blocks_in``, ``chain_rx`` the
+chain receiver's as ``factors_in``.
+
+The bus side decodes ``haddr[5:2]``. Offsets 0x020 and 0x024 are core-owned
+and read-only, offsets from 0x028 up are unmapped, and ``core_index`` and
+``write_index`` grow to 4 bits. The snapshot grows by 64 flip-flops to 140.
+
+The ECO's method
+----------------
+
+Synthesis computes no functional patch, so the ECO finds the change itself
+(``scripts/eco_cones.py``). The patched RTL goes through the frozen
+synthesis script. Every data sink of that netlist (a register's data input,
+a clock gate's enable, a macro input, an output port) is simulated on 1,024
+random patterns of the registers, macros and ports, which both synthesized
+netlists name alike, and compared with the same sink of release 1.2's
+synthesized netlist. New sinks and sinks that differ are changed. Random
+patterns seldom reach a transfer in the new address range, so the bus-side
+registers that it decides are named in ``eco/eco1/changed.txt``. Synthesis
+restructures logic well away from the change, so a structural comparison of
+the cones flagged 11,299 sinks, against 39 by simulation and 11 named.
+
+The union of the changed cones is copied from the patched netlist under the
+prefix ``eco1_``. Its leaves join the layout's nets by register and port
+name (an input port through its buffer), the changed registers' data pins
+move onto the copies, and the start's gates that no longer reach a load are
+removed. The stages, each saving a database in ``build/eco1``, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - insert
+     - ``eco/eco1/insert.tcl``
+     - On a copy of release 1.2's final database: takes every fill cell
+       out and lists it, removes the dead gates, adds the new cells and nets,
+       joins each new flip-flop to a clock leaf below the port or clock gate
+       that the patched netlist gives it, stitches it into the chain of the
+       nearest start flip-flop of its clock, ahead of that flip-flop, and
+       legalizes the new cells with every start cell locked
+   * - route
+     - ``eco/eco1/route.tcl``
+     - Incremental global and detailed routing of the nets that the insert
+       stage touched, every other wire kept
+   * - repair
+     - ``eco/eco1/repair.tcl``
+     - Release 1.2's ECO repair (``flow/eco.tcl``) with its targets and
+       margins (``flow/settings/eco.tcl``), on the ECO's extraction, at both
+       corners and in both modes, except that setup and slew repair run with
+       every start cell held (``dont_touch``), hold repair only adds buffers,
+       and new cells are legalized with every start cell locked. The stage
+       stops if a start cell was sized or moved
+   * - final
+     - ``eco/eco1/final.tcl``
+     - Puts every start fill cell back where no cell stands now, fills the
+       gaps under the prefix ``ECO1_FILL_`` so that no start name returns at
+       another site, and runs the release's end checks, extraction and
+       reports
+
+The clock join is checked from the chosen leaf up through its buffers to
+the first clock gate or port, and the stage stops where that is not the
+patched netlist's gate, because neighbouring leaves belong to other gates
+and a counter behind a closed gate would lose counts. Flip-flops that join
+one leaf count 5 um further for the next, so that the 64 counter flip-flops
+spread over several leaves.
+
+The release's own ECO stage was tried first, unchanged, on the ECO's routed
+layout. It met every target, but it sized 12 start cells and moved 15, which
+the frozen placement forbids. Holding the start cells and their nets for
+that stage left setup at -42.8 ps, on the counter's carry chain behind a
+start flip-flop that it could not size, and a hold end at a start
+flip-flop's data pin that no buffer could reach. So the ECO runs the same
+repair with the holds above, and the counter's increment is selected by the
+last beat (``last_taken ? received_count + 1 : received_count``), so that the
+loaded start flip-flop stays off the 16-level carry chain.
 
 Verification
 ============
