@@ -122,7 +122,8 @@ picture: $(PLACED).odb
 	@echo "picture: $(B)/placed.png"
 
 # Cells, area and flip-flops by unit in the synthesized, placed and routed
-# netlists; a second synthesis that keeps the modules gives the units
+# netlists; a second run of synthesis names the lanes' cells by their path,
+# and the other logic cells take the unit of their fan-out
 cells-by-unit: $(B)/final.gds
 	rm -rf $(B)/synth_units
 	$(PYTHON) scripts/cells_by_unit.py --layout $(B) --netlist $(NETLIST) --rtl-list $(RTL_LIST) \

@@ -123,10 +123,9 @@ def main():
 
     flat = units.flatten(units.parse_netlist(f"{args.layout}/synth/dalby_svd.v"), "dalby_svd", library)
     hier = units.flatten(units.parse_netlist(f"{args.layout}/synth_units/dalby_svd.v"), "dalby_svd", library)
-    mapping, unmatched, _ = units.match(hier, flat, library)
-    if unmatched:
-        sys.exit(f"{len(unmatched)} cells of the flat netlist have no match in the kept-hierarchy one")
-    synth_units = {name: hier.cells[mapping[name]]["module"] for name in flat.cells}
+    synth_units, found = units.synthesis_units(flat, hier, library)
+    if synth_units is None:
+        sys.exit(f"{found['unmatched']} cells of the flat netlist have no match in the one of make cells-by-unit")
 
     results = {"unit": args.unit, "groups": [label for label, _ in groups] + [args.rest], "stages": {}}
     placed = units.flatten(units.parse_netlist(f"{args.layout}/detailed_place.v"), "dalby_svd", library)

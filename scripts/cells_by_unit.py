@@ -3,25 +3,27 @@
 routed netlists.
 
 Flat synthesis names only the registers, clock gates and SRAMs by their
-hierarchy; the logic cells are numbered (_012345_). So the units come from a
-second synthesis of the same RTL with the project's own script and one added
-setting that keeps every module while optimising across their borders (the
-command is in tools/), after which synthesis groups the cells into the
-modules. That netlist is flattened and matched cell by cell to the flat
-netlist (registers, macros and ports by name, logic cells by type and the
-matched cells that drive their inputs). The placed and routed netlists keep the
-names of the flat one. Cells that layout added are counted apart when they
-come from a clock port or a clock gate (clock tree) or from scan_en or
-test_mode (scan-enable buffers); the others take the unit of the cell that
+hierarchy; the logic cells are numbered (_012345_). So a second run of the
+same synthesis writes the netlist with the path of each kept module (the
+lanes) in its made-up names (the command is in tools/), and is matched cell by
+cell to the flat netlist (registers, macros and ports by name, logic cells by
+type and the matched cells that drive their inputs). Named cells take the
+unit of their name, cells of a kept module that module, and the other logic
+cells the common unit of the named cells and ports that their output reaches
+(a lane's input pin counts as the datapath). The placed and routed netlists
+keep the names of the flat one. Cells that layout added are counted apart
+when they come from a clock port or a clock gate (clock tree) or from scan_en
+or test_mode (scan-enable buffers); the others take the unit of the cell that
 drives the net they were put on, through chains of added cells, or with no
 such driver (tie cells, input buffers) the common unit of their loads.
 
-Run by make cells-by-unit. The synthesized netlist's SHA-256 must equal the
-one that the layout's floorplan stage recorded (floorplan.sums). It fails
-(exit 1) when the netlists do not match cell for cell, when a named cell lies
-outside the unit of its name, or when the placed and routed totals differ from
-the layout's own summaries. Writes OUT/cells_by_unit.json, OUT/cells_by_unit.md
-and OUT/cells_by_unit.rst.
+Run by make cells-by-unit. The synthesized netlist's SHA-256 must be the one
+that the layout's stages list in their sums. It fails (exit 1) when the two
+synthesized netlists do not match cell for cell, or when the placed and
+routed totals differ from the layout's own summaries. A layout that has no
+placed stage (an ECO's) is counted with --no-placed, and with --base when its
+routed cells carry the names of another layout's synthesized netlist. Writes
+OUT/cells_by_unit.json, OUT/cells_by_unit.md and OUT/cells_by_unit.rst.
 """
 
 import argparse
@@ -585,10 +587,12 @@ def placed_units(design, library, base_units):
     return units, how, classes
 
 
-def fanout_units(design, library, anchor_units):
-    """Cross-check for the synthesized netlist: each numbered logic cell gets
-    the common unit of the named cells and ports that its output reaches
-    through other logic cells."""
+def fanout_units(design, library, known_units, known=None):
+    """Each numbered logic cell outside known (by default the named cells)
+    gets the common unit of the known cells and ports that its output reaches
+    through other logic cells, or None if it reaches none."""
+    if known is None:
+        known = {name for name in design.cells if is_anchor(name)}
     _, loads = connectivity(design, library)
     memo = {}
 
@@ -610,8 +614,8 @@ def fanout_units(design, library, anchor_units):
                 for load, pin, index in loads.get(net, []):
                     if load == "<port>":
                         found.append("")
-                    elif is_anchor(load):
-                        found.append(anchor_units[load])
+                    elif load in known:
+                        found.append(known_units[load])
                     elif load in memo:
                         found.append(memo[load])
                     else:
@@ -623,7 +627,60 @@ def fanout_units(design, library, anchor_units):
             stack.pop()
         return memo[root]
 
-    return {name: unit_of(name) for name in design.cells if not is_anchor(name)}
+    return {name: unit_of(name) for name in design.cells if name not in known}
+
+
+def unit_of_name(name):
+    """Instance path in a cell's name ('' at the top)."""
+    return name.rsplit(".", 1)[0] if "." in name else ""
+
+
+def synthesis_units(flat, named, library):
+    """Unit of every cell of the flat netlist. named is the same synthesis
+    written with the paths of its kept modules in the made-up names; the two
+    must match cell for cell. Named cells take the unit of their name, cells
+    of a kept module that module, and the other numbered cells the common unit
+    of the named cells and ports that their output reaches. A load inside a
+    kept module counts as the module's parent, because the cell that drives it
+    lies outside the module's border."""
+    mapping, unmatched, alike = match(named, flat, library)
+    if len(flat.cells) != len(named.cells) or unmatched:
+        return None, {"flat": len(flat.cells), "named": len(named.cells), "unmatched": len(unmatched),
+                      "examples": sorted(unmatched)[:3]}
+    retyped = [name for name in flat.cells if flat.cells[name]["type"] != named.cells[mapping[name]]["type"]]
+    if retyped:
+        return None, {"flat": len(flat.cells), "named": len(named.cells), "unmatched": len(retyped),
+                      "examples": retyped[:3]}
+
+    kept_modules = {unit_of_name(mapping[name]) for name in flat.cells
+                    if not is_anchor(name) and not is_anchor(mapping[name]) and "." in mapping[name]}
+    units = {}
+    for name in flat.cells:
+        if is_anchor(name):
+            units[name] = unit_of_name(name)
+        elif "." in mapping[name]:
+            units[name] = unit_of_name(mapping[name])
+
+    def kept_module(unit):
+        for module in kept_modules:
+            if unit == module or unit.startswith(module + "."):
+                return module
+        return None
+
+    # loads seen from outside: a cell in a kept module stands for the module's parent
+    outside = {}
+    for name, unit in units.items():
+        module = kept_module(unit)
+        outside[name] = unit_of_name(module) if module else unit
+    by_fanout = fanout_units(flat, library, outside, known=set(units))
+    for name, unit in by_fanout.items():
+        units[name] = unit or ""
+    stats = {"matched": len(mapping), "identical_cells": alike, "kept_modules": sorted(kept_modules),
+             "named": sum(1 for name in flat.cells if is_anchor(name)),
+             "in_kept_modules": sum(1 for name in flat.cells if not is_anchor(name) and "." in mapping[name]),
+             "by_fanout": sum(1 for name in flat.cells if not is_anchor(name) and "." not in mapping[name]),
+             "by_fanout_reaching_nothing": sum(1 for unit in by_fanout.values() if unit is None)}
+    return units, stats
 
 
 # ----------------------------------------------------------------------------
@@ -636,21 +693,27 @@ LABELS = {
 }
 
 
-def unit_rows(hier_modules):
+def unit_rows(units):
     """Rows of the table: the top-level instances, and inside the datapath,
     the sequencer and the ingest buffer their own instances. A row holds the
-    cells of its unit less those of the rows below it."""
-    rows = []
-    top = hier_modules["dalby_svd"]
-    for kind, name, _ in top.instances:
-        if kind not in hier_modules:
+    cells of its unit less those of the rows below it. The instances come
+    from the units' paths, where an indexed level (g_lane[0]) is a generate
+    block and the instance lies one level further down."""
+    def instance(parts, depth):
+        taken = parts[:depth]
+        while len(taken) < len(parts) and re.search(r"\[\d+\]$", taken[-1]):
+            taken = parts[:len(taken) + 1]
+        return ".".join(taken)
+
+    rows = set()
+    for unit in set(units):
+        if not unit or unit.startswith("<"):
             continue
-        rows.append(name)
-        if name in ("u_datapath", "u_sequencer", "u_ingest"):
-            for child_kind, child, _ in hier_modules[kind].instances:
-                if child_kind in hier_modules:
-                    rows.append(f"{name}.{child}")
-    return rows
+        parts = unit.split(".")
+        rows.add(instance(parts, 1))
+        if parts[0] in ("u_datapath", "u_sequencer", "u_ingest") and len(parts) > 1:
+            rows.add(instance(parts, 2))
+    return sorted(rows)
 
 
 def row_of(unit, rows):
@@ -749,21 +812,23 @@ def write_rst(results, path):
     def total(stage, members, field):
         return sum(stages[stage].get(row, {}).get(field, 0) for row in members)
 
+    layout = "placed" if "placed" in stages else "routed"
+    title = layout.capitalize()
     lines = [".. list-table::", "   :header-rows: 1", "",
-             "   * - Unit", "     - Synthesized cells", "     - Placed cells", "     - Placed area (um2)",
-             "     - Flip-flops", "     - Share of placed cells"]
-    placed_total = results["totals"]["placed"]["cells"]
+             "   * - Unit", "     - Synthesized cells", f"     - {title} cells", f"     - {title} area (um2)",
+             "     - Flip-flops", f"     - Share of {layout} cells"]
+    layout_total = results["totals"][layout]["cells"]
     for label, members in GROUPS:
         synthesized = total("synthesized", members, "cells")
-        placed = total("placed", members, "cells")
-        if synthesized == 0 and placed == 0:
+        laid = total(layout, members, "cells")
+        if synthesized == 0 and laid == 0:
             continue
-        lines += [f"   * - {label}", f"     - {synthesized:,}", f"     - {placed:,}",
-                  f"     - {total('placed', members, 'area'):,.1f}", f"     - {total('placed', members, 'flops'):,}",
-                  f"     - {100.0 * placed / placed_total:.1f}%"]
+        lines += [f"   * - {label}", f"     - {synthesized:,}", f"     - {laid:,}",
+                  f"     - {total(layout, members, 'area'):,.1f}", f"     - {total(layout, members, 'flops'):,}",
+                  f"     - {100.0 * laid / layout_total:.1f}%"]
     totals = results["totals"]
-    lines += ["   * - Total", f"     - {totals['synthesized']['cells']:,}", f"     - {totals['placed']['cells']:,}",
-              f"     - {totals['placed']['area']:,.1f}", f"     - {totals['placed']['flops']:,}", "     - 100%"]
+    lines += ["   * - Total", f"     - {totals['synthesized']['cells']:,}", f"     - {totals[layout]['cells']:,}",
+              f"     - {totals[layout]['area']:,.1f}", f"     - {totals[layout]['flops']:,}", "     - 100%"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -784,114 +849,122 @@ def write_tables(results, path):
         rows.update(row for row in table if row != "<physical>")
     rows = ordered(rows)
     totals = results["totals"]
+    layouts = [stage for stage in ("placed", "routed") if stage in stages]
+    share = layouts[0]
 
     def get(stage, row, field, default=0):
         return stages[stage].get(row, {}).get(field, default)
 
-    lines = ["| Unit (instance) | Synth cells | Synth area um2 | Placed cells | of them added | Placed area um2 |"
-             " Routed cells | of them added | Routed area um2 | Flops | Share of synth cells | Share of placed cells |",
-             "|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|"]
-    for row in rows:
-        label = LABELS.get(row, row)
-        lines.append(
-            f"| {label} | {get('synthesized', row, 'cells')} | {get('synthesized', row, 'area', 0.0):.1f} | "
-            f"{get('placed', row, 'cells')} | {get('placed', row, 'added')} | {get('placed', row, 'area', 0.0):.1f} | "
-            f"{get('routed', row, 'cells')} | {get('routed', row, 'added')} | {get('routed', row, 'area', 0.0):.1f} | "
-            f"{get('placed', row, 'flops')} | "
-            f"{100.0 * get('synthesized', row, 'cells') / totals['synthesized']['cells']:.2f}% | "
-            f"{100.0 * get('placed', row, 'cells') / totals['placed']['cells']:.2f}% |")
-    lines.append(
-        f"| Total standard cells | {totals['synthesized']['cells']} | {totals['synthesized']['area']:.1f} | "
-        f"{totals['placed']['cells']} | {sum(get('placed', r, 'added') for r in rows)} | {totals['placed']['area']:.1f} | "
-        f"{totals['routed']['cells']} | {sum(get('routed', r, 'added') for r in rows)} | {totals['routed']['area']:.1f} | "
-        f"{totals['placed']['flops']} | 100% | 100% |")
+    header = "| Unit (instance) | Synth cells | Synth area um2 |"
+    for stage in layouts:
+        header += f" {stage.capitalize()} cells | of them added | {stage.capitalize()} area um2 |"
+    header += f" Flops | Share of synth cells | Share of {share} cells |"
+    lines = [header, "|---|" + "---:|" * (2 + 3 * len(layouts) + 3)]
+    for row in rows + ["<total>"]:
+        if row == "<total>":
+            line = f"| Total standard cells | {totals['synthesized']['cells']} | {totals['synthesized']['area']:.1f} |"
+            for stage in layouts:
+                line += (f" {totals[stage]['cells']} | {sum(get(stage, r, 'added') for r in rows)} |"
+                         f" {totals[stage]['area']:.1f} |")
+            line += f" {totals[share]['flops']} | 100% | 100% |"
+        else:
+            line = (f"| {LABELS.get(row, row)} | {get('synthesized', row, 'cells')} |"
+                    f" {get('synthesized', row, 'area', 0.0):.1f} |")
+            for stage in layouts:
+                line += f" {get(stage, row, 'cells')} | {get(stage, row, 'added')} | {get(stage, row, 'area', 0.0):.1f} |"
+            line += (f" {get(share, row, 'flops')} |"
+                     f" {100.0 * get('synthesized', row, 'cells') / totals['synthesized']['cells']:.2f}% |"
+                     f" {100.0 * get(share, row, 'cells') / totals[share]['cells']:.2f}% |")
+        lines.append(line)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
+def recorded_netlist(netlist, layout):
+    """SHA-256 of the synthesized netlist, which the sums of the layout's
+    stages must list with that same value."""
+    with open(netlist, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    recorded = []
+    for sums in sorted(glob.glob(f"{layout}/*.sums")):
+        with open(sums) as handle:
+            for line in handle:
+                value, listed = line.split()
+                if os.path.realpath(listed) == os.path.realpath(netlist):
+                    recorded.append((os.path.basename(sums), value))
+    if not recorded:
+        sys.exit(f"no stage of the layout in {layout} lists {netlist} in its sums")
+    for sums, value in recorded:
+        if value != digest:
+            sys.exit(f"{netlist} ({digest[:12]}) is not the netlist that {layout}/{sums} lists ({value[:12]})")
+    print(f"synthesized netlist {digest[:12]} as {', '.join(sums for sums, _ in recorded)} of {layout} list it")
+    return digest
+
+
+def units_of_netlist(netlist, variant, rtl_list, layout, arguments, library):
+    digest = recorded_netlist(netlist, layout)
+    if not os.path.exists(f"{variant}/dalby_svd.v"):
+        os.makedirs(variant, exist_ok=True)
+        environment = dict(os.environ, PLATFORM_DIR=arguments.platform, RTL_LIST=os.path.abspath(rtl_list),
+                           FLOW_THREADS=arguments.threads)
+        print(f"synthesis naming the kept modules into {variant}")
+        subprocess.run(arguments.synthesize_units.split() + [variant], env=environment, check=True)
+    flat = flatten(parse_netlist(netlist), "dalby_svd", library)
+    named = flatten(parse_netlist(f"{variant}/dalby_svd.v"), "dalby_svd", library)
+    print(f"flat netlist {len(flat.cells)} cells, netlist with module paths {len(named.cells)} cells")
+    units, stats = synthesis_units(flat, named, library)
+    if units is None:
+        sys.exit(f"{variant}/dalby_svd.v does not match {netlist} cell for cell: {stats['flat']} against "
+                 f"{stats['named']} cells, {stats['unmatched']} unmatched or of another type, such as "
+                 f"{stats['examples']}")
+    print(f"matched {stats['matched']} cells: {stats['named']} named, {stats['in_kept_modules']} in the kept "
+          f"modules {stats['kept_modules']}, {stats['by_fanout']} by fan-out "
+          f"({stats['by_fanout_reaching_nothing']} reaching no named cell or port)")
+    return flat, units, stats, digest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--layout", required=True, help="layout build folder: floorplan.sums, the placed and routed netlists")
-    parser.add_argument("--netlist", required=True, help="the synthesized netlist that the layout placed")
+    parser.add_argument("--layout", required=True, help="layout build folder: *.sums, the placed and routed netlists")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--rtl-list", required=True, help="file list of the RTL")
     parser.add_argument("--synthesize-units", required=True,
-                        help="command that synthesizes the RTL keeping every module, given the output folder")
+                        help="command that synthesizes the RTL naming the cells of kept modules, given the output folder")
     parser.add_argument("--variant", required=True, help="output folder of that synthesis")
+    parser.add_argument("--no-placed", action="store_true", help="the layout has no placed stage of its own")
+    parser.add_argument("--base", help="layout build folder whose synthesized netlist (synth/dalby_svd.v, rtl.list, "
+                        "synth_units/) named the routed cells, where it is not the layout's own")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--threads", default="4")
-    parser.add_argument("--out", required=True, help="folder for the figures (JSON) and the table (Markdown)")
+    parser.add_argument("--out", required=True, help="folder for the figures (JSON) and the tables")
     arguments = parser.parse_args()
 
     layout = os.path.abspath(arguments.layout)
-    netlist = os.path.abspath(arguments.netlist)
     os.makedirs(arguments.out, exist_ok=True)
-
-    # the synthesized netlist must be the one that the layout placed
-    with open(netlist, "rb") as handle:
-        digest = hashlib.sha256(handle.read()).hexdigest()
-    recorded = None
-    with open(f"{layout}/floorplan.sums") as handle:
-        for line in handle:
-            value, path = line.split()
-            if path.endswith("synth/dalby_svd.v"):
-                recorded = value
-    if recorded is None:
-        sys.exit(f"{layout}/floorplan.sums records no synthesized netlist")
-    if digest != recorded:
-        sys.exit(f"{netlist} ({digest[:12]}) is not the netlist that the layout in {layout} placed ({recorded[:12]})")
-    print(f"synthesized netlist {digest[:12]} equals the one the layout recorded")
-
-    # synthesis of the same RTL that keeps every module
-    variant = os.path.abspath(arguments.variant)
-    if not os.path.exists(f"{variant}/dalby_svd.v"):
-        os.makedirs(variant, exist_ok=True)
-        environment = dict(os.environ, PLATFORM_DIR=arguments.platform, RTL_LIST=os.path.abspath(arguments.rtl_list),
-                           FLOW_THREADS=arguments.threads)
-        print(f"synthesis keeping the modules into {variant}")
-        subprocess.run(arguments.synthesize_units.split() + [variant], env=environment, check=True)
-
     library = read_liberty(liberty_files(arguments.platform))
     # physical-only cells: no Liberty view, no area counted
     for kind in ("TAPCELL", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10", "FILLER", "FILLERxp5"):
         for vt in ("R", "L", "SL"):
             library.setdefault(f"{kind}_ASAP7_75t_{vt}", {"area": None, "pins": {}})
 
-    flat = flatten(parse_netlist(netlist), "dalby_svd", library)
-    hier_modules = parse_netlist(f"{variant}/dalby_svd.v")
-    hier = flatten(hier_modules, "dalby_svd", library)
-    print(f"flat netlist {len(flat.cells)} cells, kept-hierarchy netlist {len(hier.cells)} cells")
+    flat, synth_units, synth_stats, digest = units_of_netlist(
+        os.path.abspath(arguments.netlist), os.path.abspath(arguments.variant), arguments.rtl_list, layout,
+        arguments, library)
+    if arguments.base:
+        base = os.path.abspath(arguments.base)
+        print(f"routed cells named after the synthesized netlist of {base}")
+        base_flat, base_units, _, base_digest = units_of_netlist(
+            f"{base}/synth/dalby_svd.v", f"{base}/synth_units", f"{base}/rtl.list", base, arguments, library)
+    else:
+        base_flat, base_units, base_digest = flat, synth_units, digest
 
-    mapping, unmatched, alike = match(hier, flat, library)
-    print(f"matched {len(mapping)}, unmatched {len(unmatched)}, identical cells (same type and drivers) {dict(alike)}")
-    if len(flat.cells) != len(hier.cells) or unmatched:
-        sys.exit("the kept-hierarchy netlist does not match the flat netlist cell for cell")
-    for name in flat.cells:
-        if flat.cells[name]["type"] != hier.cells[mapping[name]]["type"]:
-            sys.exit(f"type differs for {name}")
-    synth_units = {name: hier.cells[mapping[name]]["module"] for name in flat.cells}
-    rows = unit_rows(hier_modules)
+    def row_units(design, units):
+        return [units[name] for name in design.cells if is_anchor(name)] + \
+               [units[name] for name in design.cells if not is_anchor(name) and units[name] in synth_stats["kept_modules"]]
+    rows = unit_rows(row_units(flat, synth_units) + row_units(base_flat, base_units))
 
-    # named cells must sit in the unit that their name gives
-    named = [name for name in flat.cells if is_anchor(name)]
-    mislaid = [name for name in named if not (synth_units[name] == "" or name.startswith(synth_units[name] + "."))]
-    print(f"named cells {len(named)}, numbered {len(flat.cells) - len(named)}, "
-          f"named cells outside the unit of their name {len(mislaid)}")
-    if mislaid:
-        sys.exit(f"named cells outside their unit, such as {mislaid[:3]}")
-
-    # cross-check: the unit of each numbered cell by its fan-out
-    by_fanout = fanout_units(flat, library, synth_units)
-    agree = collections.Counter()
-    for name, unit in by_fanout.items():
-        tool_row = row_of(synth_units[name], rows)
-        fan_row = row_of(unit if unit is not None else "", rows)
-        agree["same row" if tool_row == fan_row else
-              "fan-out row above" if tool_row.startswith(fan_row) else "other row"] += 1
-    print(f"fan-out cross-check: {dict(agree)}")
-
-    results = {"netlist_sha256": digest, "rows": rows, "named": len(named),
-               "numbered": len(flat.cells) - len(named), "identical_cells": alike,
-               "fanout_check": agree, "stages": {}}
+    results = {"netlist_sha256": digest, "base_netlist_sha256": base_digest, "rows": rows,
+               "synthesis": synth_stats, "stages": {}}
     results["stages"]["synthesized"] = tally(flat, synth_units, library, rows, set(flat.cells))
     # what the top level holds: cells whose loads lie in several top-level
     # units, or that reach a top-level port
@@ -918,25 +991,35 @@ def main():
             top_kinds["of all, inverters"] += 1
     results["top_level"] = top_kinds
     print(f"top-level cells: {dict(top_kinds)}")
-    fan_table = collections.Counter()
-    for name in flat.cells:
-        unit = synth_units[name] if is_anchor(name) else (by_fanout[name] or "")
-        if not flat.cells[name]["type"].startswith("fakeram7"):
-            fan_table[row_of(unit, rows)] += 1
-    results["synthesized_by_fanout"] = fan_table
 
-    for stage, file in (("placed", "detailed_place.v"), ("routed", "final.v")):
+    stages = [("routed", "final.v", "final.summary.txt")]
+    if not arguments.no_placed:
+        stages.insert(0, ("placed", "detailed_place.v", "detailed_place.summary.txt"))
+    known = set(base_units.values())
+    for stage, file, _ in stages:
         design = flatten(parse_netlist(f"{layout}/{file}"), "dalby_svd", library)
-        units, how, classes = placed_units(design, library, synth_units)
-        results["stages"][stage] = tally(design, units, library, rows, set(flat.cells))
+        # registers that the layout gained (an ECO's) take the unit of their name
+        reference = dict(base_units)
+        gained = [name for name, cell in design.cells.items()
+                  if name not in base_units and is_anchor(name) and re.match(r"(DFF|SDF|ICG)", cell["type"])
+                  and unit_of_name(name) in known]
+        for name in gained:
+            reference[name] = unit_of_name(name)
+        units, how, classes = placed_units(design, library, reference)
+        if gained:
+            how["same name as in synthesis"] -= len(gained)
+            how["added register, unit of its name"] += len(gained)
+            for name in gained:
+                classes[name] = "added register, unit of its name"
+        results["stages"][stage] = tally(design, units, library, rows, set(base_flat.cells))
         results[f"{stage}_how"] = how
-        results[f"{stage}_kept"] = sum(1 for name in design.cells if name in synth_units)
-        results[f"{stage}_removed"] = sum(1 for name in synth_units if name not in design.cells)
+        results[f"{stage}_kept"] = sum(1 for name in design.cells if name in base_units)
+        results[f"{stage}_removed"] = sum(1 for name in base_units if name not in design.cells)
         retyped = collections.Counter()
         for name, cell in design.cells.items():
-            if name not in synth_units or cell["type"] == flat.cells[name]["type"]:
+            if name not in base_units or cell["type"] == base_flat.cells[name]["type"]:
                 continue
-            before, after = flat.cells[name]["type"], cell["type"]
+            before, after = base_flat.cells[name]["type"], cell["type"]
             if before.startswith("DFF") and after.startswith("SDF"):
                 retyped["flop to scan flop"] += 1
             elif before.rsplit("_", 1)[0] == after.rsplit("_", 1)[0]:
@@ -947,7 +1030,7 @@ def main():
         results[f"{stage}_retyped_kinds"] = retyped
         added = collections.Counter()
         for name, cell in design.cells.items():
-            if name not in synth_units and not PHYSICAL.match(cell["type"]):
+            if name not in base_units and not PHYSICAL.match(cell["type"]):
                 prefix = re.sub(r"\d+", "#", name.split(".")[-1])
                 prefix = "<tie cell named after its load>" if cell["type"].startswith("TIE") else \
                     re.sub(r"[#_]*$", "", re.split(r"[_#]", prefix)[0]) or prefix
@@ -955,7 +1038,7 @@ def main():
         results[f"{stage}_added_by_name"] = added
         results[f"{stage}_added_by_function"] = collections.Counter(
             re.sub(r"x\d+\w*_ASAP7_75t_\w+$", "", cell["type"]) for name, cell in design.cells.items()
-            if name not in synth_units and not PHYSICAL.match(cell["type"]))
+            if name not in base_units and not PHYSICAL.match(cell["type"]))
         results[f"{stage}_physical"] = collections.Counter(cell["type"] for cell in design.cells.values()
                                                            if PHYSICAL.match(cell["type"]))
         print(f"{stage}: {len(design.cells)} instances, kept {results[stage + '_kept']}, "
@@ -964,7 +1047,7 @@ def main():
     compute_totals(results)
 
     # totals against the figures that the layout stages wrote themselves
-    for stage, summary in (("placed", "detailed_place.summary.txt"), ("routed", "final.summary.txt")):
+    for stage, _, summary in stages:
         with open(f"{layout}/{summary}") as handle:
             figures = dict(line.split() for line in handle if line.strip())
         counted = results["totals"][stage]["cells"]
@@ -978,7 +1061,7 @@ def main():
     # one lane's share
     lanes = [row for row in rows if ".g_lane[" in row]
     share = {}
-    for stage in ("synthesized", "placed", "routed"):
+    for stage in results["stages"]:
         cells = [results["stages"][stage][row]["cells"] for row in lanes]
         areas = [results["stages"][stage][row]["area"] for row in lanes]
         share[stage] = {"lane_cells": cells, "total_cells": results["totals"][stage]["cells"],
