@@ -8,7 +8,7 @@ ECO1 := build/eco1
 ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
 ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
 
-.PHONY: eco1-patch eco1-synth
+.PHONY: eco1-patch eco1-synth eco1-cells-by-unit
 
 # Patched copies of rtl/ and tb/
 $(ECO1)/patched.sums: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) FORCE
@@ -25,3 +25,12 @@ eco1-patch: $(ECO1)/patched
 # The patched RTL through the frozen synthesis script
 eco1-synth: $(ECO1)/patched
 	$(MAKE) synth B=$(ECO1) RTL="$(ECO1_RTL)"
+
+# Cells by unit in the ECO's routed layout. It has no placed stage, and its
+# routed cells keep the names of the release's synthesized netlist in $(B),
+# so the units of those come from there.
+eco1-cells-by-unit: $(ECO1)/patched
+	rm -rf $(ECO1)/synth_units
+	$(PYTHON) scripts/cells_by_unit.py --layout $(ECO1) --netlist $(ECO1)/synth/dalby_svd.v --rtl-list $(ECO1)/rtl.list \
+	  --synthesize-units "$(abspath $(SYNTHESIZE_UNITS))" --variant $(ECO1)/synth_units --threads $(FLOW_THREADS) \
+	  --no-placed --base $(B) --out $(ECO1)/cells_by_unit
