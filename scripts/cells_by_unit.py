@@ -647,6 +647,30 @@ def synthesis_units(flat, named, library):
     if len(flat.cells) != len(named.cells) or unmatched:
         return None, {"flat": len(flat.cells), "named": len(named.cells), "unmatched": len(unmatched),
                       "examples": sorted(unmatched)[:3]}
+    # identical cells (same type and drivers) were paired by name; pair them
+    # by their loads instead, since a cell of one lane has a twin in each other
+    _, flat_loads = connectivity(flat, library)
+    _, named_loads = connectivity(named, library)
+
+    def loads_of(design, loads, name, rename):
+        pins = library[design.cells[name]["type"]]["pins"]
+        return tuple(sorted((rename(load), pin) for output, nets in design.cells[name]["pins"].items()
+                            if pins[output] == "output" for net in nets for load, pin, _ in loads.get(net, [])))
+
+    own = {name: loads_of(named, named_loads, name, lambda load: load) for name in named.cells}
+    swapped = [name for name in flat.cells
+               if loads_of(flat, flat_loads, name, lambda load: mapping.get(load, load)) != own[mapping[name]]]
+    spare = collections.defaultdict(list)
+    for name in swapped:
+        spare[(flat.cells[name]["type"], own[mapping[name]])].append(mapping[name])
+    repaired = {}
+    for name in swapped:
+        twins = spare.get((flat.cells[name]["type"], loads_of(flat, flat_loads, name, lambda load: mapping.get(load, load))))
+        if twins:
+            repaired[name] = twins.pop()
+    mapping.update(repaired)
+    alike["paired by their loads"] = len(repaired)
+    alike["loads differ"] = len(swapped) - len(repaired)
     retyped = [name for name in flat.cells if flat.cells[name]["type"] != named.cells[mapping[name]]["type"]]
     if retyped:
         return None, {"flat": len(flat.cells), "named": len(named.cells), "unmatched": len(retyped),

@@ -20,8 +20,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cells_by_unit import (connectivity, flatten, liberty_files, match, parse_netlist,  # noqa: E402
-                           read_liberty, sequential_cells)
+from cells_by_unit import (connectivity, flatten, liberty_files, parse_netlist,  # noqa: E402
+                           read_liberty, sequential_cells, synthesis_units)
 
 LANE_RE = re.compile(r"^u_datapath\.g_lane\[(\d)\]\.u_lane\.(\w+)")
 STAGES = (
@@ -126,7 +126,7 @@ def owner(label_set):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--netlist", required=True, help="flat synthesized netlist")
-    parser.add_argument("--units", help="netlist of the synthesis that keeps the modules")
+    parser.add_argument("--units", help="netlist of make cells-by-unit, with the kept modules' paths in the names")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--out", help="JSON file for the figures")
     arguments = parser.parse_args()
@@ -183,14 +183,14 @@ def main():
 
     if arguments.units:
         units = flatten(parse_netlist(arguments.units), "dalby_svd", library)
-        mapping, unmatched, _ = match(units, design, library)
-        if unmatched or len(units.cells) != len(design.cells):
-            sys.exit(f"kept-hierarchy netlist does not match the flat one: {len(unmatched)} cells unmatched")
+        unit_of, found = synthesis_units(design, units, library)
+        if unit_of is None:
+            sys.exit(f"the netlist of make cells-by-unit does not match the flat one: {found['unmatched']} cells unmatched")
         for lane in range(4):
             module = f"u_datapath.g_lane[{lane}].u_lane"
-            in_module = {name for name in design.cells if units.cells[mapping[name]]["module"] == module}
+            in_module = {name for name in design.cells if unit_of[name] == module}
             in_cone = {name for name, (owner_lane, _) in by_cone.items() if owner_lane == lane}
-            moved_out = collections.Counter(units.cells[mapping[name]]["module"] or "top" for name in in_cone - in_module)
+            moved_out = collections.Counter(unit_of[name] or "top" for name in in_cone - in_module)
             moved_in = collections.Counter(by_cone[name][1] or "outside" for name in in_module - in_cone)
             results["boundary"][str(lane)] = {
                 "module": len(in_module), "cone": len(in_cone), "both": len(in_module & in_cone),
