@@ -509,66 +509,66 @@ Planned size
 The requirements estimated about 50,000 placed cells. The design as built
 has nearly twice that, and the limits plan 100,000 synthesized cells (the
 sign-off setting ``cells``, which bounds synthesis at 1.5 times the plan).
-The table gives the cells by unit of run P29, the final layout of release
-1.1, from ``make cells-by-unit``: after synthesis, and after detailed
-placement, ahead of the clock tree and hold repair. The routed layout holds
-96,622 cells, taps and fillers not counted, of which 3,740 are hold buffers.
-Release 1.2's layout P37 holds 82,109 synthesized, 86,872 placed and 92,081
-routed cells, 3,891 of them hold buffers. Its lanes have 5,984 synthesized
-cells each, 23,936 together against 29,340 (``scripts/lane_cells.py``, run
-P34), and every other unit comes from the same RTL and synthesis. ``make
-cells-by-unit`` does not run on release 1.2's netlist, because its second
-synthesis, which keeps every module, no longer gives the flat netlist cell
-for cell once the lanes are built apart (83,093 cells against 82,109).
+The table gives the cells by unit of release 1.2's layout P37, from ``make
+cells-by-unit``: after synthesis, and after detailed placement, ahead of the
+clock tree and hold repair. It leaves out the six SRAM macros, which the
+82,109 synthesized cells include. The routed layout holds 92,081 cells, taps
+and fillers not counted, of which 3,891 are hold buffers. Each lane has 5,985
+synthesized cells, and the four together 23,940 against 29,340 in release
+1.1 (run P29), because synthesis now builds the lane apart. No logic crosses
+the lane's border then, so the 127 cells before each lane's inputs, which
+reach only that lane, are counted with the datapath. Every other unit comes
+from the same RTL as in release 1.1 and moved with the timing around the
+lanes, the rotation-parameter unit most (568 cells more).
 
-.. list-table:: Cells by unit (run P29)
+.. list-table:: Cells by unit (release 1.2's layout P37)
    :header-rows: 1
 
    * - Unit
      - Synthesized
      - Placed
      - Share of placed
-   * - Lanes (4, each about 7,500 placed)
-     - 29,340
-     - 30,004
-     - 32.8%
+   * - Lanes (4, each about 6,150 placed)
+     - 23,940
+     - 24,593
+     - 28.3%
    * - Rotation-parameter unit
-     - 21,572
-     - 21,719
-     - 23.7%
+     - 22,140
+     - 22,455
+     - 25.8%
    * - Coefficient files
-     - 5,672
-     - 6,013
-     - 6.6%
+     - 5,643
+     - 5,975
+     - 6.9%
    * - Crossbar, write-back register, reduction tree, read ports, stage
        delay lines
-     - 7,749
-     - 9,073
-     - 9.9%
+     - 8,254
+     - 9,120
+     - 10.5%
    * - Jobs and sequencer
-     - 8,106
-     - 8,524
-     - 9.3%
+     - 8,238
+     - 8,565
+     - 9.9%
    * - Ingest buffer, chain receiver and transmitter, AHB registers, reset
        synchronizers
-     - 10,834
-     - 11,399
-     - 12.5%
+     - 10,781
+     - 11,348
+     - 13.1%
    * - SRAM wrappers
-     - 833
-     - 866
-     - 0.9%
+     - 843
+     - 857
+     - 1.0%
    * - Top level
-     - 2,409
-     - 3,022
-     - 3.3%
+     - 2,264
+     - 3,072
+     - 3.5%
    * - Scan-enable buffers
      - 0
-     - 863
-     - 0.9%
+     - 887
+     - 1.0%
    * - Total
-     - 86,515
-     - 91,483
+     - 82,103
+     - 86,872
      - 100%
 
 Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
