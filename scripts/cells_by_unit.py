@@ -7,10 +7,11 @@ hierarchy; the logic cells are numbered (_012345_). So a second run of the
 same synthesis writes the netlist with the path of each kept module (the
 lanes) in its made-up names (the command is in tools/), and is matched cell by
 cell to the flat netlist (registers, macros and ports by name, logic cells by
-type and the matched cells that drive their inputs). Named cells take the
-unit of their name, cells of a kept module that module, and the other logic
-cells the common unit of the named cells and ports that their output reaches
-(a lane's input pin counts as the datapath). The placed and routed netlists
+type and the matched cells that drive their inputs), and each cell must drive
+the loads of its match. Named cells take the unit of their name, cells of a
+kept module that module, and the other logic cells the common unit of the
+named cells and ports that their output reaches (a lane's input pin counts as
+the datapath). The placed and routed netlists
 keep the names of the flat one. Cells that layout added are counted apart
 when they come from a clock port or a clock gate (clock tree) or from scan_en
 or test_mode (scan-enable buffers); the others take the unit of the cell that
@@ -670,11 +671,11 @@ def synthesis_units(flat, named, library):
             repaired[name] = twins.pop()
     mapping.update(repaired)
     alike["paired by their loads"] = len(repaired)
-    alike["loads differ"] = len(swapped) - len(repaired)
-    retyped = [name for name in flat.cells if flat.cells[name]["type"] != named.cells[mapping[name]]["type"]]
-    if retyped:
-        return None, {"flat": len(flat.cells), "named": len(named.cells), "unmatched": len(retyped),
-                      "examples": retyped[:3]}
+    differ = [name for name in swapped if name not in repaired] + \
+        [name for name in flat.cells if flat.cells[name]["type"] != named.cells[mapping[name]]["type"]]
+    if differ:
+        return None, {"flat": len(flat.cells), "named": len(named.cells), "unmatched": len(differ),
+                      "examples": differ[:3]}
 
     kept_modules = {unit_of_name(mapping[name]) for name in flat.cells
                     if not is_anchor(name) and not is_anchor(mapping[name]) and "." in mapping[name]}
