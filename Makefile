@@ -23,6 +23,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["f
 endif
 SDC ?= constraints/dalby_svd.func.sdc
 SIGNOFF ?= signoff run signoff/dalby_svd.toml -j $(THREADS)
+SIGNOFF_ECO1 ?= signoff run signoff/dalby_svd_eco1.toml -j $(THREADS)
 # Hand-off views, and the files they are made from
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
@@ -200,6 +201,8 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) xprop
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco1-patch
+	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -323,8 +326,12 @@ handoff: $(B)/final.gds $(B)/dalby_svd.lef $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HAND
 	  --power $(addprefix power/,$(notdir $(HANDOFF_POWER_REPORTS)))
 	@ls -l $(HANDOFF)
 
-# The whole sign-off of the routed layout in $(B), after our own checks
+# The whole sign-off of release 1.2's layout in $(B), then of ECO 1's layout
+# made from it, each after our own checks
 signoff: final
 	$(MAKE) checks
 	$(MAKE) check-floorplan
 	$(SIGNOFF) -D build=$(B) --out build/signoff/full
+	$(MAKE) eco1-final
+	$(MAKE) checks check-floorplan check-sram-clock B=$(ECO1)
+	$(SIGNOFF_ECO1) --out build/signoff/eco1_full
