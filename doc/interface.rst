@@ -417,7 +417,9 @@ Input accounting
 
 From release 1.3, ``BLOCKS_IN`` and ``FACTORS_IN`` count what reached the
 node, so that software which finds a group missing at the end of the chain
-can tell which node lost it. ``BLOCKS_IN`` counts one for every beat with
+can tell which node lost it. The register file decodes ``haddr[5:2]`` with ``haddr[11:6]`` at 0, so
+0x000 to 0x024 hold the registers and every offset from 0x028 up (0x040 and
+0x060 included) is unmapped. ``BLOCKS_IN`` counts one for every beat with
 ``ch_tlast`` at 1 that transfers, and ``FACTORS_IN`` one for every beat with
 ``cin_last`` at 1 that transfers, in the cycle of the transfer. A malformed
 block or message counts once, at the beat that carries its last flag: a block
@@ -428,18 +430,24 @@ five in one core cycle. A first node holds ``cin_ready`` at 0, so its
 ``FACTORS_IN`` stands still.
 
 Both counters belong to the core. ``rst_n`` clears them with ``GROUPS`` and
-``DROPPED``, and a read while the core is in reset gets ERROR, as for the
-other core-owned registers. ``hresetn`` alone leaves them as they are, and the
+``DROPPED``, also while the port is quiet, because every clock gate of the
+core is open during its reset. A read while the core is in reset gets ERROR,
+as for the other core-owned registers. ``hresetn`` alone leaves them as they are, and the
 first read after it returns the counts that the core holds. The beats of a
 block or message that a core reset cuts short are lost, and its remaining
 beats arrive after the reset as a malformed block or message, which counts
 once in ``BLOCKS_IN`` or ``FACTORS_IN`` and once in ``DROPPED``.
 
 The counts obey an identity between two drained points. A drained point is
-``ENABLE`` cleared and ``CORE_IDLE`` then read as 1: the node has dropped every
-block and factor left without a partner, each counted in ``DROPPED``, and with
-``ENABLE`` at 0 it takes no input, so the counters stand still while they are
-read. Between two drained points with the same ``FIRST`` and ``LAST``, the
+``ENABLE`` cleared and ``CORE_IDLE`` then read as 1. The hold-off of section
+Configuration makes ``CORE_IDLE`` read 0 until the core has answered the
+cleared ``ENABLE``, so a 1 read after it means that the node has sent every
+group it could finish, and that it has dropped every block and factor left
+without a partner, each counted in ``DROPPED``. A block or message that is
+part way through the port when ``ENABLE`` is cleared is taken to its end
+first, and ``CORE_IDLE`` stays 0 while a receiver holds part of one. With
+``ENABLE`` at 0 the node takes no input, so the counters stand still while
+they are read. Between two drained points with the same ``FIRST`` and ``LAST``, the
 increases modulo 2^32 obey:
 
 .. list-table::
@@ -453,6 +461,14 @@ increases modulo 2^32 obey:
      - ``BLOCKS_IN`` = ``GROUPS`` + ``DROPPED``, and ``FACTORS_IN`` does not
        change
 
+A node counts a group in ``GROUPS`` when the last beat of its one message
+(a factor, or at a last node the SVD result) has transferred, and it is not
+idle while a message waits at its output. A node whose neighbour downstream
+has ``ENABLE`` at 0 can therefore wait at a message boundary and never reach
+its drained point. Software drains a chain from the first node to the last,
+waiting for each node's drained point before it clears the next node's
+``ENABLE``.
+
 For example, a middle node passes groups 1 to 4 and then takes block 5,
 whose chain factor was lost upstream. At the drained point that follows,
 the increases are 5 blocks, 4 factors, 4 groups and 1 dropped, and 5 + 4 =
@@ -462,7 +478,10 @@ hold there (5 + 4 against 8). A change of ``FIRST`` or ``LAST`` between the two
 points voids the identity. A core reset clears all five counters, and the
 identity then holds on their values at the next drained point. The counts
 wrap after 2^32 blocks, about 7.3 hours at one block every 6,144 cycles,
-which is why the identity is taken modulo 2^32.
+which is why the identity is taken modulo 2^32. A source that sends
+one-beat malformed blocks at the full rate of one beat a cycle wraps
+``BLOCKS_IN`` in 4.3 s, so an increase is exact only when the counters are
+read more often than that.
 
 Configuration
 -------------

@@ -1474,7 +1474,8 @@ is 1 in the cycle after a beat with the last flag transferred at the port,
 malformed messages included. The register sits behind the receiver's store
 gate, ``u_store_gate``: that gate is open in every cycle with a registered
 beat, so it is open whenever the count moves, and the counter takes no clock
-while the port is quiet. The receiver's output is the counter's next value,
+while the port is quiet. Like every clock gate it is held open while the
+core is in reset, so the reset clears the count with the port quiet. The receiver's output is the counter's next value,
 ``received_count + (beat & in_last_q)``, and the register bridge's snapshot
 takes that value at the edge at which it takes ``GROUPS``. A snapshot at
 edge n therefore holds every last beat that transferred at edges before n,
