@@ -279,28 +279,48 @@ def message_rows(beats):
     return [arith.unpack_row(beat.row) for beat in beats]
 
 
+class MessageCutter:
+    """The length rule on a beat stream that may stop inside a message."""
+
+    def __init__(self, length):
+        self.length = length
+        self.current = []
+        self.discarding = False
+
+    @property
+    def between_messages(self):
+        return not self.current and not self.discarding
+
+    def feed(self, beats):
+        """Returns the good messages that the beats complete and the number dropped."""
+        messages = []
+        dropped = 0
+        for beat in beats:
+            if self.discarding:
+                self.discarding = not beat.last
+                continue
+            self.current.append(beat)
+            if beat.last:
+                if len(self.current) == self.length:
+                    messages.append(self.current)
+                else:
+                    dropped += 1
+                self.current = []
+            elif len(self.current) == self.length:
+                dropped += 1
+                self.current = []
+                self.discarding = True
+        return messages, dropped
+
+
 def split_messages(beats, length):
     """Cut a beat stream into messages by the length rule. Returns (messages, dropped)."""
-    messages = []
-    dropped = 0
-    current = []
-    discarding = False
-    for beat in beats:
-        if discarding:
-            discarding = not beat.last
-            continue
-        current.append(beat)
-        if beat.last:
-            if len(current) == length:
-                messages.append(current)
-            else:
-                dropped += 1
-            current = []
-        elif len(current) == length:
-            dropped += 1
-            current = []
-            discarding = True
-    return messages, dropped
+    return MessageCutter(length).feed(beats)
+
+
+def last_beats(beats):
+    """Messages received: every last beat counts, whether its message is good or not."""
+    return sum(beat.last for beat in beats)
 
 
 def chain_is_older(local_tag, chain_tag):
@@ -311,11 +331,30 @@ def flatten(messages):
     return [beat for message in messages for beat in message]
 
 
+def pair_by_tag(locals_waiting, chains_waiting):
+    """Pair the heads of the two queues of (tag, ...) entries, dropping the older of two unequal tags.
+
+    Yields ("merge", local, chain), ("drop_chain", None, chain) or ("drop_local", local, None), and takes
+    each entry off its queue.
+    """
+    while locals_waiting and chains_waiting:
+        local_tag = locals_waiting[0][0]
+        chain_tag = chains_waiting[0][0]
+        if local_tag == chain_tag:
+            yield "merge", locals_waiting.pop(0), chains_waiting.pop(0)
+        elif chain_is_older(local_tag, chain_tag):
+            yield "drop_chain", None, chains_waiting.pop(0)
+        else:
+            yield "drop_local", locals_waiting.pop(0), None
+
+
 @dataclass
 class NodeResult:
     messages: list = field(default_factory=list)
     errors: int = 0
     dropped: int = 0
+    blocks_in: int = 0
+    factors_in: int = 0
     trace: list = field(default_factory=list)
 
     @property
@@ -345,14 +384,19 @@ def node_run(config, channel_blocks, chain_messages):
     last = bool(config.get("LAST", 0))
     result = NodeResult()
 
-    blocks, block_drops = split_messages(flatten(channel_blocks), BLOCK_ROWS)
+    channel_beats = flatten(channel_blocks)
+    result.blocks_in = last_beats(channel_beats)
+    blocks, block_drops = split_messages(channel_beats, BLOCK_ROWS)
     if block_drops:
         result.errors |= ERROR_BLOCK_LENGTH
         result.dropped += block_drops
 
+    # A first node holds its chain input not ready, so it takes no chain beat.
     chains = []
     if not first:
-        chains, chain_drops = split_messages(flatten(chain_messages), FACTOR_BEATS)
+        chain_beats = flatten(chain_messages)
+        result.factors_in = last_beats(chain_beats)
+        chains, chain_drops = split_messages(chain_beats, FACTOR_BEATS)
         if chain_drops:
             result.errors |= ERROR_CHAIN_LENGTH
             result.dropped += chain_drops
@@ -376,25 +420,17 @@ def node_run(config, channel_blocks, chain_messages):
         return result
 
     chains_waiting = [(chain[0].tag, message_rows(chain), chain[0].exp) for chain in chains]
-    while locals_waiting and chains_waiting:
-        local_tag, rl, el = locals_waiting[0]
-        chain_tag, rc, ec = chains_waiting[0]
-        if local_tag == chain_tag:
-            locals_waiting.pop(0)
-            chains_waiting.pop(0)
+    for action, local, chain in pair_by_tag(locals_waiting, chains_waiting):
+        if action == "merge":
+            local_tag, rl, el = local
+            _, rc, ec = chain
             merged, e = merge(rc, ec, rl, el)
             send(merged, local_tag, e)
             result.trace.append(("merge", local_tag))
-        elif chain_is_older(local_tag, chain_tag):
-            chains_waiting.pop(0)
-            result.errors |= ERROR_TAG_MISMATCH
-            result.dropped += 1
-            result.trace.append(("drop_chain", chain_tag))
         else:
-            locals_waiting.pop(0)
             result.errors |= ERROR_TAG_MISMATCH
             result.dropped += 1
-            result.trace.append(("drop_local", local_tag))
+            result.trace.append((action, (local or chain)[0]))
 
     if config.get("FLUSH", 0):
         for tag, _, _ in locals_waiting:

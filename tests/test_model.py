@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests" / "cases"))
 
 from model import accuracy  # noqa: E402  (first, so that it sets the BLAS threads)
+from model import accounting  # noqa: E402
 from model import arith  # noqa: E402
 from model import dalby_model as model  # noqa: E402
 from model.blocks import (constant_block, diagonal_block, element, full_scale_block,  # noqa: E402
@@ -224,6 +225,217 @@ def test_saturation_probe_sees_clamps():
     assert any(job == "svd" and site == "lane_rot in rotate_columns" for job, _, site in used)
     assert sum(used.values()) > 0
     assert arith.sat_e(40000) == arith.E_MAX
+
+
+# Input accounting
+
+def short_block(tag, beats=10):
+    return gen_cases.cut_short(zero_block_message(tag), beats)
+
+
+def long_chain(tag, extra=2):
+    return gen_cases.run_long(zero_chain_message(tag), extra, random.Random(tag))
+
+
+def residue(before, after):
+    """dB + dF - 2 dG - dD on the increases, modulo 2^32."""
+    blocks, factors, groups, dropped = accounting.increases(before, after)
+    return (blocks + factors - 2 * groups - dropped) % accounting.COUNTER_MODULUS
+
+
+def test_node_run_counts_every_last_beat():
+    blocks = [zero_block_message(1), short_block(2), zero_block_message(3),
+              gen_cases.run_long(zero_block_message(4), 3, random.Random(9)), zero_block_message(5)]
+    chains = [zero_chain_message(0), zero_chain_message(1), gen_cases.cut_short(zero_chain_message(3), 5),
+              long_chain(3), zero_chain_message(5), zero_chain_message(6)]
+    result = model.node_run({"FLUSH": 1}, blocks, chains)
+    assert (result.blocks_in, result.factors_in) == (5, 6)
+    assert result.trace == [("drop_chain", 0), ("merge", 1), ("drop_local", 3), ("merge", 5), ("flush_chain", 6)]
+    assert result.dropped == 2 + 2 + 2 + 1
+    assert result.blocks_in + result.factors_in == 2 * result.groups + result.dropped
+
+
+def test_first_node_takes_no_factor():
+    chains = [zero_chain_message(1), gen_cases.cut_short(zero_chain_message(2), 3)]
+    result = model.node_run({"FIRST": 1}, [zero_block_message(1), short_block(2)], chains)
+    assert (result.blocks_in, result.factors_in) == (2, 0)
+    assert result.blocks_in == result.groups + result.dropped
+
+
+def test_counting_node_agrees_with_node_run():
+    generator = random.Random(11)
+    for _ in range(20):
+        tags = sorted(generator.sample(range(40), 8))
+        blocks = [zero_block_message(t) if generator.random() < 0.8 else short_block(t) for t in tags[::2]]
+        chains = [zero_chain_message(t) if generator.random() < 0.8 else long_chain(t) for t in tags[1::2] + tags[::3]]
+        result = model.node_run({"FLUSH": 1}, blocks, chains)
+        node = accounting.CountingNode()
+        node.enable()
+        node.receive(blocks, chains)
+        point = node.drain()
+        assert (point.blocks_in, point.factors_in, point.groups, point.dropped) == (
+            result.blocks_in, result.factors_in, result.groups, result.dropped)
+        assert node.trace == result.trace
+        assert node.errors == result.errors
+
+
+def test_identity_only_at_drained_points():
+    node = accounting.CountingNode()
+    node.enable()
+    start = node.drain()
+    node.enable()
+    node.receive([zero_block_message(1), zero_block_message(2), short_block(3)],
+                 [zero_chain_message(1), long_chain(2)])
+    # Block 2 waits for a partner: ENABLE is still set, so the point is not drained and the
+    # identity is short by the factor held.
+    held = node.point()
+    assert node.holding == 1 and not node.idle
+    assert residue(start, held) == 1
+    with pytest.raises(accounting.IdentityVoided):
+        accounting.identity_holds(start, held)
+    end = node.drain()
+    assert end.dropped - held.dropped == 1
+    assert accounting.identity_holds(start, end)
+
+
+def test_drain_in_mid_traffic():
+    node = accounting.CountingNode()
+    points = [node.core_reset()]
+    node.enable()
+    node.receive([zero_block_message(t) for t in (1, 2, 3)], [zero_chain_message(t) for t in (1, 2)])
+    points.append(node.drain())
+    # The chain factor of group 3 arrives after its block was dropped by the drain, and is dropped in turn
+    # against the older tag of the next block.
+    node.enable()
+    node.receive([zero_block_message(4)], [zero_chain_message(3), zero_chain_message(4)])
+    points.append(node.drain())
+    assert node.trace[-3:] == [("flush_local", 3), ("drop_chain", 3), ("merge", 4)]
+    assert [accounting.identity_holds(a, b) for a, b in zip(points, points[1:])] == [True, True]
+    assert accounting.identity_holds(points[0], points[-1])
+    with pytest.raises(ValueError):
+        node.receive([zero_block_message(5)])
+
+
+def test_drain_waits_for_a_message_in_progress():
+    node = accounting.CountingNode()
+    node.enable()
+    node.receive([zero_block_message(1)[:7]])
+    with pytest.raises(ValueError):
+        node.drain()
+    node.receive([zero_block_message(1)[7:]])
+    assert node.holding == 1
+    assert node.drain().dropped == 1
+
+
+def test_role_change_voids_the_identity():
+    node = accounting.CountingNode()
+    node.enable()
+    origin = node.drain()
+    node.enable()
+    node.receive([zero_block_message(t) for t in (1, 2)], [zero_chain_message(t) for t in (1, 2, 3)])
+    middle = node.drain()
+    node.enable(first=True)
+    first_start = node.drain()
+    node.enable(first=True)
+    node.receive([zero_block_message(t) for t in (4, 5)] + [short_block(6)], [zero_chain_message(4)])
+    first_end = node.drain()
+    node.enable()
+    middle_again = node.drain()
+    node.enable()
+    node.receive([zero_block_message(7)], [zero_chain_message(7)])
+    middle_end = node.drain()
+
+    # each side of the change, between drained points of one role
+    assert accounting.identity_holds(first_start, first_end)
+    assert accounting.identity_holds(middle_again, middle_end)
+    assert first_end.factors_in == first_start.factors_in
+
+    # across it, neither role's rule holds, and the check refuses
+    for before, after in ((origin, first_end), (origin, middle_end)):
+        blocks, factors, groups, dropped = accounting.increases(before, after)
+        assert residue(before, after) != 0
+        assert blocks != groups + dropped or factors != 0
+    for before, after in ((origin, first_end), (middle, first_end), (first_start, middle_again)):
+        with pytest.raises(accounting.IdentityVoided):
+            accounting.identity_holds(before, after)
+    node.enable()
+    with pytest.raises(ValueError):
+        node.enable(first=True)
+
+
+def test_core_reset_in_mid_traffic():
+    node = accounting.CountingNode()
+    node.enable()
+    before = node.drain()
+    node.enable()
+    node.receive([zero_block_message(t) for t in (1, 2)], [zero_chain_message(1)] + [zero_chain_message(2)[:3]])
+    restart = node.core_reset()
+    assert node.enabled and (restart.blocks_in, restart.groups) == (0, 0)
+    with pytest.raises(accounting.IdentityVoided):
+        accounting.identity_holds(before, restart)
+
+    # The rest of the cut chain message comes in as a short one, then the next group.
+    node.receive([zero_block_message(3)], [zero_chain_message(2)[3:], zero_chain_message(3)])
+    end = node.drain()
+    assert (end.blocks_in, end.factors_in, end.groups, end.dropped) == (1, 2, 1, 1)
+    assert node.errors & model.ERROR_CHAIN_LENGTH
+    assert accounting.identity_holds(restart, end)
+
+
+def test_identity_modulo_2_to_the_32():
+    top = accounting.COUNTER_MODULUS
+    node = accounting.CountingNode(blocks_in=top - 2, factors_in=top - 1, groups=top - 3, dropped=top - 1)
+    node.enable()
+    start = node.drain()
+    node.enable()
+    node.receive([zero_block_message(t) for t in (1, 2, 3)] + [short_block(4)],
+                 [zero_chain_message(t) for t in (1, 2, 3)] + [long_chain(4)])
+    end = node.drain()
+    assert (end.blocks_in, end.factors_in, end.groups, end.dropped) == (2, 3, 0, 1)
+    assert accounting.increases(start, end) == (4, 4, 3, 2)
+    assert accounting.identity_holds(start, end)
+    # without the modulus the wrap would break it
+    assert end.blocks_in + end.factors_in - start.blocks_in - start.factors_in != \
+        2 * (end.groups - start.groups) + end.dropped - start.dropped
+
+
+def test_identity_on_random_traffic():
+    generator = random.Random(12)
+    node = accounting.CountingNode(blocks_in=generator.getrandbits(32), factors_in=generator.getrandbits(32),
+                                   groups=generator.getrandbits(32), dropped=generator.getrandbits(32))
+    node.enable()
+    base = node.drain()
+    node.enable()
+    tag = 0
+    checked = 0
+    for _ in range(300):
+        step = generator.random()
+        if step < 0.1:
+            point = node.drain()
+            if (point.first, point.last) == (base.first, base.last):
+                assert accounting.identity_holds(base, point)
+                checked += 1
+            base = point
+            if generator.random() < 0.3:
+                node.enable(first=generator.random() < 0.3, last=generator.random() < 0.5)
+            else:
+                node.enable(first=node.first, last=node.last)
+        elif step < 0.13:
+            base = node.core_reset()
+        else:
+            tag = (tag + 1) % 256
+            blocks = [generator.choice((zero_block_message(tag), zero_block_message(tag), short_block(tag)))]
+            chains = [generator.choice((zero_chain_message(tag), zero_chain_message((tag - 1) % 256),
+                                        long_chain(tag)))]
+            node.receive(blocks if generator.random() < 0.9 else [], chains if generator.random() < 0.9 else [])
+            now = node.point()
+            if (now.first, now.last) == (base.first, base.last):
+                blocks_in, factors_in, groups, dropped = accounting.increases(base, now)
+                if now.first:
+                    assert factors_in == 0 and blocks_in == groups + dropped
+                else:
+                    assert residue(base, now) == node.holding
+    assert checked > 10
 
 
 # Committed vectors
