@@ -25,3 +25,8 @@ eco1-patch: $(ECO1)/patched
 # The patched RTL through the frozen synthesis script
 eco1-synth: $(ECO1)/patched
 	$(MAKE) synth B=$(ECO1) RTL="$(ECO1_RTL)"
+
+# Unit bench of the patched receiver's message count through its wrap
+.PHONY: eco1-unit
+eco1-unit: $(ECO1)/patched
+	SIMULATE=$(abspath $(SIMULATE)) bash eco/eco1/run_unit.sh
