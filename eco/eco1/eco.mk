@@ -26,6 +26,11 @@ eco1-patch: $(ECO1)/patched
 eco1-synth: $(ECO1)/patched
 	$(MAKE) synth B=$(ECO1) RTL="$(ECO1_RTL)"
 
+# Unit bench of the patched receiver's message count through its wrap
+.PHONY: eco1-unit
+eco1-unit: $(ECO1)/patched
+	SIMULATE=$(abspath $(SIMULATE)) bash eco/eco1/run_unit.sh
+
 ifneq ($(B),$(ECO1))
 # The ECO's layout, on a copy of the release's final database. Each stage
 # saves its database in $(ECO1) and runs again when its inputs' content changes.
