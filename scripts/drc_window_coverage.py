@@ -6,7 +6,10 @@ placed on the die's grid of square windows by the centre of its bounding
 box. Prints the windows of each run and of all runs together, and fails when
 a folder holds no window or a window lies off the die.
 
-Usage: drc_window_coverage.py --die-width W --die-height H --pitch P RUN_DIR...
+With --targets FILE (one window a line, column and row, as
+scripts/eco_windows.py writes them) it also counts the target windows covered.
+
+Usage: drc_window_coverage.py --die-width W --die-height H --pitch P [--targets FILE] RUN_DIR...
 (run with the Python that has the klayout module, $PYTHON_EXE)
 """
 
@@ -53,6 +56,7 @@ def main():
     parser.add_argument("--die-width", type=float, required=True)
     parser.add_argument("--die-height", type=float, required=True)
     parser.add_argument("--pitch", type=float, default=10.0)
+    parser.add_argument("--targets", help="file of the windows that must be covered, column and row a line")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -65,6 +69,18 @@ def main():
         print(f"{run}: {files} window files, {len(found)} distinct windows of {total}")
         union |= found
     print(f"all runs: {len(union)} of {total} windows ({100 * len(union) / total:.1f}%)")
+    if args.targets:
+        targets = set()
+        for line in open(args.targets):
+            if line.strip():
+                column, row = map(int, line.split())
+                if not (0 <= column < columns and 0 <= row < rows):
+                    sys.exit(f"{args.targets}: window {column} {row} lies off the grid")
+                targets.add((column, row))
+        if not targets:
+            sys.exit(f"{args.targets}: no window")
+        covered = targets & union
+        print(f"targets: {len(covered)} of {len(targets)} windows covered ({100 * len(covered) / len(targets):.1f}%)")
 
 
 if __name__ == "__main__":

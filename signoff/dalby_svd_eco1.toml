@@ -61,12 +61,13 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "test_mode"]
 reason = "htrans[0] only tells NONSEQ from SEQ, which the slave serves alike; every register holds at most three bits, so hwdata[31:3] is never stored; test_mode has no function in the block, because every clock gate's test enable follows scan_en"
 
-# Release 1.2's final database as make rebuilds it is the start. Ports, pin
+# Release 1.2's final layout as make rebuilds it (its DEF) is the start. Ports, pin
 # shapes and order, the outline and every start cell's place are kept. The
-# removed start cells (eco/eco1/frozen_except.toml) are the gates that the
-# patch leaves without a load and the fill under the new cells.
+# removed start cells are the gates that the patch leaves without a load
+# (eco/eco1/frozen_except.toml) and the fill under the new cells
+# (eco/eco1/removed_fill.txt), which the frozen placement does not judge.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 removes the gates that the patched netlist no longer drives from a register, and the start fill under the new cells, which the final stage refills under the prefix ECO1_FILL_"
 

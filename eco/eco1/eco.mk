@@ -102,9 +102,16 @@ eco1-cells-by-unit: $(ECO1)/final.gds
 	  --synthesize-units "$(abspath $(SYNTHESIZE_UNITS))" --variant $(ECO1)/synth_units --threads $(FLOW_THREADS) \
 	  --no-placed --base $(ECO1_START) --out $(ECO1)/cells_by_unit
 
+# Where the ECO's cells went: added cells red, removed gates blue
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/final.gds scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start $(ECO1_START)/final.def --final $(ECO1)/final.def --out $(ECO1)/eco_cells.ppm
+	convert $(ECO1)/eco_cells.ppm $(ECO1)/eco_cells.png
+	@echo "picture: $(ECO1)/eco_cells.png"
+
 # The removed start cells, for the ECO's [frozen] table; the list is committed
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO1)/final.gds scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py --cells $(ECO1)/insert.cells.txt --fill $(ECO1)/final.fill_removed.txt \
-	  --out eco/eco1/frozen_except.toml
+	  --out eco/eco1/frozen_except.toml --fill-out eco/eco1/removed_fill.txt
 endif
