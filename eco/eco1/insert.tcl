@@ -39,8 +39,15 @@ proc touch {net} {
   }
 }
 
+# Registers keep the names of the netlist, where a bracket inside an escaped
+# name is escaped in the database, as the start's registers are
+proc db_name {name} {
+  set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+  string map [list "\[" "\\\[" "\]" "\\\]"] $plain
+}
+
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "insert: no instance $name"
   }
@@ -77,13 +84,13 @@ proc eco_cell {name master} {
   if {$cell eq "NULL"} {
     error "insert: no master $master"
   }
-  if {[$::block findInst $name] ne "NULL"} {
+  if {[$::block findInst [db_name $name]] ne "NULL"} {
     error "insert: $name exists already"
   }
-  odb::dbInst_create $::block $cell $name
-  lappend ::added $name
+  odb::dbInst_create $::block $cell [db_name $name]
+  lappend ::added [db_name $name]
   if {[string match SDFH* $master]} {
-    lappend ::new_flops $name
+    lappend ::new_flops [db_name $name]
   }
 }
 
@@ -108,11 +115,11 @@ proc eco_reconnect {name pin net_name} {
 }
 
 proc eco_clock {name source} {
-  dict set ::clock_sources $name $source
+  dict set ::clock_sources [db_name $name] $source
 }
 
 proc eco_place {name x y} {
-  dict set ::places $name [list $x $y]
+  dict set ::places [db_name $name] [list $x $y]
 }
 
 source $folder/insert/edits.tcl
