@@ -17,6 +17,11 @@ the changed specification was then reviewed by working cases through it from
 the requirements and that specification alone (V5 to V8). Those rows follow
 T16.
 
+Release 1.3 adds two input counters as an ECO on release 1.2's routed
+layout. Its plan was reviewed (E1 to E5), and the new definitions were then
+reviewed from the requirements and the new register rows and sections alone
+(E6 to E12). Those rows come last.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -523,3 +528,112 @@ T16.
      - Every bench run with the assertion (the sequencer unit bench checked
        8,364 rows of ``first_last``); it fires on copies with a missing
        clear.
+   * - E1
+     - Release 1.2's final database is filled, so with every start cell
+       locked the new cells have nowhere to go. Removing fill removes start
+       cells that the frozen placement counts, and refill under default names
+       can reuse a start name at another site.
+     - high
+     - The insert stage takes all fill out and lists it; the final stage puts
+       every start fill cell back where no cell stands and fills the gaps
+       under the prefix ``ECO1_FILL_``. The 909 start fill cells under new
+       cells are listed (``eco/eco1/removed_fill.txt``).
+     - Sign-off's ``frozen`` check on the ECO's layout (placement, with the
+       212 removed gates excepted); the run record gives the cells removed,
+       added and moved.
+   * - E2
+     - A first node is idle with its unit gates closed. A counter joined to
+       the nearest clock leaf, which belongs to another unit's gate, loses the
+       count of a block's last beat, and its clock no longer matches the
+       patched netlist.
+     - high
+     - Each new flip-flop joins a leaf below the clock gate or port that the
+       patched netlist gives it; the insert stage checks the join from the
+       leaf up and stops on any other.
+     - The insert stage's check; sign-off's ``equiv`` and our
+       ``equivalence-final`` on the ECO's layout (clocks compared); the bench
+       counts a block taken by an idle first node.
+   * - E3
+     - A middle node passes groups 1 to 4 and then takes block 5, whose chain
+       factor was lost upstream. With ``ENABLE`` still set ``CORE_IDLE`` is 1,
+       and B + F = 9 while 2G + D = 8. The plain identity also fails when
+       ``BLOCKS_IN`` wraps.
+     - medium
+     - The identity holds between drained points (``ENABLE`` cleared, then
+       ``CORE_IDLE`` 1) and modulo 2^32 (interface document, section Input
+       accounting).
+     - Every bench run ends with a drain and checks the identity there; the
+       bench also checks that it fails with a factor held and ``ENABLE``
+       set; the model's tests; the unit bench runs the counter through its
+       wrap.
+   * - E4
+     - A first node runs 5 groups, software clears ``ENABLE`` and ``FIRST`` and
+       enables again, then 3 groups as a middle node: B + F = 11 against
+       2G + D = 16.
+     - medium
+     - The identity is stated on the increases between two drained points
+       with the same ``FIRST`` and ``LAST``; a role change voids it.
+     - Bench runs across a role change, checked on the increases in each
+       role; the model's tests.
+   * - E5
+     - ``CORE_IDLE`` is not captured with the counters, so a block taken
+       between the idle read and the snapshot puts B one ahead.
+     - low
+     - Resolved by E3: at a drained point ``ENABLE`` is 0 and the node takes
+       no input.
+     - Covered by the drained-point check of E3.
+   * - E6
+     - The counters sit behind the receivers' store gates. Held in reset with
+       the port quiet, would they miss the reset and keep their count?
+     - high as raised, none in the design
+     - Every clock gate is open during the core's reset, which the new
+       sections now say. No change to the design.
+     - The bench reads both counters after each core reset.
+   * - E7
+     - ``CORE_IDLE`` may read 1 before the core has seen ``ENABLE`` fall,
+       when a factor waits for a partner, and a snapshot then precedes the
+       drain's drops.
+     - high as raised, none in the design
+     - The ``CORE_IDLE`` hold-off of section Configuration makes it read 0
+       until the core has answered the cleared ``ENABLE``; the drained point
+       now cites it.
+     - The bench's drained points, which read ``CORE_IDLE`` through the
+       hold-off.
+   * - E8
+     - A middle node whose neighbour downstream is disabled holds a message
+       at its output and never drains, or drains with the identity off by
+       two.
+     - high
+     - The node is not idle while a message waits at its output, and
+       software drains a chain from the first node to the last (interface
+       document, section Input accounting).
+     - Not covered by the single-node bench, whose chain sink takes every
+       message.
+   * - E9
+     - A block part way through the port when ``ENABLE`` is cleared could be
+       dropped at the drain and counted again when its tail arrives.
+     - medium
+     - A block or message in progress is taken to its end, and ``CORE_IDLE``
+       stays 0 while a receiver holds part of one; the new section says so.
+     - The bench's drain in mid-traffic and the model's tests.
+   * - E10
+     - The decode of ``haddr[5:2]`` alone would alias 0x060 onto
+       ``BLOCKS_IN``.
+     - medium as raised, none in the design
+     - The register file also needs ``haddr[11:6]`` at 0; the new section
+       states the decode.
+     - The bench's ``registers`` run reads unmapped addresses from 0x028 up.
+   * - E11
+     - The 7.3-hour wrap holds only at the nominal rate; one-beat malformed
+       blocks at full rate wrap ``BLOCKS_IN`` in 4.3 s.
+     - low
+     - The worst case is stated with the wrap.
+     - The unit bench's wrap.
+   * - E12
+     - If a last node sent two messages for a group, B + F would not equal
+       2G + D.
+     - low
+     - A node sends one message for each group (the SVD result at a last
+       node), counted once in ``GROUPS``; the new section says so.
+     - The bench's drained points at a last node (``last_workload`` and
+       ``first_last``).
