@@ -1,6 +1,6 @@
 diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 --- a/tb/dalby_svd_tb.sv	2026-12-26 09:45:25.444178038 +0000
-+++ b/tb/dalby_svd_tb.sv	2026-12-26 10:05:45.030894949 +0000
++++ b/tb/dalby_svd_tb.sv	2026-12-26 10:18:56.853924940 +0000
 @@ -12,6 +12,9 @@
    localparam logic [11:0] GROUPS = 12'h014;
    localparam logic [11:0] DROPPED = 12'h018;
@@ -322,15 +322,17 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    // Back-pressure and gaps on every interface.
    task automatic test_stalls();
      watchdog_cycles = 200000;
-@@ -1283,6 +1497,7 @@
+@@ -1283,6 +1497,9 @@
        @(negedge hclk);
        hresetn = 1'b1;
        error_bits = '0;
 +      enable_set = 1'b0;
++      counter_after_reset(BLOCKS_IN, 1'b0, 1'b1);
++      counter_after_reset(FACTORS_IN, 1'b0, 1'b0);
  
        if (taken) begin
          taken_count++;
-@@ -1334,6 +1549,8 @@
+@@ -1334,6 +1551,8 @@
      read_expect(GROUPS, 32'h0);
      read_expect(DROPPED, 32'h0);
      read_expect(LAST_SENT, 32'h0);
@@ -339,7 +341,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      if (irq !== 1'b0) begin
        fail("irq is high after reset");
      end
-@@ -1344,10 +1561,14 @@
+@@ -1344,10 +1563,14 @@
      write_expect(GROUPS, 32'h1234, ERROR_RESPONSE);
      write_expect(DROPPED, 32'h1234, ERROR_RESPONSE);
      write_expect(LAST_SENT, 32'h1234, ERROR_RESPONSE);
@@ -354,7 +356,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
  
      // unused bits read as zero
      write_expect(IRQ_ENABLE, 32'hffff_ffff, OKAY);
-@@ -1403,9 +1624,10 @@
+@@ -1403,9 +1626,10 @@
        end
      end
      read_expect(IRQ_ENABLE, 32'h0);
@@ -367,7 +369,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
        bus.read(address, value, response);
        if (response != ERROR_RESPONSE) begin
          fail($sformatf("a read of unmapped 0x%03h did not end with ERROR", address));
-@@ -1451,6 +1673,14 @@
+@@ -1451,6 +1675,14 @@
          if (response != ERROR_RESPONSE) begin
            fail("a read of GROUPS during a core reset did not end with ERROR");
          end
@@ -382,7 +384,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
          write_expect(IRQ_ENABLE, 32'h2, OKAY);
          read_expect(IRQ_ENABLE, 32'h2);
        end
-@@ -1507,6 +1737,7 @@
+@@ -1507,6 +1739,7 @@
      if (irq !== 1'b1) begin
        fail("irq did not rise with ERROR.TAG_MISMATCH enabled");
      end
@@ -390,7 +392,16 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      write_expect(ERROR, 32'h0, OKAY);
      read_expect(ERROR, 32'h7);
      write_expect(ERROR, TAG_MISMATCH | BLOCK_LENGTH, OKAY);
-@@ -1662,17 +1893,51 @@
+@@ -1654,6 +1887,8 @@
+         core_reset();
+       end
+     join
++    counter_after_reset(BLOCKS_IN, 1'b1, 1'b0);
++    counter_after_reset(FACTORS_IN, 1'b1, 1'b0);
+     // In the last three cycles the bus side holds its captured value, and a reset that has not reached it by
+     // then may let the read end with OKAY.
+     if (response != ERROR_RESPONSE && !(offset + 3 >= read_wait_cycles && response == OKAY && value == 0)) begin
+@@ -1662,17 +1897,51 @@
      end
    endtask
  
@@ -446,7 +457,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      end else begin
        bus.transfer(1'b1, IRQ_ENABLE, 3'd2, irq_enable, value, response, waits, 1'b1);
        if (response != OKAY) begin
-@@ -1680,6 +1945,8 @@
+@@ -1680,6 +1949,8 @@
        end
        read_expect(IRQ_ENABLE, irq_enable);
      end
@@ -455,7 +466,16 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    endtask
  
    // rst_n at a random point while the blocks of some groups are in and their chain factors still arrive.
-@@ -1798,6 +2065,13 @@
+@@ -1767,6 +2038,8 @@
+       end
+       read_expect(GROUPS, 32'h0);
+       read_expect(IRQ_ENABLE, 32'h0);
++      counter_after_reset(BLOCKS_IN, 1'b0, 1'b0);
++      counter_after_reset(FACTORS_IN, 1'b0, 1'b0);
+     end
+     clear_errors();
+ 
+@@ -1798,6 +2071,13 @@
      check_counters("after segment 1");
      clear_errors();
  
@@ -469,7 +489,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      // rst_n alone in traffic, then the next groups past the stale chain factors
      active_scenario = 1;
      core_reset_in_traffic(1, 0, 4);
-@@ -1818,7 +2092,7 @@
+@@ -1818,7 +2098,7 @@
      end
      wait_cycles(random_range(300, 2500));
      bus_reset();
@@ -478,7 +498,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      read_expect(CTRL, 32'h0);
      wait_core_idle(20000);
      wait_results(5000);
-@@ -1857,6 +2131,13 @@
+@@ -1857,6 +2137,13 @@
      flushed();
      clear_errors();
  
@@ -492,7 +512,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      // both resets from idle, then the model's segment 2
      wait_cycles(500);
      fork
-@@ -1914,6 +2195,7 @@
+@@ -1914,6 +2201,7 @@
        "resets": test_resets();
        default: fail("no such test");
      endcase
