@@ -1,6 +1,6 @@
 diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 --- a/tb/dalby_svd_tb.sv	2026-12-26 09:45:25.444178038 +0000
-+++ b/tb/dalby_svd_tb.sv	2026-12-26 10:18:56.853924940 +0000
++++ b/tb/dalby_svd_tb.sv	2026-12-26 10:54:28.126441456 +0000
 @@ -12,6 +12,9 @@
    localparam logic [11:0] GROUPS = 12'h014;
    localparam logic [11:0] DROPPED = 12'h018;
@@ -23,7 +23,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    localparam int BLOCK_BEATS = 16;
    localparam int FACTOR_BEATS = 8;
  
-@@ -480,7 +488,40 @@
+@@ -480,7 +488,43 @@
    bit chain_forbidden;
    bit inputs_closed;
  
@@ -44,6 +44,8 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 +  logic [31:0] base_dropped;
 +  int drained_checks;
 +  int open_checks;
++  // groups sent in the first-node role since the last core reset
++  logic [31:0] groups_as_first;
 +
 +  task automatic set_base(input logic [31:0] blocks, input logic [31:0] factors, input logic [31:0] groups,
 +                          input logic [31:0] dropped);
@@ -60,11 +62,12 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    task automatic clear_node_state();
 +    blocks_received = '0;
 +    factors_received = '0;
++    groups_as_first = '0;
 +    set_base('0, '0, '0, '0);
      channel_count = 0;
      channel_discarding = 1'b0;
      chain_count = 0;
-@@ -620,6 +661,7 @@
+@@ -620,6 +664,7 @@
        take_channel_beat({ch_tuser, ch_tlast, ch_tdata});
        if (ch_tlast) begin
          last_block_cycle = cycle;
@@ -72,7 +75,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
        end
      end
      if (cin_valid && cin_ready && output_checks_on) begin
-@@ -630,6 +672,9 @@
+@@ -630,6 +675,9 @@
          fail("a chain beat was taken in a first node");
        end
        take_chain_beat({cin_tag, cin_exp, cin_last, cin_data});
@@ -82,7 +85,17 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      end
    end
  
-@@ -732,6 +777,9 @@
+@@ -697,6 +745,9 @@
+         result_cycles.push_back(message_first_cycle);
+         results_seen[expect_scenario[0]]++;
+         sent_count++;
++        if (role_first) begin
++          groups_as_first++;
++        end
+         last_sent = {cout_exp, cout_tag};
+         void'(expect_scenario.pop_front());
+         void'(expect_tag.pop_front());
+@@ -732,6 +783,9 @@
      last_block_cycle = 0;
      chain_forbidden = 1'b0;
      inputs_closed = 1'b0;
@@ -92,7 +105,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      beat_index = 0;
      first_beat_seen = 1'b0;
      message_first_cycle = 0;
-@@ -792,6 +840,7 @@
+@@ -792,6 +846,7 @@
      hresetn = 1'b1;
      error_bits = '0;
      error_unknown = 3'b111;
@@ -100,7 +113,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -803,6 +852,9 @@
+@@ -803,6 +858,9 @@
      if (seen != response) begin
        fail($sformatf("write of 0x%08h to 0x%03h ended with response %0d, not %0d", data, address, seen, response));
      end
@@ -110,7 +123,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    endtask
  
    // A CTRL write takes one wait state before its answer; a refused one then
-@@ -817,6 +869,9 @@
+@@ -817,6 +875,9 @@
        fail($sformatf("write of 0x%08h to 0x%03h ended with response %0d after %0d wait states, not %0d after %0d",
                       data, address, seen, seen_waits, response, waits));
      end
@@ -120,7 +133,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    endtask
  
    task automatic read_expect(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask = 32'hffff_ffff);
-@@ -855,8 +910,12 @@
+@@ -855,8 +916,12 @@
      end
    endtask
  
@@ -133,7 +146,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    endtask
  
    task automatic configure(input bit first, input bit last);
-@@ -872,6 +931,7 @@
+@@ -872,6 +937,7 @@
        fail($sformatf("setting ENABLE was refused with STATUS 0x%0h; the bench counts %0d local and %0d chain factors held",
                       status, local_queue.size(), chain_queue.size()));
      end
@@ -141,7 +154,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      read_expect(CTRL, ENABLE | (first ? FIRST : 0) | (last ? LAST : 0));
    endtask
  
-@@ -890,12 +950,135 @@
+@@ -890,12 +956,144 @@
      if (value != {20'h0, last_sent}) begin
        fail($sformatf("%s: LAST_SENT is 0x%03h, expected 0x%03h", when, value, last_sent));
      end
@@ -218,6 +231,13 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 +      $display("drained point at cycle %0d after a change to FIRST %0d LAST %0d: the identity starts over", cycle,
 +               role_first, role_last);
 +    end
++
++    // Across role changes the identity no longer holds: each group sent as a first node took one block and
++    // no chain factor, so since the core reset dB + dF - 2 dG - dD is minus those groups.
++    if (blocks + factors - groups - groups - dropped != -groups_as_first) begin
++      fail($sformatf("drained point: since the core reset BLOCKS_IN %0d, FACTORS_IN %0d, GROUPS %0d, DROPPED %0d, with %0d groups sent as a first node",
++                     blocks, factors, groups, dropped, groups_as_first));
++    end
 +    compare_accounting("drained point", blocks, factors, groups, dropped);
 +    set_base(blocks, factors, groups, dropped);
 +  endtask
@@ -272,12 +292,14 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 +    check_counters("after the final drain");
 +    $display("accounting: %0d drained points and %0d open points checked, %0d blocks and %0d chain messages in",
 +             drained_checks, open_checks, blocks_received, factors_received);
++    $display("accounting since the core reset: %0d groups sent as a first node, and dB + dF - 2 dG - dD is %0d",
++             groups_as_first, $signed(blocks_received + factors_received - 32'(2 * sent_count) - 32'(dropped_count)));
 +  endtask
 +
    // at a quiet point, start the ERROR bits over
    task automatic clear_errors();
      write_expect(ERROR, 32'h7, OKAY);
-@@ -1164,6 +1347,7 @@
+@@ -1164,6 +1362,7 @@
      wait_cycles(200);
      check_against_model(0, 0);
      check_counters("at the end");
@@ -285,7 +307,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
  
      // factors that hang on a single rounding
      if (!scenario_last[0]) begin
-@@ -1182,6 +1366,36 @@
+@@ -1182,6 +1381,36 @@
      end
    endtask
  
@@ -322,7 +344,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    // Back-pressure and gaps on every interface.
    task automatic test_stalls();
      watchdog_cycles = 200000;
-@@ -1283,6 +1497,9 @@
+@@ -1283,6 +1512,9 @@
        @(negedge hclk);
        hresetn = 1'b1;
        error_bits = '0;
@@ -332,7 +354,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
  
        if (taken) begin
          taken_count++;
-@@ -1334,6 +1551,8 @@
+@@ -1334,6 +1566,8 @@
      read_expect(GROUPS, 32'h0);
      read_expect(DROPPED, 32'h0);
      read_expect(LAST_SENT, 32'h0);
@@ -341,7 +363,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      if (irq !== 1'b0) begin
        fail("irq is high after reset");
      end
-@@ -1344,10 +1563,14 @@
+@@ -1344,10 +1578,14 @@
      write_expect(GROUPS, 32'h1234, ERROR_RESPONSE);
      write_expect(DROPPED, 32'h1234, ERROR_RESPONSE);
      write_expect(LAST_SENT, 32'h1234, ERROR_RESPONSE);
@@ -356,7 +378,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
  
      // unused bits read as zero
      write_expect(IRQ_ENABLE, 32'hffff_ffff, OKAY);
-@@ -1403,9 +1626,10 @@
+@@ -1403,9 +1641,10 @@
        end
      end
      read_expect(IRQ_ENABLE, 32'h0);
@@ -369,7 +391,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
        bus.read(address, value, response);
        if (response != ERROR_RESPONSE) begin
          fail($sformatf("a read of unmapped 0x%03h did not end with ERROR", address));
-@@ -1451,6 +1675,14 @@
+@@ -1451,6 +1690,14 @@
          if (response != ERROR_RESPONSE) begin
            fail("a read of GROUPS during a core reset did not end with ERROR");
          end
@@ -384,7 +406,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
          write_expect(IRQ_ENABLE, 32'h2, OKAY);
          read_expect(IRQ_ENABLE, 32'h2);
        end
-@@ -1507,6 +1739,7 @@
+@@ -1507,6 +1754,7 @@
      if (irq !== 1'b1) begin
        fail("irq did not rise with ERROR.TAG_MISMATCH enabled");
      end
@@ -392,7 +414,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      write_expect(ERROR, 32'h0, OKAY);
      read_expect(ERROR, 32'h7);
      write_expect(ERROR, TAG_MISMATCH | BLOCK_LENGTH, OKAY);
-@@ -1654,6 +1887,8 @@
+@@ -1654,6 +1902,8 @@
          core_reset();
        end
      join
@@ -401,7 +423,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      // In the last three cycles the bus side holds its captured value, and a reset that has not reached it by
      // then may let the read end with OKAY.
      if (response != ERROR_RESPONSE && !(offset + 3 >= read_wait_cycles && response == OKAY && value == 0)) begin
-@@ -1662,17 +1897,51 @@
+@@ -1662,17 +1912,55 @@
      end
    endtask
  
@@ -412,13 +434,17 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 +  // core is out of reset; a bus reset alone keeps it. Beats may still come in during the read, so the value
 +  // must lie between the bench's counts at its start and at its end.
 +  task automatic counter_after_reset(input logic [11:0] address, input bit core_was_reset, input bit now);
-     logic [31:0] value;
++    logic [31:0] value;
 +    logic [31:0] low;
 +    logic [31:0] high;
-     int response;
-     int waits;
--    if (core_register) begin
++    int response;
++    int waits;
 +    int errors;
++    string reset_kind;
++    reset_kind = "bus";
++    if (core_was_reset) begin
++      reset_kind = "core";
++    end
 +    errors = 0;
 +    forever begin
 +      low = address == BLOCKS_IN ? blocks_received : factors_received;
@@ -427,15 +453,14 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 +        break;
 +      end
 +      if (response != ERROR_RESPONSE || !core_was_reset || errors == 20) begin
-+        fail($sformatf("a read of 0x%03h after a %s reset ended with response %0d", address,
-+                       core_was_reset ? "core" : "bus", response));
++        fail($sformatf("a read of 0x%03h after a %s reset ended with response %0d", address, reset_kind, response));
 +      end
 +      errors++;
 +    end
 +    high = address == BLOCKS_IN ? blocks_received : factors_received;
 +    if (value - low > high - low) begin
-+      fail($sformatf("0x%03h read 0x%08h after a %s reset, the bench counts %0d to %0d", address, value,
-+                     core_was_reset ? "core" : "bus", low, high));
++      fail($sformatf("0x%03h read 0x%08h after a %s reset, the bench counts %0d to %0d", address, value, reset_kind,
++                     low, high));
 +    end
 +  endtask
 +
@@ -443,9 +468,10 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
 +  // reset, or the two counters back to back. The caller stands at the falling edge before that cycle. Both
 +  // counters are read again behind it.
 +  task automatic first_access(input int kind, input logic [31:0] irq_enable, input bit core_was_reset = 1'b1);
-+    logic [31:0] value;
-+    int response;
-+    int waits;
+     logic [31:0] value;
+     int response;
+     int waits;
+-    if (core_register) begin
 +    if (kind == CORE_REGISTER_FIRST) begin
        bus.transfer(1'b0, GROUPS, 3'd2, 32'h0, value, response, waits, 1'b1);
        if (!(response == ERROR_RESPONSE || (response == OKAY && value == 0))) begin
@@ -457,7 +483,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      end else begin
        bus.transfer(1'b1, IRQ_ENABLE, 3'd2, irq_enable, value, response, waits, 1'b1);
        if (response != OKAY) begin
-@@ -1680,6 +1949,8 @@
+@@ -1680,6 +1968,8 @@
        end
        read_expect(IRQ_ENABLE, irq_enable);
      end
@@ -466,7 +492,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
    endtask
  
    // rst_n at a random point while the blocks of some groups are in and their chain factors still arrive.
-@@ -1767,6 +2038,8 @@
+@@ -1767,6 +2057,8 @@
        end
        read_expect(GROUPS, 32'h0);
        read_expect(IRQ_ENABLE, 32'h0);
@@ -475,7 +501,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      end
      clear_errors();
  
-@@ -1798,6 +2071,13 @@
+@@ -1798,6 +2090,13 @@
      check_counters("after segment 1");
      clear_errors();
  
@@ -489,7 +515,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      // rst_n alone in traffic, then the next groups past the stale chain factors
      active_scenario = 1;
      core_reset_in_traffic(1, 0, 4);
-@@ -1818,7 +2098,7 @@
+@@ -1818,7 +2117,7 @@
      end
      wait_cycles(random_range(300, 2500));
      bus_reset();
@@ -498,7 +524,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      read_expect(CTRL, 32'h0);
      wait_core_idle(20000);
      wait_results(5000);
-@@ -1857,6 +2137,13 @@
+@@ -1857,6 +2156,13 @@
      flushed();
      clear_errors();
  
@@ -512,7 +538,7 @@ diff -ru a/tb/dalby_svd_tb.sv b/tb/dalby_svd_tb.sv
      // both resets from idle, then the model's segment 2
      wait_cycles(500);
      fork
-@@ -1914,6 +2201,7 @@
+@@ -1914,6 +2220,7 @@
        "resets": test_resets();
        default: fail("no such test");
      endcase
