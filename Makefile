@@ -121,8 +121,10 @@ endif
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out build/signoff/early
 
+# ECO 1's layout keeps the release's floorplan, which its own floorplan stage made
 check-floorplan: $(PLACED).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR) \
+	  $(if $(filter $(ECO1),$(B)),--floorplan build/flow/floorplan.def)
 
 picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PICTURE=$(B)/placed.png \
@@ -200,9 +202,13 @@ measure-rotation-use:
 ci:
 	$(MAKE) model-test
 	$(MAKE) xprop
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco1-patch
-	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
+	$(MAKE) eco1-unit
+	# The node's and the ECO's function groups side by side; either failing fails CI
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci > build/signoff_ci.log 2>&1 & node=$$!; \
+	  $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 > build/signoff_ci_eco1.log 2>&1 & eco=$$!; \
+	  wait $$node; node_status=$$?; wait $$eco; eco_status=$$?; \
+	  cat build/signoff_ci.log build/signoff_ci_eco1.log; test $$node_status -eq 0 -a $$eco_status -eq 0
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

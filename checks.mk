@@ -44,8 +44,8 @@ equivalence-final: $(EQUIVALENCE_FINAL)/passed
 
 # The same check on a copy of the routed netlist with one AND gate of the
 # datapath made an OR, which must fail at the register that the gate feeds
-equivalence-final-negative: $(PLACED).odb $(B)/final.odb
-	GOLDEN=$(PLACED).v REVISED=$(B)/final.v OUT=$(EQUIVALENCE_FINAL)_negative PYTHON=$(PYTHON) \
+equivalence-final-negative: $(EQUIVALENCE_GOLDEN) $(B)/final.odb
+	GOLDEN=$(EQUIVALENCE_GOLDEN) REVISED=$(B)/final.v OUT=$(EQUIVALENCE_FINAL)_negative PYTHON=$(PYTHON) \
 	  EQUIVALENCE_NETLISTS=$(abspath $(EQUIVALENCE_NETLISTS)) bash tests/equivalence/run_negative.sh
 
 # Scan shift through every chain

@@ -417,7 +417,18 @@ follows.
 4. Write ``IRQ_ENABLE`` with the error kinds that should raise ``irq``.
 5. Write ``CTRL`` with ``ENABLE`` set and the same role bits.
 6. Stream the channel blocks. ``GROUPS``, ``DROPPED`` and ``LAST_SENT`` follow
-   the traffic, and a 1 written to an ``ERROR`` bit clears it.
+   the traffic, and a 1 written to an ``ERROR`` bit clears it. From release
+   1.3, ``BLOCKS_IN`` and ``FACTORS_IN`` count what reached the node.
+
+To account for every group along the chain, drain the nodes from the first
+to the last: clear a node's ``ENABLE``, wait for its ``CORE_IDLE``, read its
+counters, then go on to the next node. Between two such drained points of a
+node with the same role, the increases modulo 2^32 obey ``BLOCKS_IN`` +
+``FACTORS_IN`` = 2 x ``GROUPS`` + ``DROPPED`` in a middle or last node, and
+``BLOCKS_IN`` = ``GROUPS`` + ``DROPPED`` in the first (interface document,
+section Input accounting). A node whose identity does not hold lost
+something inside itself; a node whose ``FACTORS_IN`` is short of its western
+neighbour's ``GROUPS`` lost it on the link between them.
 
 To change a role, clear ``ENABLE``, which is always accepted, and wait for
 ``CORE_IDLE``. It reads 0 for at least seven ``hclk`` cycles after that write,
@@ -446,7 +457,8 @@ while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or sets ``ENABLE`` while
        read-only register, core-owned register during a core reset)
      - none before the response
      - ERROR, two cycles
-   * - read of ``GROUPS``, ``DROPPED`` or ``LAST_SENT``
+   * - read of ``GROUPS``, ``DROPPED``, ``LAST_SENT``, ``BLOCKS_IN`` or
+       ``FACTORS_IN``
      - up to 8
      - OKAY, or ERROR if a core reset arrives
 

@@ -76,8 +76,11 @@ def read_def(path):
                 pin["x"], pin["y"] = int(words[index + 2]) / units, int(words[index + 3]) / units
         layout["pins"][words[1]] = pin
     for words in parts.get("NETS", []):
+        # Members come before the first '+'; a routed DEF's wiring follows it
         members = []
         for index, word in enumerate(words):
+            if word == "+":
+                break
             if word == "(" and index + 2 < len(words):
                 members.append((words[index + 1], words[index + 2]))
         layers = {words[index + 1] for index, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED")}
@@ -150,7 +153,8 @@ def check_outline(layout, cells, settings, report):
     area = 0.0
     for comp in layout["components"].values():
         cell = cells[comp["master"]]
-        if cell.kind not in ("CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST", "ENDCAP"):
+        # Fill of a routed layout is no placed cell
+        if cell.kind not in ("CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST", "ENDCAP", "CORE SPACER"):
             area += cell.width * cell.height
     utilization = area / (width * height)
     target = float(settings["core_utilization"])
@@ -269,6 +273,24 @@ class Netlist:
     def master(self, inst):
         return self.layout["components"][inst]["master"]
 
+    def through_buffers(self, net, loads):
+        """The net that carries the chain on from this one: itself if it feeds a
+        scan input, else the one net with scan inputs that buffers and inverters
+        from it reach, or itself if there is none or more than one."""
+        if loads[net]:
+            return net
+        reached, pending, seen = [], [net], {net}
+        while pending and len(seen) < 512:
+            current = pending.pop()
+            for inst, pin in self.members.get(current, []):
+                if inst == "PIN" or pin != "A" or not re.match(r"(BUF|HB|INV|CKINV)", self.master(inst)):
+                    continue
+                out = self.pin_net.get((inst, "Y"))
+                if out and out not in seen:
+                    seen.add(out)
+                    (reached if loads[out] else pending).append(out)
+        return reached[0] if len(reached) == 1 else net
+
     def clock_root(self, inst):
         for _ in range(64):
             net = self.pin_net.get((inst, "CLK")) or self.pin_net.get((inst, "A"))
@@ -316,15 +338,24 @@ def check_scan(layout, cells, report):
     for index in range(CORE_CHAINS + 1):
         net = netlist.pin_net.get(("PIN", f"scan_in[{index}]"))
         members = []
-        while net and len(loads[net]) == 1 and loads[net][0] not in seen:
+        while net:
+            # Repair of a routed layout may leave buffers and inverters on the way to the next scan input
+            net = netlist.through_buffers(net, loads)
+            if len(loads[net]) != 1 or loads[net][0] in seen:
+                break
             flop = loads[net][0]
             seen.add(flop)
             members.append(flop)
             net = netlist.pin_net.get((flop, "QN"))
         # The last flop's output may also feed buffers of its own function,
         # so any of its buffers may be the one that drives the port.
-        ends = [inst for inst, pin in netlist.members.get(net, []) if inst != "PIN" and netlist.master(inst).startswith("BUF")]
-        out_nets = [net] + [netlist.pin_net.get((end, "Y")) for end in ends]
+        out_nets, pending = [], [net]
+        while pending and len(out_nets) < 256:
+            out_net = pending.pop()
+            out_nets.append(out_net)
+            ends = [inst for inst, pin in netlist.members.get(out_net, [])
+                    if inst != "PIN" and pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", netlist.master(inst))]
+            pending += [found for found in (netlist.pin_net.get((end, "Y")) for end in ends) if found]
         if not any(("PIN", f"scan_out[{index}]") in netlist.members.get(out_net, []) for out_net in out_nets):
             problems.append(f"chain {index} does not reach scan_out[{index}]")
         chains[index] = members
