@@ -428,10 +428,26 @@ def main():
     for cell in positions:
         if positions[cell] is None:
             positions[cell] = centre
+    # A new register behind a clock gate is also drawn to the start's registers
+    # behind that gate, as strongly as to all its other neighbours together,
+    # so that it lands among the gate's clock leaves and its clock wire stays short
+    gate_sinks = collections.defaultdict(list)
+    for name, (master, pins) in layout.instances.items():
+        if SEQUENTIAL.match(master) and "CLK" in pins and name in places and not master.startswith(("ICG", "fakeram")):
+            source = layout.clock_source(name)
+            if source in layout.instances:
+                gate_sinks[source].append(places[name])
+    anchors = {}
+    for name in new_registers:
+        sinks = gate_sinks.get(clocks[name], [])
+        if sinks:
+            anchors[name] = tuple(sum(value) / len(sinks) for value in zip(*sinks))
     for _ in range(30):
         for cell in copied:
             points = [positions.get(other) or places.get(other) for other in neighbours[cell]]
             points = [point for point in points if point]
+            if cell in anchors:
+                points += [anchors[cell]] * max(1, len(points))
             if points:
                 positions[cell] = tuple(sum(value) / len(points) for value in zip(*points))
     for cell, (x, y) in sorted(positions.items()):
