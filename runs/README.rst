@@ -461,3 +461,39 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,806
      - ``p35_release_1_2_layouts.rst``
+   * - P42
+     - 6e5c1a0 and earlier, ECO 1 on P37
+     - seven trial ECO layouts (A to G): start cells sized and moved, setup
+       short behind a held flip-flop, a swept input buffer, unescaped names,
+       clock slew at the new counters
+     - 92,681 to 92,756
+     - -42.8 to +46.1 (flow)
+     - 0 at best
+     - -0.1 to +14.3 at FF
+     - 0
+     - 0 markers of the router
+     - 13,897 to 13,903
+     - ``p42_eco1.rst``
+   * - P43
+     - 6e5c1a0, ECO 1 on P37
+     - the ECO's layout, to GDS: 862 cells added, 212 removed, none moved
+     - 92,731
+     - +46.1 (flow)
+     - 0
+     - +13.0 at FF, +30.1 at SS (flow)
+     - 0
+     - 0 markers of the router
+     - 13,901
+     - ``p42_eco1.rst``
+   * - P44
+     - 936c60b (record), at 6e5c1a0
+     - ``signoff run signoff/dalby_svd_eco1.toml --record`` on P43: SIGNOFF
+       PASS, 29 checks
+     - 92,731
+     - +46.3 (sign-off)
+     - 0
+     - +13.0 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,901
+     - ``p42_eco1.rst``

@@ -1,0 +1,172 @@
+=============================================================
+P42 to P44: ECO 1, the input counters in release 1.2's layout
+=============================================================
+
+Release 1.3 adds ``BLOCKS_IN`` and ``FACTORS_IN`` (interface document,
+section Input accounting) as a functional ECO on release 1.2's final
+database, which make rebuilds unchanged in ``build/flow`` (final DEF
+SHA-256 ``8eb45c60131e9d48``, the same as P37). The patched RTL
+(``eco/eco1/rtl.patch``) went through the frozen synthesis script: 83,036
+cells and 14,673 registers, against 82,109 and 14,543 for release 1.2. The
+ECO's stages are in the specification, section Release 1.3: ECO 1.
+
+Finding the change
+==================
+
+``scripts/eco_cones.py`` compares the two synthesized netlists sink by sink.
+A first comparison by the structure of the cones flagged 11,299 sinks,
+because synthesis rebuilt logic well away from the change (the chain
+receiver's FIFO read and the SRAM write data among them). Simulation on
+1,024 random patterns of the registers and ports flagged 39: ``hrdata``,
+``ERROR``, ``IRQ_ENABLE`` and ``irq``, which take the 4-bit write index. The
+130 new registers came on top, and the 11 bus-side registers that a transfer
+to 0x020 to 0x03C decides, which random patterns seldom reach, are named in
+``eco/eco1/changed.txt``. The ECO's equivalence then proves every register.
+
+.. list-table:: What the ECO took from the patched netlist (run P43)
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - Sinks changed, by simulation and by name
+     - 39 and 11
+   * - New registers (two counters, two snapshot words, two index bits)
+     - 130
+   * - Cells copied under the prefix ``eco1_``, new registers included
+     - 771
+   * - Start gates without a load after the change, removed
+     - 212
+   * - Clock leaves joined (store gates of both receivers, ``clk``, ``hclk``)
+     - 42
+   * - Chains lengthened (chain 1 by 96 flip-flops to 1,902, chain 0 by 32
+       to 1,838, chain 8 by 2 to 92)
+     - 9 chains traced, every one shifts (``check-scan``)
+
+Estimates set as goals before any sign-off run of the ECO, from the patch
+alone: at most 1,600 cells added, 1,300 removed, 1,600 nets rerouted, none
+moved or resized (``signoff/dalby_svd_eco1.toml``). They were written after
+the trial layouts below, not before the first of them.
+
+Trials (P42)
+============
+
+Each trial rebuilt the ECO's stages from the insert stage. The ECO's whole
+layout takes about 4 minutes (``make eco1-final`` took 236 s for P43), against about 5 minutes for release 1.2's whole flow from the
+netlist (273 s of stages) and a minute of synthesis, so the gain is in what
+stays fixed, not in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Outcome
+   * - A
+     - Release 1.2's ECO stage (``flow/eco.tcl``) unchanged as the repair
+     - Every target met (setup +46.1 ps, hold +11.7 ps at FF), but 12 start
+       cells were sized and 15 moved, which the frozen placement forbids
+   * - B
+     - Start cells and untouched nets held (``dont_touch``) for that stage
+     - Setup -78.3 ps after one round and -42.8 ps after two, on the
+       counter's 16-level carry chain behind ``in_last_q``, a start
+       flip-flop that took the new load (173 ps clock to output) and could
+       not be sized
+   * - C
+     - RTL: the last beat selects the incremented count, off the carry chain
+     - Setup met in one pass (+32.3 ps), but hold repair could not buffer
+       ahead of a held start flip-flop's data pin (RSZ-3017)
+   * - D
+     - Own repair stage: setup and slew repair with start cells held, hold
+       repair free
+     - Hold repair sized 4 start cells to win back setup, and the stage
+       stopped on its own check
+   * - E
+     - Start cells that hold repair sizes get their size and place back
+     - Layout complete, but the sweep of dead gates had removed the input
+       buffer of ``haddr[5]``, which the new decode reads: the equivalence
+       was rejected on an undriven net and the gate-level bench saw ``hresp``
+       unknown
+   * - F
+     - The sweep keeps every net that a new cone reads
+     - Sign-off: 318 nets without parasitics and hold at FF -0.1 ps on a
+       scan path, because the new registers had unescaped names in the
+       database, unlike the start's
+   * - G
+     - New registers take the database's escaped names
+     - Sign-off: every check passed but clock slew at TT, 137.5 ps against
+       60 ps at the channel receiver's counter (57 clock pins over), which
+       sat beside the register bridge, far from the store gate's leaves
+   * - P43
+     - A new register behind a clock gate is drawn to the start's registers
+       behind that gate as strongly as to its other neighbours
+     - The ECO's layout below
+
+The ECO's layout (P43)
+======================
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (P37, P38)
+     - ECO 1 (P43, P44)
+   * - Cells (without fill and taps)
+     - 92,081
+     - 92,731
+   * - Cell area
+     - 13,805.9 um2
+     - 13,901.1 um2
+   * - Setup at SS, flow and sign-off
+     - +46.1 ps, +46.3 ps
+     - +46.1 ps, +46.3 ps
+   * - Hold at FF, flow and sign-off
+     - +15.0 ps, +15.0 ps
+     - +13.0 ps, +13.0 ps
+   * - Hold at SS, sign-off
+     - +32.3 ps
+     - +32.3 ps
+   * - Clock slew at TT, sign-off
+     - 39.9 ps
+     - 53.4 ps
+   * - Power at TT, sign-off; idle against full load
+     - 61.6 mW; 8.6%
+     - 61.4 mW; 9.0%
+   * - SLVT share
+     - 10.6%
+     - 10.5%
+
+The repair stage of P43 started from -435.5 ps of setup at SS (56 ends, on
+the counters' paths, which now run from the receivers' clock leaves to the
+bridge), 9 hold ends under 10 ps and 130 slew violations, all on new cells
+and the nets they touch. It added
+91 hold and repair buffers, resized 63 new cells and no start cell,
+and gave the 10 start cells that hold repair had sized their size and place
+back (``build/eco1/repair.report.txt``). Sign-off counts, against the start
+(frozen, run P44): 862 cells added, 212 removed, none resized or moved, 1,524
+nets rerouted. 921 start fill cells under new cells were removed
+(``eco/eco1/removed_fill.txt``) and new fill under ``ECO1_FILL_`` fills the
+gaps.
+
+Run P44, ``signoff run signoff/dalby_svd_eco1.toml --record`` on P43::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dalby_svd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Our own checks on P43 (``make checks check-floorplan check-sram-clock
+B=build/eco1``) all passed: 31,258 of 31,258 compare points proved against
+the patched synthesized netlist, every chain shifted, SLVT 10.5%, idle 9.0%
+of full load, port skew within bounds, crossbar +178.0 ps, chain 449.8 ps at
+SS and 119.3 ps at FF, SRAM leads 129.3 to 141.3 ps at SS and 57.0 to 69.8
+ps at FF, floorplan check passed.
+
+.. image:: ../doc/eco1_cells.png
+   :width: 320
+
+Added cells in red, removed gates in blue (``make eco1-picture``). The
+snapshot and the read multiplexer sit beside the register bridge in the
+south, the counters and their increments run north from there towards their
+receivers' clock leaves, and the group in the north is hold buffers on the
+channel receiver's FIFO.
