@@ -1632,6 +1632,45 @@ unknown data, no control output is unknown after the reset has acted. The
 merge's parameter loop is asserted at 24 cycles or less in every run, and the
 datapath asserts that no SRAM is read and written in one cycle.
 
+From release 1.3 the testbench patch of ECO 1 (``eco/eco1/tb.patch``)
+adds the input counters to every run. The bench counts the last beats that
+its channel and chain sources deliver, malformed messages included, and
+compares ``BLOCKS_IN`` and ``FACTORS_IN`` with these counts exactly wherever
+it reads ``GROUPS`` and ``DROPPED``. Every time ``CORE_IDLE`` reads 1 after
+``ENABLE`` was cleared it takes a drained point and checks the increases
+since the previous drained point of the same role, modulo 2^32, with the
+identity of the interface document. At the same point it checks the whole
+span since the last core reset, which must fall short by exactly the groups
+sent as a first node, so a run across a role change shows the identity
+failing across the change and holding on each side (review row E4). Every
+run ends with a drain. Where ``ENABLE`` is still set, the bench first checks
+that ``CORE_IDLE`` reads 0 while a factor is held and that the identity falls
+short by the factors held (E3, E5). The first-node run sends three blocks
+after 1,000 idle cycles each, one of a single beat that arrives with every
+clock gate closed, and ``BLOCKS_IN`` must rise by one each time (E2). Both
+counters are read after every reset: ERROR or the bench's count after a core
+reset, the kept count after ``hresetn`` alone, and in the first bus cycle
+after each reset from idle and after each bus reset of the ``errors`` run.
+The ``registers`` run reads 0 from both after reset, gets ERROR for writes
+and while the core is in reset, and finds every offset from 0x028 up
+unmapped. The bench list was full at twelve runs, so these checks run inside
+the existing runs.
+
+A unit bench (``eco/eco1/received_count_tb.sv``, ``make eco1-unit``) drives
+the patched message receiver and compares its count with its own at every
+edge, from reset through mixed messages and an idle stretch, twice through
+the wrap at 2^32 with the count preset below it, with the port held not
+ready, and across a reset inside a message. The model counts blocks and
+factors in the same way (``model/accounting.py``), and its tests check the
+identity on message sequences with drops, tag mismatches, malformed blocks
+and messages, a drain in mid-traffic and a role change. On ECO 1's
+configuration the bench passes (16 items) and catches 28 of 30 mutants
+(93.3%, 16 of 20 in control logic), with the same six survivors as above
+(run P44). Mutated copies of the patched RTL were each caught by the bench:
+a count that misses malformed messages, the two counters swapped, 0x028
+still mapped, a count that the core reset does not clear, and a count
+clocked by a gate that closes after idle.
+
 Checks of our own
 -----------------
 
