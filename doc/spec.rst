@@ -571,6 +571,67 @@ lanes, the rotation-parameter unit most (568 cells more).
      - 86,872
      - 100%
 
+ECO 1 keeps release 1.2's cells and adds its own (``make
+eco1-cells-by-unit`` on layout P43). The patched RTL's netlist has 83,030
+synthesized cells. Its cells are only the golden side of the ECO's
+equivalence and the source of the copied cones, so its own figures by unit
+(synthesis gave each lane 6,058 cells this time) do not reach the layout,
+whose lanes are release 1.2's. In the routed column a cell that the ECO
+added takes the unit of the cells that drive it or, without such a driver,
+of its loads, and a new register the unit of its name. The counters'
+increments and much of the repair they needed therefore count under the two
+receivers, and part of the new read multiplexer under the receivers too.
+
+.. list-table:: Cells by unit (ECO 1's layout P43)
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized (patched RTL)
+     - Routed
+     - Share of routed
+   * - Lanes (4)
+     - 24,232
+     - 24,632
+     - 26.6%
+   * - Rotation-parameter unit
+     - 22,346
+     - 22,796
+     - 24.6%
+   * - Coefficient files
+     - 5,533
+     - 6,114
+     - 6.6%
+   * - Crossbar, write-back register, reduction tree, read ports, stage
+       delay lines
+     - 8,199
+     - 9,399
+     - 10.1%
+   * - Jobs and sequencer
+     - 8,206
+     - 9,032
+     - 9.7%
+   * - Ingest buffer, chain receiver and transmitter, AHB registers, reset
+       synchronizers
+     - 11,183
+     - 14,938
+     - 16.1%
+   * - SRAM wrappers
+     - 839
+     - 858
+     - 0.9%
+   * - Top level
+     - 2,492
+     - 3,599
+     - 3.9%
+   * - Scan-enable buffers and clock tree
+     - 0
+     - 1,363
+     - 1.5%
+   * - Total
+     - 83,030
+     - 92,731
+     - 100%
+
 Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
 (32,362 placed, run P15) to 21,572, because it now takes one request every
 two cycles and each of its 14 multipliers serves two products of one
@@ -584,8 +645,8 @@ layout repairs setup to 30 ps to make up for the slower paths around it. The
 hold buffers fell from 10,581 to 3,740 in release 1.1 (section Clock trees
 and routing).
 
-LANES stays 4. One lane is 8.2% of the placed cells, so a lane less would
-save about 8% of the block. At 3 lanes the cycle budget (section Cycle
+LANES stays 4. One lane is 7.1% of release 1.2's placed cells, so a lane
+less would save about 7% of the block. At 3 lanes the cycle budget (section Cycle
 budget) estimates the merge with its wait at 655 of its 640 cycles, and the
 QR and SVD schedules would have to be rewritten for it. A fifth lane adds 6%
 and buys nothing that a limit asks for, since the last node already runs a
