@@ -497,3 +497,15 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,901
      - ``p42_eco1.rst``
+   * - P45
+     - 936c60b, at 6e5c1a0
+     - ``signoff run signoff/dalby_svd_eco1.toml --release`` on P43: SIGNOFF
+       PASS, 30 checks, every figure as recorded
+     - 92,731
+     - +46.3 (sign-off)
+     - 0
+     - +13.0 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,901
+     - ``p42_eco1.rst``

@@ -1,5 +1,5 @@
 =============================================================
-P42 to P44: ECO 1, the input counters in release 1.2's layout
+P42 to P45: ECO 1, the input counters in release 1.2's layout
 =============================================================
 
 Release 1.3 adds ``BLOCKS_IN`` and ``FACTORS_IN`` (interface document,
@@ -154,6 +154,10 @@ Run P44, ``signoff run signoff/dalby_svd_eco1.toml --record`` on P43::
     PASS  clocks       16 of 16 items passed
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dalby_svd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run P45, ``--release`` on P43 with nothing pending, gave ``SIGNOFF PASS
+dalby_svd_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, the record check among them.
 
 Our own checks on P43 (``make checks check-floorplan check-sram-clock
 B=build/eco1``) all passed: 31,258 of 31,258 compare points proved against
