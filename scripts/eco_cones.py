@@ -402,7 +402,7 @@ def main():
     # that chains of new cells settle between their ends
     neighbours = collections.defaultdict(set)
     by_net = collections.defaultdict(set)
-    copied = {new_name(name): name for name in cells}
+    copied = {new_name(name): name for name in sorted(cells)}
     copied.update({name: name for name in new_registers})
     for line in edits:
         words = line.split()
@@ -421,7 +421,7 @@ def main():
         neighbours.setdefault(name, set())
     positions = {}
     for cell in copied:
-        anchors = [places[other] for other in neighbours[cell] if other in places and other not in copied]
+        anchors = [places[other] for other in sorted(neighbours[cell]) if other in places and other not in copied]
         positions[cell] = tuple(sum(value) / len(anchors) for value in zip(*anchors)) if anchors else None
     known = [p for p in positions.values() if p]
     centre = tuple(sum(value) / len(known) for value in zip(*known)) if known else (0, 0)
@@ -444,7 +444,9 @@ def main():
             anchors[name] = tuple(sum(value) / len(sinks) for value in zip(*sinks))
     for _ in range(30):
         for cell in copied:
-            points = [positions.get(other) or places.get(other) for other in neighbours[cell]]
+            # In name order, so that the sums and the places do not follow the
+            # interpreter's hash seed
+            points = [positions.get(other) or places.get(other) for other in sorted(neighbours[cell])]
             points = [point for point in points if point]
             if cell in anchors:
                 points += [anchors[cell]] * max(1, len(points))
