@@ -24,16 +24,16 @@ dalby_svd_eco1,bench_idle_start_ns,51481.5
 dalby_svd_eco1,bench_merge_cycles,436
 dalby_svd_eco1,bench_workload_end_ns,51481.5
 dalby_svd_eco1,bench_workload_start_ns,190
-dalby_svd_eco1,cell_area_um2,13901.1
+dalby_svd_eco1,cell_area_um2,13898.7
 dalby_svd_eco1,core_area_um2,52175.4
 dalby_svd_eco1,die_area_um2,54167.6
 dalby_svd_eco1,excepted_endpoints,188
 dalby_svd_eco1,exceptions,16
-dalby_svd_eco1,hold_slack_ns,0.013026
+dalby_svd_eco1,hold_slack_ns,0.013626
 dalby_svd_eco1,max_delays_ns,11
 dalby_svd_eco1,period_ns,1
-dalby_svd_eco1,power_mw,61.4217
-dalby_svd_eco1,setup_slack_ns,0.046257
+dalby_svd_eco1,power_mw,61.4216
+dalby_svd_eco1,setup_slack_ns,0.046258
 dalby_svd_eco1,synth_cells,83030
 dalby_svd_eco1,timed_endpoints,62236
-dalby_svd_eco1,wire_length_um,841022
+dalby_svd_eco1,wire_length_um,840980
