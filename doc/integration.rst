@@ -27,16 +27,17 @@ shows: ``BLOCKS_IN`` at 0x020 and ``FACTORS_IN`` at 0x024 are new
 core-owned registers, read like ``GROUPS``, and the offsets from 0x028 up
 answer ERROR as before (interface document, section Input accounting).
 Ports, pins, outline, supplies, clocks, modes and scan ports are those of
-release 1.2, and the LEF abstract of the ECO's layout P43 is the same file
-as release 1.2's (SHA-256 ``68f377036ef4d337``). The netlist, GDS, SPEF and
-timing views are new and must replace release 1.2's: the ECO added 862
-cells and rerouted 1,524 nets, and repair changed the clock leaves of the
-two receivers, so the block's arcs moved by a few picoseconds (run P44
-against P38: hold at FF +13.0 against +15.0 ps, setup at SS +46.3 ps in
-both). The views of P43 were made by ``make handoff B=build/eco1``
-(run record ``p43_handoff_manifest.rst``), and ``make check-views`` against
-the sign-off run P44 passed on them. The figures below are release 1.2's where a
-section does not name release 1.3.
+release 1.2, and the LEF abstract of the ECO's layouts is the same file as
+release 1.2's (SHA-256 ``68f377036ef4d337``, layout P43). The netlist, GDS,
+SPEF and timing views are new and must replace release 1.2's: the ECO of
+layout P47 added 829 cells and rerouted 1,454 nets, and it changed the
+clock leaves of the two receivers, so the block's arcs moved by a few
+picoseconds (run P48 against P38: hold at FF +13.6 against +15.0 ps, setup
+at SS +46.3 ps in both). The views of the earlier ECO layout P43 were made
+by ``make handoff B=build/eco1`` (run record ``p43_handoff_manifest.rst``)
+and ``make check-views`` against its sign-off run P44 passed; those of P47
+are being made at the time of writing. The figures below are release 1.2's
+where a section does not name release 1.3.
 
 Placement and abutment
 ======================

@@ -572,7 +572,7 @@ lanes, the rotation-parameter unit most (568 cells more).
      - 100%
 
 ECO 1 keeps release 1.2's cells and adds its own (``make
-eco1-cells-by-unit`` on layout P43). The patched RTL's netlist has 83,030
+eco1-cells-by-unit`` on layout P47). The patched RTL's netlist has 83,030
 synthesized cells. Its cells are only the golden side of the ECO's
 equivalence and the source of the copied cones, so its own figures by unit
 (synthesis gave each lane 6,058 cells this time) do not reach the layout,
@@ -582,7 +582,7 @@ of its loads, and a new register the unit of its name. The counters'
 increments and much of the repair they needed therefore count under the two
 receivers, and part of the new read multiplexer under the receivers too.
 
-.. list-table:: Cells by unit (ECO 1's layout P43)
+.. list-table:: Cells by unit (ECO 1's layout P47)
    :header-rows: 1
 
    * - Unit
@@ -613,7 +613,7 @@ receivers, and part of the new read multiplexer under the receivers too.
    * - Ingest buffer, chain receiver and transmitter, AHB registers, reset
        synchronizers
      - 11,183
-     - 14,938
+     - 14,905
      - 16.1%
    * - SRAM wrappers
      - 839
@@ -629,7 +629,7 @@ receivers, and part of the new read multiplexer under the receivers too.
      - 1.5%
    * - Total
      - 83,030
-     - 92,731
+     - 92,698
      - 100%
 
 Release 1.1 cut the rotation-parameter unit from 31,833 synthesized cells
@@ -1727,7 +1727,7 @@ identity on message sequences with drops, tag mismatches, malformed blocks
 and messages, a drain in mid-traffic and a role change. On ECO 1's
 configuration the bench passes (16 items) and catches 28 of 30 mutants
 (93.3%, 16 of 20 in control logic), with the same six survivors as above
-(run P44). Mutated copies of the patched RTL were each caught by the bench:
+(runs P44 and P48). Mutated copies of the patched RTL were each caught by the bench:
 a count that misses malformed messages, the two counters swapped, 0x028
 still mapped, a count that the core reset does not clear, and a count
 clocked by a gate that closes after idle.

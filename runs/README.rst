@@ -509,3 +509,40 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,901
      - ``p42_eco1.rst``
+   * - P46
+     - 936c60b, clean checkout
+     - ``make signoff``: release 1.2 rebuilt (final DEF of P37), own checks
+       passed, SIGNOFF PASS with 29 checks; its ECO gave a layout other than
+       P43, and the ECO's sign-off stopped on a full disk
+     - 92,081
+     - +46.3 (sign-off, release 1.2)
+     - 0
+     - +15.0 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,806
+     - ``p42_eco1.rst``
+   * - P47
+     - d9b99f9, ECO 1 on P37
+     - the ECO's layout with places in a fixed order, to GDS; rebuilt alike
+       in a second checkout
+     - 92,698
+     - +46.1 (flow)
+     - 0
+     - +13.6 at FF, +30.2 at SS (flow)
+     - 0
+     - 0 markers of the router
+     - 13,899
+     - ``p42_eco1.rst``
+   * - P48
+     - 8d1ca15 (record), at d9b99f9
+     - ``signoff run signoff/dalby_svd_eco1.toml --record`` on P47: SIGNOFF
+       PASS, 29 checks
+     - 92,698
+     - +46.3 (sign-off)
+     - 0
+     - +13.6 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,899
+     - ``p42_eco1.rst``

@@ -1,5 +1,5 @@
 =============================================================
-P42 to P45: ECO 1, the input counters in release 1.2's layout
+P42 to P50: ECO 1, the input counters in release 1.2's layout
 =============================================================
 
 Release 1.3 adds ``BLOCKS_IN`` and ``FACTORS_IN`` (interface document,
@@ -174,3 +174,71 @@ snapshot and the read multiplexer sit beside the register bridge in the
 south, the counters and their increments run north from there towards their
 receivers' clock leaves, and the group in the north is hold buffers on the
 channel receiver's FIFO.
+
+Places that followed the hash seed (P46) and layout P47
+=======================================================
+
+Run P46, ``make signoff`` from a clean checkout of 936c60b, rebuilt release
+1.2's layout with the final DEF of P37 (SHA-256 ``8eb45c60131e9d48``),
+passed our own checks on it and gave ``SIGNOFF PASS dalby_svd: 29 passed``.
+Its ECO, from the same commit, gave a final DEF other than P43's. The edits
+differed only in the new cells' places: ``scripts/eco_cones.py`` summed each
+cell's neighbours in the order of a Python set, which follows the
+interpreter's hash seed, and two runs with ``PYTHONHASHSEED`` 1 and 2 gave
+places up to about 0.6 um apart. P46's ECO sign-off then stopped when the
+disk filled (``No space left on device`` in the bench's compile) and was not
+repeated. The places are now worked out in name order, and both seeds give
+the same edits.
+
+Layout P47 is the ECO from that fix (commit d9b99f9). A second build of the
+same commit in a checkout of its own, from an empty build folder for the
+ECO, gave the same final DEF (SHA-256 ``c22b792c30f973f9``). Its figures
+against P43:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P43 (P44)
+     - P47 (P48)
+   * - Cells added, removed, resized, moved (sign-off)
+     - 862, 212, 0, 0
+     - 829, 212, 0, 0
+   * - Nets rerouted (sign-off)
+     - 1,524
+     - 1,454
+   * - Start fill removed under new cells
+     - 921
+     - 876
+   * - Routed cells
+     - 92,731
+     - 92,698
+   * - Setup at SS, hold at FF and SS (sign-off)
+     - +46.3, +13.0, +32.3 ps
+     - +46.3, +13.6, +32.3 ps
+   * - Clock slew at TT (sign-off)
+     - 53.4 ps
+     - 52.3 ps
+   * - Power at TT (sign-off)
+     - 61.4 mW
+     - 61.4 mW
+   * - DRC windows changed, covered by the default draw
+     - 476, 113
+     - 474, 112
+
+The repair stage of P47 started from -440.4 ps of setup at SS (56 ends),
+6 hold ends under 10 ps and 129 slew violations, and added 58 buffers,
+resized 59 new cells and gave 7 start cells their size and place back. Run
+P48, ``--record`` on P47, gave ``SIGNOFF PASS dalby_svd_eco1: 29 passed``
+and replaced the ECO's rows of ``runs/signoff.csv``. Our own checks on P47
+all passed: 31,258 of 31,258 compare points proved, every chain shifted
+(1,838, 1,902, 1,807, 1,807, 1,807, 1,806, 1,807, 1,807 and 92 flip-flops),
+SLVT 10.5%, idle 9.0% of full load (2.71 of 30.06 mW), crossbar +177.9 ps,
+chain 450.5 ps at SS and 120.0 ps at FF, SRAM leads 130.0 to 141.7 ps at SS
+and 57.5 to 70.1 ps at FF, floorplan check passed.
+
+Not finished at the time of writing: the ``--release`` run on P47 (P49),
+``make signoff`` from a clean checkout of 93c3b6d (P50), the hand-off of
+P47 with ``check-views``, and further DRC draws. On P43, seeds 1 and 2 with
+the default draw covered 221 of its 476 changed windows (46.4%), with no
+violation.
