@@ -33,10 +33,10 @@ SPEF and timing views are new and must replace release 1.2's: the ECO of
 layout P47 added 829 cells and rerouted 1,454 nets, and it changed the
 clock leaves of the two receivers, so the block's arcs moved by a few
 picoseconds (run P48 against P38: hold at FF +13.6 against +15.0 ps, setup
-at SS +46.3 ps in both). The views of the earlier ECO layout P43 were made
-by ``make handoff B=build/eco1`` (run record ``p43_handoff_manifest.rst``)
-and ``make check-views`` against its sign-off run P44 passed; those of P47
-are being made at the time of writing. The figures below are release 1.2's
+at SS +46.3 ps in both). The views of P47 were made by ``make handoff
+B=build/eco1`` (run record ``p47_handoff_manifest.rst``), and ``make
+check-views`` against its sign-off run P48 passed, as it did for the earlier
+ECO layout P43 against P44. The figures below are release 1.2's
 where a section does not name release 1.3.
 
 Placement and abutment

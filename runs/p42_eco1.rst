@@ -237,8 +237,21 @@ SLVT 10.5%, idle 9.0% of full load (2.71 of 30.06 mW), crossbar +177.9 ps,
 chain 450.5 ps at SS and 120.0 ps at FF, SRAM leads 130.0 to 141.7 ps at SS
 and 57.5 to 70.1 ps at FF, floorplan check passed.
 
-Not finished at the time of writing: the ``--release`` run on P47 (P49),
-``make signoff`` from a clean checkout of 93c3b6d (P50), the hand-off of
-P47 with ``check-views``, and further DRC draws. On P43, seeds 1 and 2 with
-the default draw covered 221 of its 476 changed windows (46.4%), with no
-violation.
+``make handoff B=build/eco1`` on P47 gave the same LEF abstract as release
+1.2 (``68f377036ef4d337``), and ``check-views`` against P48 passed
+(``p47_handoff_manifest.rst``). DRC on P47: the default draw of P48 and seed
+1 covered 180 of its 474 changed windows (38.0%), with no violation; on P43
+the default draw and seeds 1 and 2 covered 221 of 476 (46.4%). Twenty draws
+did not fit.
+
+Run P50, ``make signoff`` from a clean checkout of 93c3b6d with an empty
+build folder, rebuilt release 1.2's layout (final DEF ``8eb45c60131e9d48``)
+and passed our own checks on it (60,084 of 60,084 compare points proved),
+then its sign-off was killed by the kernel when memory ran out beside the
+``--release`` run, the hand-off and a DRC draw::
+
+    PASS  grid         7 of 7 items passed, 98 s
+    make: *** [Makefile:340: signoff] Killed
+
+It was not run again before this record. The ECO part of a clean
+``make signoff`` has therefore not run on the current commit.
