@@ -546,3 +546,27 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,899
      - ``p42_eco1.rst``
+   * - P49
+     - 8d1ca15, at d9b99f9
+     - ``signoff run signoff/dalby_svd_eco1.toml --release`` on P47: SIGNOFF
+       PASS, 30 checks, every figure as recorded
+     - 92,698
+     - +46.3 (sign-off)
+     - 0
+     - +13.6 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,899
+     - ``p42_eco1.rst``
+   * - P50
+     - 93c3b6d, clean checkout
+     - ``make signoff``: release 1.2 rebuilt (final DEF of P37), own checks
+       passed; sign-off killed when memory ran out, the ECO part not reached
+     - 92,081
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 13,806
+     - ``p42_eco1.rst``

@@ -237,6 +237,10 @@ SLVT 10.5%, idle 9.0% of full load (2.71 of 30.06 mW), crossbar +177.9 ps,
 chain 450.5 ps at SS and 120.0 ps at FF, SRAM leads 130.0 to 141.7 ps at SS
 and 57.5 to 70.1 ps at FF, floorplan check passed.
 
+Run P49, ``--release`` on P47 with nothing pending, gave ``SIGNOFF PASS
+dalby_svd_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, the record check among them.
+
 ``make handoff B=build/eco1`` on P47 gave the same LEF abstract as release
 1.2 (``68f377036ef4d337``), and ``check-views`` against P48 passed
 (``p47_handoff_manifest.rst``). DRC on P47: the default draw of P48 and seed
