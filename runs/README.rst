@@ -570,3 +570,16 @@ is in the file named in the last column.
      - not reached
      - 13,806
      - ``p42_eco1.rst``
+   * - P51
+     - cb94649, clean checkout
+     - ``make signoff``: release 1.2 rebuilt (final DEF of P37), SIGNOFF
+       PASS, 29 checks; ECO 1 rebuilt (final DEF of P47), SIGNOFF PASS, 30
+       checks, every figure as recorded; own checks passed on both
+     - 92,698
+     - +46.3 (sign-off)
+     - 0
+     - +13.6 at FF, +32.3 at SS
+     - 0
+     - 0 judged markers
+     - 13,899
+     - ``p42_eco1.rst``

@@ -1,5 +1,5 @@
 =============================================================
-P42 to P50: ECO 1, the input counters in release 1.2's layout
+P42 to P52: ECO 1, the input counters in release 1.2's layout
 =============================================================
 
 Release 1.3 adds ``BLOCKS_IN`` and ``FACTORS_IN`` (interface document,
@@ -259,3 +259,26 @@ then its sign-off was killed by the kernel when memory ran out beside the
 
 It was not run again before this record. The ECO part of a clean
 ``make signoff`` has therefore not run on the current commit.
+
+Run P51, ``make signoff`` from a clean checkout of cb94649 (whose design and
+flow are those of 93c3b6d) with an empty build folder, ran alone at
+``THREADS=8`` with only DRC draws at one thread each beside it, and ended in
+151 minutes (692 minutes of processor time). It rebuilt release 1.2's layout
+with P37's final DEF (``8eb45c60131e9d48``), passed our own checks on it
+(60,084 of 60,084 compare points proved) and gave::
+
+    SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It then built ECO 1 (``eco_cones: 39 changed sinks, 130 new registers, 641
+cells copied, 212 cells removed, 771 nets created``) with P47's final DEF
+(``c22b792c30f973f9``), passed our own checks on it with the figures of P47
+(31,258 of 31,258 compare points proved, every chain shifted at its length,
+SLVT 10.5%, idle 9.0%, crossbar +177.9 ps, chain 450.5 and 120.0 ps,
+floorplan and SRAM leads passed) and gave::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... power_mw=61.422 period_ns=1 setup_slack_ns=0.046258 hold_slack_ns=0.013626 ...
+    SIGNOFF PASS dalby_svd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both levels of release 1.3 are signed off from a clean checkout.
