@@ -7,9 +7,10 @@ box. Prints the windows of each run and of all runs together, and fails when
 a folder holds no window or a window lies off the die.
 
 With --targets FILE (one window a line, column and row, as
-scripts/eco_windows.py writes them) it also counts the target windows covered.
+scripts/eco_windows.py writes them) it also counts the target windows covered,
+and with --list-missed it prints those that no run covered.
 
-Usage: drc_window_coverage.py --die-width W --die-height H --pitch P [--targets FILE] RUN_DIR...
+Usage: drc_window_coverage.py --die-width W --die-height H --pitch P [--targets FILE [--list-missed]] RUN_DIR...
 (run with the Python that has the klayout module, $PYTHON_EXE)
 """
 
@@ -57,6 +58,8 @@ def main():
     parser.add_argument("--die-height", type=float, required=True)
     parser.add_argument("--pitch", type=float, default=10.0)
     parser.add_argument("--targets", help="file of the windows that must be covered, column and row a line")
+    parser.add_argument("--list-missed", action="store_true",
+                        help="print the target windows that no run covered, and their count by column")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -81,6 +84,13 @@ def main():
             sys.exit(f"{args.targets}: no window")
         covered = targets & union
         print(f"targets: {len(covered)} of {len(targets)} windows covered ({100 * len(covered) / len(targets):.1f}%)")
+        if args.list_missed:
+            missed = sorted(targets - union)
+            print("missed:", " ".join(f"{column},{row}" for column, row in missed))
+            by_column = {}
+            for column, _ in missed:
+                by_column[column] = by_column.get(column, 0) + 1
+            print("missed by column:", " ".join(f"{column}:{count}" for column, count in sorted(by_column.items())))
 
 
 if __name__ == "__main__":

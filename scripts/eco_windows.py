@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--die-height", type=float, required=True)
     parser.add_argument("--pitch", type=float, default=10.0)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cells-out", help="also write the windows that hold an added cell to this file")
     args = parser.parse_args()
 
     start_cells, start_nets, units = read_def(args.start)
@@ -88,6 +89,8 @@ def main():
         raise SystemExit(f"eco_windows: {len(added)} added cells and {len(rerouted)} rerouted nets; an ECO has both")
     windows = sorted(cell_windows | wire_windows)
     pathlib.Path(args.out).write_text("".join(f"{column} {row}\n" for column, row in windows))
+    if args.cells_out:
+        pathlib.Path(args.cells_out).write_text("".join(f"{column} {row}\n" for column, row in sorted(cell_windows)))
     print(f"eco_windows: {len(added)} added cells in {len(cell_windows)} windows, {len(rerouted)} nets rerouted "
           f"in {len(wire_windows)} windows, {len(windows)} of {columns * rows} windows changed")
 
