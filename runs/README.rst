@@ -583,3 +583,16 @@ is in the file named in the last column.
      - 0 judged markers
      - 13,899
      - ``p42_eco1.rst``
+   * - P52
+     - 305ec79 (design and flow of 93c3b6d), working checkout
+     - ``make final eco1-final`` on an empty build folder (final DEFs of
+       P37 and P47), then twenty DRC draws on P47: no violation, 356 of
+       474 changed windows checked
+     - 92,698
+     - +46.3 (sign-off, P48)
+     - 0
+     - +13.6 at FF, +32.3 at SS (P48)
+     - 0
+     - 0 judged markers in twenty draws
+     - 13,899
+     - ``p42_eco1.rst``

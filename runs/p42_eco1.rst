@@ -246,7 +246,7 @@ faults``, the record check among them.
 (``p47_handoff_manifest.rst``). DRC on P47: the default draw of P48 and seed
 1 covered 180 of its 474 changed windows (38.0%), with no violation; on P43
 the default draw and seeds 1 and 2 covered 221 of 476 (46.4%). Twenty draws
-did not fit.
+did not fit then; run P52 below ran them.
 
 Run P50, ``make signoff`` from a clean checkout of 93c3b6d with an empty
 build folder, rebuilt release 1.2's layout (final DEF ``8eb45c60131e9d48``)
@@ -282,3 +282,48 @@ floorplan and SRAM leads passed) and gave::
     SIGNOFF PASS dalby_svd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Both levels of release 1.3 are signed off from a clean checkout.
+
+DRC draws on P47 (P52)
+======================
+
+Run P52 rebuilt both layouts in the working checkout of 305ec79 (design and
+flow of 93c3b6d) on a fresh machine with an empty build folder: ``make final
+eco1-final THREADS=8`` took 16 minutes and gave P37's final DEF
+(``8eb45c60131e9d48``) and P47's (``c22b792c30f973f9``).
+``scripts/eco_windows.py`` against release 1.2's final DEF gave the same
+changed windows as before::
+
+    eco_windows: 829 added cells in 44 windows, 1242 nets rerouted in 474 windows, 474 of 576 windows changed
+
+Twenty draws of sign-off's DRC then ran on P47, each with its own ``--out``:
+the default draw and seeds 1 to 19 (``signoff run
+signoff/dalby_svd_eco1.toml --only drc [--seed N] -j 1``), thirteen side by
+side and then the other seven, 86 to 91 minutes each. Every draw passed all
+three items with no violation (``drc_violations`` 0 in each report; the
+kit's own cells give 54,261 markers that sign-off does not judge), for
+example::
+
+    PASS  drc          3 of 3 items passed, 5234 s
+    "text": "ran 258 rules; markers in .../eco1_p47_drc_s1/drc/violations.txt"
+
+``scripts/drc_window_coverage.py --die-width 233.28 --die-height 232.2
+--pitch 10 --targets build/eco1/changed_windows.txt`` over the twenty
+folders::
+
+    build/signoff/eco1_p47_drc_s10: 116 window files, 115 distinct windows of 576
+    all runs: 390 of 576 windows (67.7%)
+    targets: 356 of 474 windows covered (75.1%)
+
+Every other draw held 116 distinct windows. The twenty draws end the job's
+search, which asked for every changed window or twenty draws; 118 changed
+windows were not checked. ``--list-missed`` names them: 69 lie in window
+columns 0 to 3, which the west SRAMs fill (x from 2.2 to 35.4 um), and 18
+more in columns 4 and 5 beside them, areas that the draws seldom reach; the
+other 31 are spread along the rerouted nets. With ``--cells-out``,
+``scripts/eco_windows.py`` also writes the 44 windows that hold a new cell;
+counted as targets over the same twenty folders, 39 were checked and five
+were not (columns 7 and 8, rows 14 to 16, counted from the south-west
+corner)::
+
+    targets: 39 of 44 windows covered (88.6%)
+    missed: 7,14 7,15 8,14 8,15 8,16
