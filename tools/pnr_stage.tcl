@@ -5,6 +5,7 @@ set checks {
   scan_swap {}
   power_grid {power_grid}
   global_place {}
+  spares {}
   scan_stitch {}
   detailed_place {placement power_grid clocked timed}
   cts {placement clocked}

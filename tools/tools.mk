@@ -4,7 +4,8 @@
 # Each recipe reads its inputs from the variables exported by the Makefile.
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-# The same synthesis keeping every module, into a given folder, for counting cells by unit
+# The same flat synthesis with each cell named by the path of its module, into a given
+# folder, for counting cells by unit
 SYNTHESIZE_UNITS = tools/synth_units.sh
 # --no-guess turns what the router would drop or guess, such as a constraint that
 # matches nothing, into an error; tools/pnr_stage.tcl names each stage's end checks.
