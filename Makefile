@@ -4,9 +4,6 @@
 # of their SHA-256 sums, rewritten only when it differs, and depends on that list.
 
 B ?= build/flow
-# ECO 1's layout is made by its own stages (eco/eco1/eco.mk) from release 1.2's
-# layout in build/flow; with B set to its folder, make runs our checks on it
-ECO1 := build/eco1
 THREADS ?= 4
 # Synthesis and layout run at the thread count of the signed-off layout, so
 # that a rebuild repeats it; THREADS sets the checks and sign-off
@@ -15,15 +12,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Python for the model's tests (pytest, numpy) and our scripts
 PYTHON ?= python3
-# The RTL is the file list of design.json, which sign-off reads too, or of
-# the ECO's own design file for its layout
-DESIGN := $(if $(filter $(ECO1),$(B)),eco/eco1/design.json,design.json)
+# The RTL is the file list of design.json, which sign-off reads too
+DESIGN := design.json
 ifndef RTL
 RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
 endif
 SDC ?= constraints/dalby_svd.func.sdc
 SIGNOFF ?= signoff run signoff/dalby_svd.toml -j $(THREADS)
-SIGNOFF_ECO1 ?= signoff run signoff/dalby_svd_eco1.toml -j $(THREADS)
 # Hand-off views, and the files they are made from
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
@@ -37,10 +32,10 @@ export NETLIST := $(abspath $(B)/synth/dalby_svd.v)
 export SDC := $(abspath $(SDC))
 export RTL_LIST := $(abspath $(B)/rtl.list)
 
-STAGES := floorplan scan_swap power_grid global_place scan_stitch detailed_place cts global_route route eco final
-PLACED := $(if $(filter $(ECO1),$(B)),$(B)/final,$(B)/detailed_place)
+STAGES := floorplan scan_swap power_grid global_place spares scan_stitch detailed_place cts global_route route eco final
+PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit added-cells rotation-by-stage check-floorplan check-sram-clock picture picture-final ci signoff handoff model-test unit xprop measure-rotation-use FORCE
+.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit added-cells rotation-by-stage check-floorplan check-sram-clock check-spares check-spares-placed check-spares-negative picture picture-final ci signoff handoff model-test unit count-unit xprop chain-drain measure-rotation-use FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -73,13 +68,13 @@ $(NETLIST): $(B)/synth.sums
 	OUT=$(B)/synth $(SYNTHESIZE) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; false)
 	@$(SYNTHESIS_SUMMARY) $(B)/synth/synth.log || true
 
-ifneq ($(B),$(ECO1))
 # Layout stages
 $(B)/floorplan.sums: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.tcl
 $(B)/scan_swap.sums: $(B)/floorplan.odb flow/scan_swap.tcl flow/settings/scan.tcl
 $(B)/power_grid.sums: $(B)/scan_swap.odb flow/power_grid.tcl flow/settings/power_grid.tcl
 $(B)/global_place.sums: $(B)/power_grid.odb flow/global_place.tcl flow/settings/place.tcl
-$(B)/scan_stitch.sums: $(B)/global_place.odb flow/scan_stitch.tcl flow/settings/scan.tcl
+$(B)/spares.sums: $(B)/global_place.odb flow/spares.tcl flow/spare_plan.tcl flow/settings/spares.tcl
+$(B)/scan_stitch.sums: $(B)/spares.odb flow/scan_stitch.tcl flow/settings/scan.tcl
 $(B)/detailed_place.sums: $(B)/scan_stitch.odb flow/detailed_place.tcl flow/settings/place.tcl
 $(B)/cts.sums: $(B)/detailed_place.odb flow/cts.tcl flow/settings/place.tcl flow/settings/cts.tcl scripts/check_sram_clock.tcl
 $(B)/global_route.sums: $(B)/cts.odb flow/global_route.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
@@ -115,16 +110,32 @@ $(B)/equivalence/passed: $(B)/equivalence.sums
 	NETLIST=$(PLACED).v STAGES=$(B)/synth/stages OUT=$(B)/equivalence $(EQUIVALENCE) > $(B)/equivalence.log 2>&1 || (tail -20 $(B)/equivalence.log; false)
 	@$(EQUIVALENCE_SUMMARY) $(B)/equivalence.log
 	@touch $@
-endif
 
 # Checks of the placed design
 early: $(PLACED).odb
 	$(SIGNOFF) --early $(PLACED).def --out build/signoff/early
 
-# ECO 1's layout keeps the release's floorplan, which its own floorplan stage made
 check-floorplan: $(PLACED).odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR) \
-	  $(if $(filter $(ECO1),$(B)),--floorplan build/flow/floorplan.def)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED).def --settings flow/settings --platform $(PLATFORM_DIR)
+
+# Spare groups and the spare clock branch, on the legalized and the final database
+SPARE_CHECK = SPARE_REPORT=$(abspath $@) $(call LAYOUT_SCRIPT,scripts/check_spares.tcl)
+
+$(B)/spares_placed.txt: $(PLACED).odb scripts/check_spares.tcl flow/spare_plan.tcl flow/settings/spares.tcl
+	SPARE_LAYOUT=$(abspath $(PLACED).odb) $(SPARE_CHECK) > $(B)/spares_placed.log 2>&1 || (tail -30 $(B)/spares_placed.log; false)
+	@tail -1 $@
+
+$(B)/spares_final.txt: $(B)/final.gds scripts/check_spares.tcl flow/spare_plan.tcl flow/settings/spares.tcl
+	SPARE_LAYOUT=$(abspath $(B)/final.odb) $(SPARE_CHECK) > $(B)/spares_final.log 2>&1 || (tail -30 $(B)/spares_final.log; false)
+	@tail -1 $@
+
+# The same check on a copy of the legalized layout with a spare gate removed
+# and a spare input moved to a signal net, which must fail
+check-spares-negative: $(PLACED).odb scripts/check_spares.tcl tests/spares/break_spares.tcl
+	LAYOUT_SCRIPT_RUNNER="$(LAYOUT_SCRIPT_RUNNER)" bash tests/spares/run_negative.sh $(B)/spares_negative $(PLACED).odb
+
+check-spares-placed: $(B)/spares_placed.txt
+check-spares: $(B)/spares_placed.txt $(B)/spares_final.txt
 
 picture: $(PLACED).odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED).def LAYOUT_PICTURE=$(B)/placed.png \
@@ -190,9 +201,19 @@ unit:
 	bash tests/unit/run_jobs_a.sh
 	bash tests/unit/run_jobs_b.sh
 	SIMULATE=$(abspath $(SIMULATE)) SEEDS="1 2" bash tests/unit/run_io.sh
+	$(MAKE) count-unit
+
+# The receivers' message count through its wrap at 2^32
+count-unit:
+	SIMULATE=$(abspath $(SIMULATE)) bash tests/unit/run_count.sh
 
 xprop:
 	SIMULATE=$(abspath $(SIMULATE)) bash tests/xprop/run.sh
+
+# Two chained nodes drained in order, and the hold behind a disabled downstream node
+chain-drain:
+	CHAIN_BUILD=$(abspath build/chain) SIMULATE=$(abspath $(SIMULATE)) SIMULATE_THREADS=$(THREADS) SEEDS="1 2" \
+	  PYTHON=$(PYTHON) bash tests/chain/run.sh
 
 # Rotation-unit requests, occupancy and spacing by job, in every run of the top testbench
 measure-rotation-use:
@@ -202,24 +223,19 @@ measure-rotation-use:
 ci:
 	$(MAKE) model-test
 	$(MAKE) xprop
-	$(MAKE) eco1-patch
-	$(MAKE) eco1-unit
-	# The node's and the ECO's function groups side by side; either failing fails CI
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci > build/signoff_ci.log 2>&1 & node=$$!; \
-	  $(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 > build/signoff_ci_eco1.log 2>&1 & eco=$$!; \
-	  wait $$node; node_status=$$?; wait $$eco; eco_status=$$?; \
-	  cat build/signoff_ci.log build/signoff_ci_eco1.log; test $$node_status -eq 0 -a $$eco_status -eq 0
+	$(MAKE) count-unit
+	$(MAKE) chain-drain
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares-placed
+	$(MAKE) check-spares-negative
 	$(MAKE) picture
 
 # Our own checks of the routed layout
 include checks.mk
-
-# ECO 1 on the released layout
-include eco/eco1/eco.mk
 
 # Hand-off views of the routed block, each file listed with what made it in
 # $(HANDOFF)/MANIFEST.rst: GDS, LEF abstract, netlist, SPEF, Liberty and SDC at
@@ -332,12 +348,8 @@ handoff: $(B)/final.gds $(B)/dalby_svd.lef $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HAND
 	  --power $(addprefix power/,$(notdir $(HANDOFF_POWER_REPORTS)))
 	@ls -l $(HANDOFF)
 
-# The whole sign-off of release 1.2's layout in $(B), then of ECO 1's layout
-# made from it, each after our own checks
+# The whole sign-off of the layout in $(B), after our own checks
 signoff: final
 	$(MAKE) checks
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-spares
 	$(SIGNOFF) -D build=$(B) --out build/signoff/full
-	$(MAKE) eco1-final
-	$(MAKE) checks check-floorplan check-sram-clock B=$(ECO1)
-	$(SIGNOFF_ECO1) --out build/signoff/eco1_full

@@ -46,6 +46,7 @@ set_propagated_clock [all_clocks]
 report_cts -out_file $::env(FLOW_BUILD)/cts.tree.txt
 
 # Scan chains by leaf buffer
+# The spare flops end each chain, and are ordered among themselves.
 # A shift path between flops on two leaf buffers sees the skew between them,
 # and hold repair pads it. So each chain is stitched again before the repair:
 # it keeps its flops, its first and last flop and its ports, and the flops in
@@ -163,7 +164,15 @@ if {$on_chains != $scan_flops} {
 # Restitch
 set totals {0 0 0 0}
 dict for {port members} $chains {
-  set order [order_by_leaf $members]
+  set spares [lsearch -all -inline -glob [lmap flop $members {get_full_name $flop}] spare_*]
+  set count [llength $spares]
+  if {$count > 2 && [lrange [lmap flop $members {get_full_name $flop}] end-[expr {$count - 1}] end] eq $spares} {
+    set order [concat [order_by_leaf [lrange $members 0 end-$count]] [order_by_leaf [lrange $members end-[expr {$count - 1}] end]]]
+  } elseif {$count == 0} {
+    set order [order_by_leaf $members]
+  } else {
+    error "cts: the spare flops of the scan chain from [get_full_name $port] do not end it"
+  }
   foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
     set scan_input [cell_pin $flop SI]
     disconnect_pin [get_nets -of_objects $scan_input] $scan_input
@@ -371,6 +380,15 @@ detailed_placement
 # Constraints behind the tree, over wires estimated from the placement
 read_clocked_constraints "set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement"
+
+# Spare flops
+# They stay free until the tree stands, because the tree builder stops on a
+# dont_touch sink. From here on no repair may size them.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Repair at both corners
 repair_design

@@ -4,6 +4,12 @@ source $::env(FLOW_DIR)/settings/place.tcl
 
 read_db $::env(FLOW_BUILD)/scan_stitch.odb
 read_constraints
+
+# The spare clock gate's enable is tied low, so with scan_en held at 0 the
+# spare flops have no clock and the shift paths through them no check. They
+# are timed with scan_en free, as the stages behind the clock tree time them.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers
 
 # The crossbar's density limit has done its work in global placement. The
@@ -15,7 +21,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Unit clock gates beside the clk pin
+# Clock gates beside the clk pin, the spare gate after the unit gates
 # Each gate then stops its whole branch of the tree, trunk included. The
 # placer put them among their registers; the legalizer finds the nearest
 # free sites to these spots.
@@ -32,7 +38,8 @@ foreach inst [$block getInsts] {
 if {[llength $gates] > [llength $clock_gate_offsets]} {
   error "detailed_place: [llength $gates] clock gates, but only [llength $clock_gate_offsets] spots"
 }
-foreach name [lsort $gates] offset [lrange $clock_gate_offsets 0 [llength $gates]-1] {
+set gates [concat [lsort [lsearch -all -inline -not $gates spare_*]] [lsort [lsearch -all -inline $gates spare_*]]]
+foreach name $gates offset [lrange $clock_gate_offsets 0 [llength $gates]-1] {
   set inst [$block findInst $name]
   $inst setLocation [expr {round(($clock_x + $offset) * $dbu)}] [expr {round($gate_y * $dbu)}]
   $inst setPlacementStatus PLACED

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings/scan.tcl
 
-read_db $::env(FLOW_BUILD)/global_place.odb
+read_db $::env(FLOW_BUILD)/spares.odb
 read_constraints
 
 set block [ord::get_db_block]
@@ -103,11 +103,17 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains $chain clk [serpentine [lrange $core_flops $first $last]]
+  set members [serpentine [lrange $core_flops $first $last]]
+  set spares [lmap inst $members {if {[string match spare_* [$inst getName]]} {set inst} else continue}]
+  set others [lmap inst $members {if {[string match spare_* [$inst getName]]} continue {set inst}}]
+  lappend chains $chain clk [concat $others $spares]
 }
 lappend chains $bus_chain hclk [serpentine [dict get $flops hclk]]
 
 # Stitch
+# Each chain takes its strip's spare flops last, in the same order, so that
+# a spare flop's output reaches only another spare flop or a scan output and
+# never the scan input of a register that the RTL holds.
 # A chain must not end on a synchronizer's first stage, whose output would then
 # reach a port. Where it would, the last flop that takes nothing from another
 # clock or from rst_n moves to the end.

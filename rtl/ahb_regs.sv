@@ -33,6 +33,8 @@ module ahb_regs (
   input  logic [31:0] snap_groups,
   input  logic [31:0] snap_dropped,
   input  logic [11:0] snap_last_sent,
+  input  logic [31:0] snap_blocks_in,
+  input  logic [31:0] snap_factors_in,
 
   // error events and idle from the core
   input  logic [2:0] error_req,
@@ -40,14 +42,16 @@ module ahb_regs (
   input  logic core_idle
 );
 
-  localparam logic [2:0] REG_ID = 3'd0;
-  localparam logic [2:0] REG_CTRL = 3'd1;
-  localparam logic [2:0] REG_STATUS = 3'd2;
-  localparam logic [2:0] REG_ERROR = 3'd3;
-  localparam logic [2:0] REG_IRQ_ENABLE = 3'd4;
-  localparam logic [2:0] REG_GROUPS = 3'd5;
-  localparam logic [2:0] REG_DROPPED = 3'd6;
-  localparam logic [2:0] REG_LAST_SENT = 3'd7;
+  localparam logic [3:0] REG_ID = 4'd0;
+  localparam logic [3:0] REG_CTRL = 4'd1;
+  localparam logic [3:0] REG_STATUS = 4'd2;
+  localparam logic [3:0] REG_ERROR = 4'd3;
+  localparam logic [3:0] REG_IRQ_ENABLE = 4'd4;
+  localparam logic [3:0] REG_GROUPS = 4'd5;
+  localparam logic [3:0] REG_DROPPED = 4'd6;
+  localparam logic [3:0] REG_LAST_SENT = 4'd7;
+  localparam logic [3:0] REG_BLOCKS_IN = 4'd8;
+  localparam logic [3:0] REG_FACTORS_IN = 4'd9;
 
   localparam logic [31:0] ID_VALUE = 32'h4453_5644;
 
@@ -72,7 +76,7 @@ module ahb_regs (
 
   // data phase state
   logic write_phase;
-  logic [2:0] write_index;
+  logic [3:0] write_index;
   logic ctrl_wait;
   logic ctrl_decide;
   logic [2:0] ctrl_data;
@@ -80,12 +84,12 @@ module ahb_regs (
   logic error_first;
   logic error_second;
   logic core_read;
-  logic [2:0] core_index;
+  logic [3:0] core_index;
   logic captured;
   logic [1:0] hold_count;
 
   logic start;
-  logic [2:0] index;
+  logic [3:0] index;
   logic mapped;
   logic read_only;
   logic core_owned;
@@ -133,8 +137,8 @@ module ahb_regs (
 
   // address phase decode
   assign start = hsel & hready & htrans[1];
-  assign index = haddr[4:2];
-  assign mapped = haddr[11:5] == '0;
+  assign index = haddr[5:2];
+  assign mapped = haddr[11:6] == '0 & index <= REG_FACTORS_IN;
   assign read_only = index == REG_ID | index == REG_STATUS | index >= REG_GROUPS;
   assign core_owned = index >= REG_GROUPS;
   assign refused = hsize != 3'b010 | haddr[1:0] != 2'b00 | !mapped | (hwrite & read_only) | (!hwrite & core_owned & core_rst);
@@ -238,6 +242,8 @@ module ahb_regs (
       REG_GROUPS: snap_value = snap_groups;
       REG_DROPPED: snap_value = snap_dropped;
       REG_LAST_SENT: snap_value = {20'd0, snap_last_sent};
+      REG_BLOCKS_IN: snap_value = snap_blocks_in;
+      REG_FACTORS_IN: snap_value = snap_factors_in;
       default: snap_value = '0;
     endcase
   end

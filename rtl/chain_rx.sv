@@ -29,7 +29,8 @@ module chain_rx (
   input  logic fac_release,
 
   output logic err_chain,
-  output logic idle
+  output logic idle,
+  output logic [31:0] factors_in
 );
 
   logic [2:0] write_slot;
@@ -60,7 +61,8 @@ module chain_rx (
     .head_side({fac_exp, fac_tag}),
     .head_release(fac_release),
     .error(err_chain),
-    .idle(idle)
+    .idle(idle),
+    .received(factors_in)
   );
 
   assign cq_wr_addr = {write_slot, write_beat};

@@ -89,12 +89,16 @@ module dalby_svd
   logic [31:0]  snap_groups;
   logic [31:0]  snap_dropped;
   logic [11:0]  snap_last_sent;
+  logic [31:0]  snap_blocks_in;
+  logic [31:0]  snap_factors_in;
   logic [2:0]   error_req;
   logic [2:0]   error_ack;
   logic         core_idle;
   logic [31:0]  groups;
   logic [31:0]  dropped;
   logic [11:0]  last_sent;
+  logic [31:0]  blocks_in;
+  logic [31:0]  factors_in;
   logic         err_block;
   logic         err_chain;
   logic         err_tag;
@@ -126,6 +130,8 @@ module dalby_svd
     .snap_groups    (snap_groups),
     .snap_dropped   (snap_dropped),
     .snap_last_sent (snap_last_sent),
+    .snap_blocks_in (snap_blocks_in),
+    .snap_factors_in (snap_factors_in),
     .error_req      (error_req),
     .error_ack      (error_ack),
     .core_idle      (core_idle)
@@ -145,9 +151,13 @@ module dalby_svd
     .groups         (groups),
     .dropped        (dropped),
     .last_sent      (last_sent),
+    .blocks_in      (blocks_in),
+    .factors_in     (factors_in),
     .snap_groups    (snap_groups),
     .snap_dropped   (snap_dropped),
     .snap_last_sent (snap_last_sent),
+    .snap_blocks_in (snap_blocks_in),
+    .snap_factors_in (snap_factors_in),
     .err_block      (err_block),
     .err_chain      (err_chain),
     .err_tag        (err_tag),
@@ -193,7 +203,8 @@ module dalby_svd
     .blk_tag      (blk_tag),
     .blk_release  (blk_release),
     .err_block    (err_block),
-    .idle         (ingest_idle)
+    .idle         (ingest_idle),
+    .blocks_in    (blocks_in)
   );
 
   // chain input
@@ -229,7 +240,8 @@ module dalby_svd
     .fac_exp     (fac_exp),
     .fac_release (fac_release),
     .err_chain   (err_chain),
-    .idle        (chain_rx_idle)
+    .idle        (chain_rx_idle),
+    .factors_in  (factors_in)
   );
 
   // chain output

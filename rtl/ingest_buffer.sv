@@ -28,7 +28,8 @@ module ingest_buffer (
   input  logic blk_release,
 
   output logic err_block,
-  output logic idle
+  output logic idle,
+  output logic [31:0] blocks_in
 );
 
   logic [2:0] write_slot;
@@ -60,7 +61,8 @@ module ingest_buffer (
     .head_side(blk_tag),
     .head_release(blk_release),
     .error(err_block),
-    .idle(idle)
+    .idle(idle),
+    .received(blocks_in)
   );
 
   // ring slot s is SRAM s mod 2, slot s div 2

@@ -37,7 +37,8 @@ module message_receiver #(
   input  logic head_release,
 
   output logic error,
-  output logic idle
+  output logic idle,
+  output logic [31:0] received
 );
 
   localparam int BEAT_BITS = $clog2(BEATS);
@@ -93,6 +94,8 @@ module message_receiver #(
   logic start_allowed;
   entry_t incoming;
   logic store_clk;
+  logic [31:0] received_count;
+  logic last_taken;
 
   // Input pins go straight into flip-flops. Only the valid flag needs a
   // defined value, and it is qualified with ready_seen, which is reset.
@@ -184,6 +187,22 @@ module message_receiver #(
   // straight from two flip-flops. The room kept by ready covers every beat.
   // The grant arrives late in the cycle and only moves the read pointer and
   // the counts.
+  // Messages received, malformed ones included. The register takes the
+  // registered last beat, so it lags the port by a cycle, and the output is
+  // its next value: a snapshot then counts every last beat accepted before
+  // the snapshot's edge, as if the count were taken at the port. The last
+  // beat selects the incremented count, so that it stays off the carry chain.
+  assign last_taken = beat & in_last_q;
+  assign received = last_taken ? received_count + 32'd1 : received_count;
+
+  always_ff @(posedge store_clk) begin
+    if (rst) begin
+      received_count <= '0;
+    end else begin
+      received_count <= received;
+    end
+  end
+
   assign pop = wr_grant & wr_req;
   assign incoming = '{commit: complete, slot: tail, beat: position, data: in_data_q};
   assign outgoing = fifo[read_pointer];

@@ -21,9 +21,13 @@ module reg_bridge (
   input  logic [31:0] groups,
   input  logic [31:0] dropped,
   input  logic [11:0] last_sent,
+  input  logic [31:0] blocks_in,
+  input  logic [31:0] factors_in,
   output logic [31:0] snap_groups,
   output logic [31:0] snap_dropped,
   output logic [11:0] snap_last_sent,
+  output logic [31:0] snap_blocks_in,
+  output logic [31:0] snap_factors_in,
 
   // error events: [0] block length, [1] chain length, [2] tag mismatch
   input  logic err_block,
@@ -97,11 +101,15 @@ module reg_bridge (
       snap_groups <= '0;
       snap_dropped <= '0;
       snap_last_sent <= '0;
+      snap_blocks_in <= '0;
+      snap_factors_in <= '0;
     end else if (read_req_sync & !read_ack) begin
       read_ack <= 1'b1;
       snap_groups <= groups;
       snap_dropped <= dropped;
       snap_last_sent <= last_sent;
+      snap_blocks_in <= blocks_in;
+      snap_factors_in <= factors_in;
     end else if (!read_req_sync) begin
       read_ack <= 1'b0;
     end

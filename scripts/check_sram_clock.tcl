@@ -5,12 +5,15 @@ set sram_lead_window {slow {100 150} fast {45 {}}}
 
 # Midway between the early and the late arrival of the rising clock edge, as
 # sign-off takes it for the mean
-proc clock_arrival_at {pin clock scene} {
+proc clock_arrival_at {pin clock scene {stopped error}} {
   # OpenROAD's with_output_to_variable does not catch this report
   sta::redirect_string_begin
   report_arrival -scene $scene -digits 3 $pin
   set text [sta::redirect_string_end]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    if {$stopped eq "skip"} {
+      return ""
+    }
     error "check_sram_clock: no rising edge of $clock reaches [get_full_name $pin] at $scene"
   }
   expr {($early + $late) / 2}
@@ -56,8 +59,18 @@ proc sram_clock_pins {} {
 proc register_arrivals {clock scenes} {
   set pins [register_clock_pins $clock]
   set found {}
+  # The spare flops' gate has its enable tied low, so with scan_en at 0
+  # no edge reaches them, and they stay out of the mean.
   foreach scene $scenes {
-    set times [lmap pin $pins {clock_arrival_at $pin $clock $scene}]
+    set times {}
+    foreach pin $pins {
+      set time [clock_arrival_at $pin $clock $scene skip]
+      if {$time ne ""} {
+        lappend times $time
+      } elseif {![string match spare_* [get_full_name [$pin instance]]]} {
+        error "check_sram_clock: no rising edge of $clock reaches [get_full_name $pin] at $scene"
+      }
+    }
     dict set found $scene [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
                                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
@@ -126,11 +139,13 @@ if {[info exists ::env(LAYOUT_DEF)]} {
   }
   if {$routed} {
     set_cut_resistances
-    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+    define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef [file rootname $::env(SRAM_CLOCK_REPORT)].spef
     write_spef $spef
-    read_spef $spef
+    foreach corner $timing_corners {
+      read_spef -corner $corner $spef
+    }
   } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement

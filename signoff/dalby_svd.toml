@@ -51,8 +51,9 @@ reason = "FIRST and LAST are static while ENABLE is 1; the core loads them when 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.snap_groups", "u_reg_bridge.snap_dropped", "u_reg_bridge.snap_last_sent"]
-reason = "the snapshot is held while the acknowledge is up, and the bus side reads it after its synchronized acknowledge"
+from = ["u_reg_bridge.snap_groups", "u_reg_bridge.snap_dropped", "u_reg_bridge.snap_last_sent",
+        "u_reg_bridge.snap_blocks_in", "u_reg_bridge.snap_factors_in"]
+reason = "the snapshot is held while the acknowledge is up, and the bus side reads it after its synchronized acknowledge; BLOCKS_IN and FACTORS_IN are captured at the same edge"
 
 [[allow]]
 what = "unread_input"

@@ -1,4 +1,4 @@
-// Message count of the patched message receiver, through its wrap at 2^32
+// Message count of the message receiver, through its wrap at 2^32
 `timescale 1ps/1ps
 module received_count_tb;
   import io_test_pkg::*;

@@ -1,27 +1,21 @@
 #!/usr/bin/env bash
-# Unit bench of the patched message receiver's count: Verilator over SEEDS, then the four-state simulator
+# Unit bench of the receiver's message count: Verilator over SEEDS, then the four-state simulator
 # through SIMULATE (FILE_LIST TOP SEED PLUSARGS...). One run of each with +break_check, which shifts the
-# expected count by one at the wrap, must fail. RTL_DIR and UNIT_BUILD name another copy of the patched
-# RTL and its build folder.
+# expected count by one at the wrap, must fail.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${UNIT_BUILD:-$root/build/eco1/unit}
+build=${UNIT_BUILD:-$root/build/unit/count}
 seeds=${SEEDS:-1 2 3}
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 top=received_count_tb
-rtl=${RTL_DIR:-$root/build/eco1/rtl}
+rtl=$root/rtl
 mkdir -p "$build"
-
-if [ ! -f "$rtl/message_receiver.sv" ]; then
-  echo "no patched RTL in $rtl: run make eco1-patch"
-  exit 1
-fi
 
 list=$build/$top.f
 printf '%s\n' "$root/tests/unit/io_test_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
   "$rtl/clock_gate.sv" "$rtl/message_receiver.sv" \
-  "$root/eco/eco1/$top.sv" > "$list"
+  "$root/tests/unit/$top.sv" > "$list"
 
 passed=0
 failed=0
