@@ -20,7 +20,13 @@ T16.
 Release 1.3 adds two input counters as an ECO on release 1.2's routed
 layout. Its plan was reviewed (E1 to E5), and the new definitions were then
 reviewed from the requirements and the new register rows and sections alone
-(E6 to E12). Those rows come last.
+(E6 to E12). Those rows end the first table.
+
+Release 1.4 makes ECO 1's RTL and testbench the base design and lays the
+block out again with spare cells in its base layers. Its plan was reviewed
+by working cases through it (the second table). Its rows S1 to S4 are that
+review's, apart from the rows of the same names in the first table, which
+come from the second review of the first plan.
 
 .. list-table::
    :header-rows: 1
@@ -607,8 +613,11 @@ reviewed from the requirements and the new register rows and sections alone
      - The node is not idle while a message waits at its output, and
        software drains a chain from the first node to the last (interface
        document, section Input accounting).
-     - Not covered by the single-node bench, whose chain sink takes every
-       message.
+     - The two-node chain bench (``make chain-drain``, ``tests/chain/``),
+       which drains two nodes in the documented order and shows the
+       upstream node holding its message while the downstream node has
+       ``ENABLE`` at 0. The single-node bench can't show it, because its
+       chain sink takes every message.
    * - E9
      - A block part way through the port when ``ENABLE`` is cleared could be
        dropped at the drain and counted again when its tail arrives.
@@ -637,3 +646,72 @@ reviewed from the requirements and the new register rows and sections alone
        node), counted once in ``GROUPS``; the new section says so.
      - The bench's drained points at a last node (``last_workload`` and
        ``first_last``).
+
+.. list-table:: Release 1.4 plan (base revision with spare cells)
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Groups at the centroids of equal-count register bins miss the 25 um
+       rule. The band is about 158.4 by 227.9 um, and even at uniform
+       density 8 x 8 bins of 19.8 by 28.5 um put their corners 24.2 um from
+       the centre. The lanes and the rotation unit hold 26% of the registers
+       in 54% of the cells, so their bins grow, and points between four
+       centres lie 27 to 34 um away. The unit clock gates also move to the
+       ``clk`` pin after binning.
+     - high
+     - 64 groups on a diamond lattice over the band, every point within
+       19.6 um of a centre, and 16 more at the control units' register
+       centroids (specification, section Spare cells). Both distance rules
+       are checked right after legalization and on the final database.
+     - ``make check-spares`` on the legalized and on the final database,
+       with both distance rules.
+   * - S2
+     - Spare flip-flops left off every chain break the full-scan checks.
+       With their clock pins tied low the scan stitch finds no clock for
+       them, the tree stage finds 14,673 chain members among 14,801 scan
+       flops and stops, and the chain shift check and the floorplan check
+       both report scan flops on no chain.
+     - medium
+     - The spare flip-flops are clocked by a spare clock gate of their own
+       and join the chains by location like every scan flop, so no check
+       needs an exception.
+     - ``check-scan`` and ``check-floorplan`` with the spare flip-flops in
+       the chains, and chain lengths within 10% of each other.
+   * - S3
+     - The pool was too small for any change the block has had. 64 groups
+       give 128 flip-flops and 64 XOR2 over the die. ECO 1 needed 130
+       flip-flops and about 64 XOR-type cells, and put 64 snapshot
+       registers beside the register bridge, where two groups lay within
+       25 um.
+     - medium
+     - A stated budget for a metal-only change (8 flip-flops and 40 gates
+       in a control unit, 4 and 20 elsewhere, within 25 um), 16 more
+       groups at the control units, and a change of ECO 1's size stays a
+       base-layer ECO.
+     - ``check-spares`` prints the spare flip-flops and gates within 25 um
+       of each control unit and lattice point, and the specification states
+       the budget (section Spare cells).
+   * - S4
+     - A spare flip-flop used later would hang on a leaf that the tree
+       never saw. ECO 1's counters, far from their gate's leaves, gave
+       137.5 ps of clock slew until they were placed again (run P42's
+       record), and its new loads on the channel receiver's leaves needed a
+       cluster of hold buffers. A metal-only change has only the spare
+       buffers within 25 um.
+     - medium
+     - The spare flip-flops sit on the branch of a spare clock gate that
+       the tree builds, stopped in functional mode by an enable held low.
+       A TIELO on the enable stopped the branch for the timer in both modes
+       (run P54), so a flop whose data is tied high holds it low instead. A
+       metal-only change reties the enable and uses a spare 2:1 select as
+       each flip-flop's hold path.
+     - Idle power (``check-power``) with the spare branch stopped, and
+       sign-off timing in shift mode with the spare branch. The retied
+       enable and the hold path are covered only by a later metal-only ECO,
+       which is not part of this release.

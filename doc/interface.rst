@@ -396,14 +396,13 @@ into ``hready`` for every master and slave.
      - core
      - 0
      - channel blocks received, whether processed or dropped, wrapping at
-       2^32 (from release 1.3)
+       2^32
    * - 0x024
      - ``FACTORS_IN``
      - RO
      - core
      - 0
      - chain messages received, whether merged or dropped, wrapping at 2^32
-       (from release 1.3)
 
 ``irq`` is 1 while any ``ERROR`` bit is 1 together with its ``IRQ_ENABLE``
 bit. Unused bits read as 0 and ignore writes. The Reset column gives the
@@ -415,11 +414,13 @@ phase is cycle n returns.
 Input accounting
 ----------------
 
-From release 1.3, ``BLOCKS_IN`` and ``FACTORS_IN`` count what reached the
-node, so that software which finds a group missing at the end of the chain
-can tell which node lost it. The register file decodes ``haddr[5:2]`` with ``haddr[11:6]`` at 0, so
-0x000 to 0x024 hold the registers and every offset from 0x028 up (0x040 and
-0x060 included) is unmapped. ``BLOCKS_IN`` counts one for every beat with
+``BLOCKS_IN`` and ``FACTORS_IN`` count what reached the node, so that
+software which finds a group missing at the end of the chain can tell which
+node lost it. Release 1.3 added both as an ECO on release 1.2's layout, and
+from release 1.4 they are part of the base design (specification, section
+How release 1.3 was built). The register file decodes ``haddr[5:2]`` with
+``haddr[11:6]`` at 0, so 0x000 to 0x024 hold the registers and every offset
+from 0x028 up (0x040 and 0x060 included) is unmapped. ``BLOCKS_IN`` counts one for every beat with
 ``ch_tlast`` at 1 that transfers, and ``FACTORS_IN`` one for every beat with
 ``cin_last`` at 1 that transfers, in the cycle of the transfer. A malformed
 block or message counts once, at the beat that carries its last flag: a block

@@ -35,6 +35,18 @@ takes one request every two cycles (a59218b) and the QR, merge and SVD
 schedules were rebuilt for it (cb5fffd), for the reasons in run P21's record
 and design review findings V1 to V8.
 
+Release 1.3 added the input counters ``BLOCKS_IN`` and ``FACTORS_IN``
+(interface document, section Input accounting) as ECO 1, a base-layer ECO on
+release 1.2's routed layout, with its RTL and testbench changes kept as
+patches (section How release 1.3 was built). Release 1.4 is a new base
+revision. The patched RTL and testbench are now ``rtl/`` and ``tb/``
+themselves, so the counters are part of the design, and synthesis gives the
+same netlist file as ECO 1's patched synthesis did (SHA-256 beginning
+8a776c6d0d0b8f14, in run P53). The block is laid out again on the same floorplan,
+this time with spare cells in its base layers (section Spare cells). Release
+1.3 still builds from its own commit, cb94649, with ``make final
+eco1-final``.
+
 Number formats
 ==============
 
@@ -571,22 +583,25 @@ lanes, the rotation-parameter unit most (568 cells more).
      - 86,872
      - 100%
 
-ECO 1 keeps release 1.2's cells and adds its own (``make
-eco1-cells-by-unit`` on layout P47). The patched RTL's netlist has 83,030
-synthesized cells. Its cells are only the golden side of the ECO's
-equivalence and the source of the copied cones, so its own figures by unit
-(synthesis gave each lane 6,058 cells this time) do not reach the layout,
-whose lanes are release 1.2's. In the routed column a cell that the ECO
-added takes the unit of the cells that drive it or, without such a driver,
-of its loads, and a new register the unit of its name. The counters'
-increments and much of the repair they needed therefore count under the two
-receivers, and part of the new read multiplexer under the receivers too.
+The RTL with the input counters synthesizes to 83,030 cells, and synthesis
+gave each lane 6,058 of them. Release 1.3 did not place that netlist. Its
+layout P47 is P37 with ECO 1's changed cones copied in (section How release
+1.3 was built), so its lanes are release 1.2's, and the synthesized column
+below reaches the layout only through those cones. The table is from ``make
+eco1-cells-by-unit``, a target of release 1.3's tree, on P47. In the routed
+column a cell
+that the ECO added takes the unit of the cells that drive it or, without
+such a driver, of its loads, and a new register the unit of its name. The
+counters' increments and much of the repair they needed therefore count
+under the two receivers, and part of the new read multiplexer under the
+receivers too. Release 1.4 places this netlist itself, together with the
+spare cells.
 
 .. list-table:: Cells by unit (ECO 1's layout P47)
    :header-rows: 1
 
    * - Unit
-     - Synthesized (patched RTL)
+     - Synthesized (RTL with the counters)
      - Routed
      - Share of routed
    * - Lanes (4)
@@ -1177,6 +1192,32 @@ FIFO, and counts a push from the next cycle on, so the send job must count
 its own pushes in flight. ``msg_sent`` pulses in the cycle after the transfer
 of a last beat, while ``cout_tag`` and ``cout_exp`` still hold that message.
 
+Input counters
+--------------
+
+Each ``message_receiver`` counts its own messages in a 32-bit register,
+``received_count``. It adds the registered last beat,
+``last_taken = beat & in_last_q``, which is 1 in the cycle after a beat with
+the last flag transferred at the port, malformed messages included. The
+register sits behind the receiver's store gate, ``u_store_gate``. That gate
+is open in every cycle with a registered beat, so it is open whenever the
+count moves, and the counter takes no clock while the port is quiet. Like
+every clock gate it is held open while the core is in reset, so the reset
+clears the count with the port quiet.
+
+The receiver's output ``received`` is the counter's next value,
+``last_taken ? received_count + 1 : received_count``, and the register
+bridge's snapshot takes that value at the edge at which it takes ``GROUPS``.
+A snapshot at edge n therefore holds every last beat that transferred at
+edges before n, exactly as a counter that moved at the port's edge would.
+``ingest_buffer`` brings the channel receiver's count out as ``blocks_in``,
+and ``chain_rx`` the chain receiver's as ``factors_in``.
+
+The bus side decodes ``haddr[5:2]`` with ``haddr[11:6]`` at 0. Offsets 0x020
+and 0x024 are core-owned and read-only, and every offset from 0x028 up is
+unmapped. ``core_index`` and ``write_index`` are 4 bits wide, and the
+snapshot holds 140 flip-flops, 64 of them for the two counters.
+
 Register crossing
 -----------------
 
@@ -1207,16 +1248,16 @@ Register crossing
      - clk
      - hclk
      - synchronizers, reset by ``hresetn``
-   * - ``snap_groups``, ``snap_dropped``, ``snap_last_sent``, and from
-       release 1.3 ``snap_blocks_in``, ``snap_factors_in``
+   * - ``snap_groups``, ``snap_dropped``, ``snap_last_sent``,
+       ``snap_blocks_in``, ``snap_factors_in``
      - clk
      - hclk
      - held while ``read_ack`` is 1, taken after the synchronized acknowledge
 
 Each error kind has its own four-phase handshake, and events that come while
 one runs are merged into the next, so a core reset can clear the request but
-never makes up an event. A read of ``GROUPS``, ``DROPPED`` or ``LAST_SENT``
-raises the request only while the acknowledge is low and not within five
+never makes up an event. A read of a core-owned register (``GROUPS``,
+``DROPPED``, ``LAST_SENT``, ``BLOCKS_IN`` or ``FACTORS_IN``) raises the request only while the acknowledge is low and not within five
 ``hclk`` cycles of either reset, takes the value when the acknowledge comes
 back, and holds it three more cycles. The read answers ERROR if the
 synchronized core reset appears at any point, and otherwise takes up to
@@ -1341,6 +1382,10 @@ queues, the transmitter's control, the synchronizers and the bus slave are
 clocked, and the clock tree above the gates. Every crossing has a
 ``set_max_delay`` of one period of the faster clock.
 
+The layout adds a sixth gate on ``clk``, ``spare_clock_gate``, which is not
+in the RTL. Its branch holds only the spare flip-flops and is stopped in
+functional mode (section Spare cells).
+
 Constraints and floorplan
 =========================
 
@@ -1414,8 +1459,9 @@ pin placer moves them when the netlist changes. Signals route on M1 to M7 (M1 fo
 M2 rails, M5 and M6 strap pairs every 5.4 um that cross the SRAMs' M4 supply,
 and 1.6 um M8 and M9 straps every 21.6 um; M9 carries the supply pins.
 
-The ``clk`` flops form eight scan chains, cut into eight strips of equal
-count from west to east after global placement; each chain runs up one half
+The ``clk`` flops, the spare flip-flops among them, form eight scan chains,
+cut into eight strips of equal count from west to east after global
+placement; each chain runs up one half
 of its strip and back down the other. The ``hclk`` flops form chain 8. Once
 the clock trees are built, each chain is stitched again inside its own
 members, first and last flop: the next flop is the nearest one on the same
@@ -1429,8 +1475,8 @@ hierarchy.
 Clock trees and routing
 -----------------------
 
-Every port that switches meets a buffer. The five clock gates stand beside
-the ``clk`` pin, placed there before legalization and held during the tree
+Every port that switches meets a buffer. The five clock gates and the spare
+clock gate stand beside the ``clk`` pin, placed there before legalization and held during the tree
 build, so each stops its whole branch of the tree. The register trees of
 ``clk`` and ``hclk`` use regular-Vt buffers, with 30 ps of skew and 60 ps of
 slew at SS.
@@ -1450,8 +1496,8 @@ for pin access only; M8 and M9 carry power.
 
 Setup is repaired to 30 ps and hold to 15 ps after the clock tree and after
 global routing. Hold is repaired each time at ends under the margin only
-(15 ps, and 10 ps in the ECO). By default the router's repair also pads ends
-that already meet the margin, and on release 1.0's layout 40% of the 10,581
+(15 ps, and 10 ps in the ECO stage). By default the router's repair also
+pads ends that already meet the margin, and on release 1.0's layout 40% of the 10,581
 hold buffers sat on such ends (run P21). With the restitched chains and this
 rule the final layout of release 1.1 (run P29) took 3,740 hold buffers,
 against 9,341 on the same RTL without them (run P22), with the same margins.
@@ -1517,107 +1563,300 @@ ends, on the lanes' inputs from the crossbar and in the rotation unit. The
 worst of them runs through an AO32x1 driven by a 135 ps edge that the router
 times at 74.3 ps, against 60.4 ps in OpenSTA.
 
-Release 1.3: ECO 1
-==================
+Spare cells
+===========
 
-Release 1.3 adds ``BLOCKS_IN`` and ``FACTORS_IN`` (interface document,
-section Input accounting) and makes the change as a functional ECO on
-release 1.2's routed database. ``rtl/`` and ``tb/`` stay as released; the
-change is a patch of each in ``eco/eco1/``, which make applies to copies in
-``build/eco1``.
+The block carries 80 groups of spare cells in its base layers, so that a
+small late fix can be made in metal alone. A group holds 16 cells and its
+own two tie cells:
 
-Counting points
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Function
+     - Name
+     - Master
+     - Count
+     - Inputs tied to
+   * - inverter
+     - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - buffer
+     - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - NAND2
+     - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - TIEHI
+   * - NOR2
+     - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - AND2
+     - ``and2``
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - OR2
+     - ``or2``
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - AOI22
+     - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - OAI22
+     - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - XOR2
+     - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - 2:1 select
+     - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - scan flip-flop
+     - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - TIELO on D
+   * - tie high
+     - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     -
+   * - tie low
+     - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     -
+
+Every master is an RVT cell, the flavour of most of the design's logic
+(65,532 of the 92,081 routed cells of release 1.2's layout P37), at x1 or x2
+drive. The xp sizes are not used. ``SDFHx1`` is the scan flip-flop that the
+design's registers become.
+
+Budget
+------
+
+A metal-only change may use up to 8 spare flip-flops and 40 spare gates in
+one control unit, or 4 flip-flops and 20 gates anywhere else, all within
+25 um (Manhattan) of the registers that it touches. The control units are
+the bus slave and register bridge, the channel receiver, the chain
+receiver, the sequencer and the chain transmitter. A larger change, such as
+one of ECO 1's size (130 flip-flops and two 32-bit increments), stays a
+base-layer ECO.
+
+Placing
+-------
+
+64 groups stand on a diamond lattice over the logic band, which runs from
+x = 37.422 to 195.858 um between the SRAM columns and over the core's
+height, y = 2.16 to 230.04 um. The centres lie on a checkerboard of 19.5 um
+steps in x and y, so each centre has its neighbours at ±19.5 um in both x
+and y, which is a square grid of 39 um along the diagonals x + y and x - y.
+The origin is 4.0 um inside the band's west edge and 15.0 um above the
+core's south edge. A centre is kept if its diamond (the points within
+19.5 um of it, Manhattan) reaches the band, and a kept centre is clamped
+2.0 um inside the band. Every point of the band then lies within 19.6 um of
+a centre (computed on a 0.25 um grid), which leaves about 5 um for
+legalizing against the 25 um of the budget.
+
+16 more groups stand at the register centroids of the control units, taken
+after global placement, so that each control unit has at least four groups
+within 25 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control unit
+     - Instance
+     - Groups
+   * - bus slave
+     - ``u_ahb_regs``
+     - 2
+   * - register bridge
+     - ``u_reg_bridge``
+     - 2
+   * - channel receiver
+     - ``u_ingest.u_receiver``
+     - 3
+   * - chain receiver
+     - ``u_chain_rx``
+     - 3
+   * - sequencer
+     - ``u_sequencer``
+     - 3
+   * - chain transmitter
+     - ``u_chain_tx``
+     - 3
+
+That makes 80 groups and 1,440 cells. No group stands in the SRAM columns
+or in the channels between their macros. The layout must keep two
+distance rules, both Manhattan. Every point of the band lies within 20 um
+of a planned lattice centre and has a whole placed group (every cell of it)
+within 25 um, and every control unit has at least four whole groups within
+25 um of its register centroid.
+
+The lattice alone puts one group, 2 flip-flops and 14 gates, within 25 um
+of a point next to a lattice centre, because neighbouring centres are 39 um
+apart. The budget of 4 flip-flops and 20 gates outside the control units is
+therefore met only where two groups lie within 25 um, which is most points
+between centres and along the band's edges, and a change next to a lattice
+centre reaches the next group at up to about 40 um.
+
+The lattice groups are ``spare_00`` to ``spare_63`` and the control-unit
+groups ``spare_64`` to ``spare_79``. A cell is named
+``spare_NN_<function>_<k>`` with the names of the group table and k counted
+from 0 (``spare_07_nand2_1``, ``spare_07_dff_0``), and a group's ties are
+``spare_NN_tiehi`` and ``spare_NN_tielo``.
+
+Every gate input is tied to its own group's TIEHI or TIELO as the group
+table gives, and every gate output is left open. The gates and ties are
+marked dont_touch, so that no repair sizes, buffers, moves or removes them.
+The flip-flops and the spare clock gate are left free until the clock tree
+stands, because the tree builder stops on a dont_touch sink. The flip-flops
+are marked dont_touch right after the tree, because the repair behind it
+would otherwise size them (nine of them on the first layout with spares).
+
+Spare branch
+------------
+
+A spare flip-flop has to be usable without a new clock tree, since a
+metal-only change can reach a leaf only through the few spare buffers near
+it. The spare flip-flops therefore hang on a branch of their own. Its gate,
+``spare_clock_gate`` (``ICGx1_ASAP7_75t_R``), stands beside the unit clock
+gates at the ``clk`` pin and is clocked from ``clk``. Its test enable (SE)
+is on ``scan_en`` like every unit gate's. Its functional enable (ENA) is
+held low by a flop of its own, ``spare_clock_enable`` (``SDFHx1``, clocked
+from the ``clk`` root), whose data input is tied to its own TIEHI, so its
+QN is 0 from the first clock edge after power-up or after a scan shift. All
+160 spare flip-flops hang on the gate's output.
+
+With ENA on a TIELO, as the first layout with spares had it (run P54), the
+timer took the branch as stopped in both modes, and sign-off's early
+run found 111 unconstrained endpoints in each, the scan outputs and scan
+inputs behind the spare flops among them. With a flop on ENA the timer
+clocks the branch like any gated branch, and the enable is still 0 in
+function. The flop is a scan flop at the end of its chain like the spare
+flip-flops, and a metal-only change reties ENA from its QN.
+
+In functional mode and in idle the branch is stopped and costs only the
+gate's clock pin and the enable flop. In shift the flip-flops shift, and they join the scan
+chains by location like every other scan flop, so the scan, tree and
+floorplan checks need no exception. Each chain takes the spare flip-flops of
+its strip last, ordered among themselves by location and then by leaf
+buffer, so a spare flip-flop's output drives only the next spare's scan
+input or the chain's scan output. Where a spare's output reached the scan
+input of a register of the RTL, sign-off's equivalence check left its next
+state undecided (38 such flops on the first layout with spares). The tree is built for the branch like any unit branch.
+
+A metal-only change that uses spare flip-flops ties ENA high, or to the
+enable of the unit whose registers the change joins. Each flip-flop that it
+uses gets its hold path through a spare AO22 wired as a 2:1 select, which
+feeds the flop's own output back in the cycles that do not load it.
+
+Stage and check
 ---------------
 
-Each ``message_receiver`` counts its own messages. Its 32-bit
-``received_count`` adds the registered last beat, ``beat & in_last_q``, which
-is 1 in the cycle after a beat with the last flag transferred at the port,
-malformed messages included. The register sits behind the receiver's store
-gate, ``u_store_gate``: that gate is open in every cycle with a registered
-beat, so it is open whenever the count moves, and the counter takes no clock
-while the port is quiet. Like every clock gate it is held open while the
-core is in reset, so the reset clears the count with the port quiet. The receiver's output is the counter's next value,
-``received_count + (beat & in_last_q)``, and the register bridge's snapshot
-takes that value at the edge at which it takes ``GROUPS``. A snapshot at
-edge n therefore holds every last beat that transferred at edges before n,
-exactly as a counter that moved at the port's edge would. ``ingest_buffer``
-brings the channel receiver's count out as ``blocks_in``, ``chain_rx`` the
-chain receiver's as ``factors_in``.
+The layout stage ``spares`` creates the groups and the spare gate after
+global placement and before the scan stitch and legalization, so they are
+stitched and legalized with the rest. ``make check-spares`` checks them on
+the legalized database and again on the final one. It fails unless all of
+these hold:
 
-The bus side decodes ``haddr[5:2]``. Offsets 0x020 and 0x024 are core-owned
-and read-only, offsets from 0x028 up are unmapped, and ``core_index`` and
-``write_index`` grow to 4 bits. The snapshot grows by 64 flip-flops to 140.
+* every planned spare is present with its planned master
+* every gate input is on a tie net of its own group, and no gate output has
+  a load
+* every spare flip-flop is clocked from the spare branch and has its data
+  input tied low, the spare gate's enable comes from ``spare_clock_enable``,
+  whose data input is on its own TIEHI and whose clock comes straight from
+  ``clk``, and the gate's test enable comes from ``scan_en`` as the unit
+  gates' does
+* the gates and ties are dont_touch
+* both distance rules of section Placing hold
 
-The ECO's method
-----------------
+It also prints the spare flip-flops and gates within 25 um of each control
+unit and of each lattice point, which is the budget that a metal-only
+change can draw on there.
 
-Synthesis computes no functional patch, so the ECO finds the change itself
-(``scripts/eco_cones.py``). The patched RTL goes through the frozen
-synthesis script. Every data sink of that netlist (a register's data input,
-a clock gate's enable, a macro input, an output port) is simulated on 1,024
-random patterns of the registers, macros and ports, which both synthesized
-netlists name alike, and compared with the same sink of release 1.2's
-synthesized netlist. New sinks and sinks that differ are changed. Random
-patterns seldom reach a transfer in the new address range, so the bus-side
-registers that it decides are named in ``eco/eco1/changed.txt``. Synthesis
-restructures logic well away from the change, so a structural comparison of
-the cones flagged 11,299 sinks, against 39 by simulation and 11 named.
+How release 1.3 was built
+=========================
 
-The union of the changed cones is copied from the patched netlist under the
-prefix ``eco1_``. Its leaves join the layout's nets by register and port
-name (an input port through its buffer), the changed registers' data pins
-move onto the copies, and the start's gates that no longer reach a load are
-removed. The stages, each saving a database in ``build/eco1``, are:
+This section records how release 1.3 made its change, and release 1.4 uses
+none of it. Release 1.3 added the input counters as ECO 1, a functional ECO
+on release 1.2's routed database, and left release 1.2's ``rtl/``, ``tb/``
+and layout scripts as they were. The files named here are those of commit
+cb94649, from which ``make final eco1-final`` still builds it.
+
+The RTL and testbench changes were patches in ``eco/eco1/``, which make
+applied to copies in ``build/eco1``. The patched RTL went through the frozen
+synthesis script. Synthesis computes no functional patch, so
+``scripts/eco_cones.py`` found the change. Every data sink of the patched
+netlist (a register's data input, a clock gate's enable, a macro input, an
+output port) was simulated on 1,024 random patterns of the registers, macros
+and ports, which both netlists name alike, and compared with the same sink
+of release 1.2's netlist. Random patterns seldom reach a transfer in the new
+address range, so the bus-side registers that it decides were named in
+``eco/eco1/changed.txt``. Simulation flagged 39 sinks and the list 11, where
+a structural comparison of the cones had flagged 11,299, because synthesis
+restructures logic well away from a change.
+
+The union of the changed cones was copied from the patched netlist into
+release 1.2's final database under the prefix ``eco1_``. Its leaves joined
+the layout's nets by register and port name, the changed registers' data
+pins moved onto the copies, and the start's gates that no longer reached a
+load were removed. Four stages did the work:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Script
      - Work
    * - insert
-     - ``eco/eco1/insert.tcl``
-     - On a copy of release 1.2's final database: takes every fill cell
-       out and lists it, removes the dead gates, adds the new cells and nets,
-       joins each new flip-flop to a clock leaf below the port or clock gate
-       that the patched netlist gives it, stitches it into the chain of the
-       nearest start flip-flop of its clock, ahead of that flip-flop, and
-       legalizes the new cells with every start cell locked
+     - took every fill cell out and listed it, removed the dead gates, added
+       the new cells, joined each new flip-flop to a clock leaf below the
+       gate or port that the patched netlist gave it, stitched it into the
+       chain ahead of the nearest start flip-flop of its clock, and
+       legalized the new cells with every start cell locked
    * - route
-     - ``eco/eco1/route.tcl``
-     - Incremental global and detailed routing of the nets that the insert
-       stage touched, every other wire kept
+     - incremental global and detailed routing of the nets that insert
+       touched
    * - repair
-     - ``eco/eco1/repair.tcl``
-     - Release 1.2's ECO repair (``flow/eco.tcl``) with its targets and
-       margins (``flow/settings/eco.tcl``), on the ECO's extraction, at both
-       corners and in both modes, except that setup and slew repair run with
-       every start cell held (``dont_touch``), hold repair only adds buffers,
-       and new cells are legalized with every start cell locked. The stage
-       stops if a start cell was sized or moved
+     - the flow's ECO repair with its targets and margins, at both corners
+       and in both modes, with every start cell held, hold repair adding
+       buffers only, and a stop if a start cell was sized or moved
    * - final
-     - ``eco/eco1/final.tcl``
-     - Puts every start fill cell back where no cell stands now, fills the
-       gaps under the prefix ``ECO1_FILL_`` so that no start name returns at
-       another site, and runs the release's end checks, extraction and
-       reports
+     - every start fill cell put back where no cell stood, the gaps filled
+       under the prefix ``ECO1_FILL_`` so that no start name returned at
+       another site, and the release's end checks, extraction and reports
 
-The clock join is checked from the chosen leaf up through its buffers to
-the first clock gate or port, and the stage stops where that is not the
-patched netlist's gate, because neighbouring leaves belong to other gates
-and a counter behind a closed gate would lose counts. Flip-flops that join
-one leaf count 5 um further for the next, so that the 64 counter flip-flops
-spread over several leaves.
+The insert stage checked each clock join from the leaf up to the first
+clock gate or port, because neighbouring leaves belong to other gates and a
+counter behind a closed gate loses counts. The flow's own ECO stage, tried
+first on the ECO's routed layout, met every target but sized 12 start cells
+and moved 15, which the frozen placement forbids. With the start cells held
+it left setup at -42.8 ps on the counter's carry chain, behind a start
+flip-flop that it could not size. That is why the increment is written as a
+select on the last beat (section Input counters), which keeps the loaded
+flip-flop off the 16-level carry chain, and the RTL keeps that form.
 
-The release's own ECO stage was tried first, unchanged, on the ECO's routed
-layout. It met every target, but it sized 12 start cells and moved 15, which
-the frozen placement forbids. Holding the start cells and their nets for
-that stage left setup at -42.8 ps, on the counter's carry chain behind a
-start flip-flop that it could not size, and a hold end at a start
-flip-flop's data pin that no buffer could reach. So the ECO runs the same
-repair with the holds above, and the counter's increment is selected by the
-last beat (``last_taken ? received_count + 1 : received_count``), so that the
-loaded start flip-flop stays off the 16-level carry chain.
+The ECO had its own sign-off configuration with a ``[frozen]`` table whose
+start was release 1.2's final database. Its layout is run P47, and run P51
+signed it off from a clean checkout of cb94649.
 
 Verification
 ============
@@ -1693,10 +1932,9 @@ unknown data, no control output is unknown after the reset has acted. The
 merge's parameter loop is asserted at 24 cycles or less in every run, and the
 datapath asserts that no SRAM is read and written in one cycle.
 
-From release 1.3 the testbench patch of ECO 1 (``eco/eco1/tb.patch``)
-adds the input counters to every run. The bench counts the last beats that
-its channel and chain sources deliver, malformed messages included, and
-compares ``BLOCKS_IN`` and ``FACTORS_IN`` with these counts exactly wherever
+The testbench checks the input counters in every run. It counts the last
+beats that its channel and chain sources deliver, malformed messages
+included, and compares ``BLOCKS_IN`` and ``FACTORS_IN`` with these counts exactly wherever
 it reads ``GROUPS`` and ``DROPPED``. Every time ``CORE_IDLE`` reads 1 after
 ``ENABLE`` was cleared it takes a drained point and checks the increases
 since the previous drained point of the same role, modulo 2^32, with the
@@ -1717,18 +1955,19 @@ and while the core is in reset, and finds every offset from 0x028 up
 unmapped. The bench list was full at twelve runs, so these checks run inside
 the existing runs.
 
-A unit bench (``eco/eco1/received_count_tb.sv``, ``make eco1-unit``) drives
-the patched message receiver and compares its count with its own at every
-edge, from reset through mixed messages and an idle stretch, twice through
+The counters' unit bench (``received_count_tb`` in ``tests/unit/``, run by
+``make unit`` against ``rtl/``) drives the message receiver and compares its
+count with its own at every edge, from reset through mixed messages and an idle stretch, twice through
 the wrap at 2^32 with the count preset below it, with the port held not
 ready, and across a reset inside a message. The model counts blocks and
 factors in the same way (``model/accounting.py``), and its tests check the
 identity on message sequences with drops, tag mismatches, malformed blocks
-and messages, a drain in mid-traffic and a role change. On ECO 1's
-configuration the bench passes (16 items) and catches 28 of 30 mutants
-(93.3%, 16 of 20 in control logic), with the same six survivors as above
-(runs P44 and P48). Mutated copies of the patched RTL were each caught by the bench:
-a count that misses malformed messages, the two counters swapped, 0x028
+and messages, a drain in mid-traffic and a role change. In release 1.3's
+sign-off on ECO 1's configuration (runs P44 and P48) the top testbench
+passed (16 items) and caught 28 of 30 mutants (93.3%, 16 of 20 in control
+logic), with the same six survivors as above. Mutated copies of the
+counters' RTL, made for release 1.3, were each caught by the bench: a count
+that misses malformed messages, the two counters swapped, 0x028
 still mapped, a count that the core reset does not clear, and a count
 clocked by a gate that closes after idle.
 

@@ -4,12 +4,6 @@ source $::env(FLOW_DIR)/settings/place.tcl
 
 read_db $::env(FLOW_BUILD)/scan_stitch.odb
 read_constraints
-
-# The spare clock gate's enable is tied low, so with scan_en held at 0 the
-# spare flops have no clock and the shift paths through them no check. They
-# are timed with scan_en free, as the stages behind the clock tree time them.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 set_routing_layers -signal $signal_layers
 
 # The crossbar's density limit has done its work in global placement. The

@@ -54,9 +54,13 @@ proc add_cell {name master x y} {
 }
 
 # Spare clock gate
-# It goes beside the unit gates in the detailed placement stage. Its enable
-# is tied low, so the spare branch is stopped in function; its test enable
-# follows scan_en, as every unit gate's does, so the spare flops shift.
+# It goes beside the unit gates in the detailed placement stage. Its test
+# enable follows scan_en, as every unit gate's does, so the spare flops
+# shift. Its functional enable is held low by a flop of its own, whose data
+# input is tied high, so the flop's QN is 0 from the first clock edge on. A
+# tie cell on the enable would stop the branch for the timer as well, and
+# leave the spare flops and the scan outputs behind them unclocked in both
+# modes (run P54).
 set clock_port [$block findBTerm clk]
 if {[$clock_port getNet] ne $clock_net} {
   error "spares: the unit gates are not clocked from the clk port's net"
@@ -64,16 +68,22 @@ if {[$clock_port getNet] ne $clock_net} {
 set clock_box [[lindex [$clock_port getBPins] 0] getBBox]
 set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
 set gate [add_cell spare_clock_gate $spare_clock_gate_master $clock_x [expr {$band_south + 2.16}]]
-set gate_tie [add_cell spare_clock_gate_tielo $spare_tie_low $clock_x [expr {$band_south + 2.43}]]
-set gate_low [odb::dbNet_create $block spare_clock_gate_low]
-[$gate_tie findITerm L] connect $gate_low
-[$gate findITerm ENA] connect $gate_low
+set enable [add_cell spare_clock_enable $spare_enable_flop $clock_x [expr {$band_south + 2.43}]]
+set enable_tie [add_cell spare_clock_enable_tiehi $spare_tie_high $clock_x [expr {$band_south + 2.70}]]
+set enable_high [odb::dbNet_create $block spare_clock_enable_high]
+[$enable_tie findITerm H] connect $enable_high
+[$enable findITerm D] connect $enable_high
+[$enable findITerm CLK] connect $clock_net
+[$enable findITerm SE] connect $scan_enable_net
+set enable_net [odb::dbNet_create $block spare_clock_enable_low]
+[$enable findITerm QN] connect $enable_net
+[$gate findITerm ENA] connect $enable_net
 [$gate findITerm CLK] connect $clock_net
 [$gate findITerm SE] connect $scan_enable_net
 set spare_clock [odb::dbNet_create $block spare_clock]
 $spare_clock setSigType CLOCK
 [$gate findITerm GCLK] connect $spare_clock
-set fixed [list spare_clock_gate_tielo]
+set fixed [list spare_clock_enable_tiehi]
 
 # Groups
 # Cells start in short rows around the centre, and legalization finds them
@@ -132,7 +142,7 @@ foreach name $fixed {
   [$block findInst $name] setDoNotTouch 1
 }
 foreach net [$block getNets] {
-  if {[regexp {^spare_(\d+_(high|low)|clock_gate_low)$} [$net getName]]} {
+  if {[regexp {^spare_(\d+_(high|low)|clock_enable_high)$} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

@@ -50,22 +50,27 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Input port behind a pin, through buffers
+# Input port behind a pin, through buffers and inverters, with a ! for an
+# odd number of inverters
 proc port_source {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
     }
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [expr {$inverted ? "!" : ""}][$bterm getName]
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
       return ""
     }
     set inst [[ord::get_db_block] findInst [file dirname $driver]]
-    if {![string match {*BUF*} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match {*INV*} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match {BUF*} $master]} {
       return ""
     }
     set iterm [$inst findITerm A]
@@ -166,13 +171,33 @@ if {$gate eq "NULL"} {
     fault "spare_clock_gate is [[$gate getMaster] getName], not $spare_clock_gate_master"
   }
   set enable [driver_of [[$gate findITerm ENA] getNet]]
-  if {![regexp {^spare_clock_gate_tielo/L$} $enable]} {
-    fault "spare_clock_gate/ENA is driven by '$enable', not its own TIELO"
+  if {$enable ne "spare_clock_enable/QN"} {
+    fault "spare_clock_gate/ENA is driven by '$enable', not spare_clock_enable/QN"
   }
   set test_enable [port_source [$gate findITerm SE]]
   set unit_test_enable [port_source [[$block findInst u_datapath_gate.u_icg] findITerm SE]]
-  if {$test_enable eq "" || $test_enable ne $unit_test_enable} {
+  if {$test_enable ne "scan_en" || $unit_test_enable ne "scan_en"} {
     fault "spare_clock_gate/SE comes from '$test_enable', the unit gates' test enable from '$unit_test_enable'"
+  }
+}
+
+# The enable flop: data on its own TIEHI, clocked from clk ahead of every gate
+set flop [$block findInst spare_clock_enable]
+set flop_tie [$block findInst spare_clock_enable_tiehi]
+if {$flop eq "NULL" || $flop_tie eq "NULL"} {
+  fault "spare_clock_enable or its TIEHI is missing"
+} else {
+  if {[[$flop getMaster] getName] ne $spare_enable_flop} {
+    fault "spare_clock_enable is [[$flop getMaster] getName], not $spare_enable_flop"
+  }
+  if {[[$flop findITerm D] getNet] ne [[$flop_tie findITerm H] getNet]} {
+    fault "spare_clock_enable/D is not on spare_clock_enable_tiehi"
+  }
+  if {![$flop_tie isDoNotTouch]} {
+    fault "spare_clock_enable_tiehi is not dont_touch"
+  }
+  if {[port_source [$flop findITerm CLK]] ne "clk"} {
+    fault "spare_clock_enable is clocked from '[port_source [$flop findITerm CLK]]', not straight from clk"
   }
 }
 

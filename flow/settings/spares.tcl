@@ -17,6 +17,7 @@ set spare_group {
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_clock_gate_master ICGx1_ASAP7_75t_R
+set spare_enable_flop SDFHx1_ASAP7_75t_R
 
 # Logic band between the SRAM columns, in um
 set spare_band_x {37.422 195.858}
