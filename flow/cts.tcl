@@ -383,10 +383,11 @@ read_clocked_constraints "set_wire_rc -clock -layer $clock_wire_layer
 
 # Spare flops
 # They stay free until the tree stands, because the tree builder stops on a
-# dont_touch sink. From here on no repair may size them.
+# dont_touch sink. From here on no repair may size or move them.
 foreach inst [$block getInsts] {
   if {[string match spare_*_dff_* [$inst getName]] || [$inst getName] eq "spare_clock_enable"} {
     $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
   }
 }
 

@@ -42,6 +42,15 @@ foreach name $gates offset [lrange $clock_gate_offsets 0 [llength $gates]-1] {
 detailed_placement
 check_placement -verbose
 
+# Spare gates and ties stay where they were legalized. Later legalization
+# would otherwise push them, as any cell, into the channels between the
+# SRAMs, where no spare may stand.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set reports $::env(FLOW_BUILD)
 
 # Supplies

@@ -15,7 +15,7 @@ BALANCE = 0.10
 ASPECT_MOST = 1.2
 SIGNAL_TOP = 7
 POWER_LAYERS = {"M8", "M9"}
-CLOCK_GATES = 5
+CLOCK_GATES = 6  # five unit gates and the spare clock gate
 GATE_REACH = 30.0
 WEST = ["u_ing0", "u_wb0", "u_cq"]
 EAST = ["u_ing1", "u_wb1", "u_vs"]
@@ -391,7 +391,7 @@ def check_layers(layout, settings, report):
 
 
 def check_clock_gates(layout, report):
-    """Every unit clock gate stands within GATE_REACH um of the clk pin."""
+    """Every clock gate, the spare one too, stands within GATE_REACH um of the clk pin."""
     pin = layout["pins"].get("clk")
     gates = {name: comp for name, comp in layout["components"].items() if comp["master"].startswith("ICG")}
     if not pin or pin["x"] is None:
