@@ -35,7 +35,7 @@ export RTL_LIST := $(abspath $(B)/rtl.list)
 STAGES := floorplan scan_swap power_grid global_place spares scan_stitch detailed_place cts global_route route eco final
 PLACED := $(B)/detailed_place
 
-.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit added-cells rotation-by-stage check-floorplan check-sram-clock check-spares check-spares-placed check-spares-negative picture picture-final ci signoff handoff model-test unit count-unit xprop chain-drain measure-rotation-use FORCE
+.PHONY: synth floorplan place cts route eco final equivalence early cells-by-unit added-cells rotation-by-stage check-floorplan check-sram-clock check-spares check-spares-placed check-spares-negative spare-table picture picture-final ci signoff handoff model-test unit count-unit xprop chain-drain measure-rotation-use FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -135,6 +135,11 @@ check-spares-negative: $(PLACED).odb scripts/check_spares.tcl tests/spares/break
 	LAYOUT_SCRIPT_RUNNER="$(LAYOUT_SCRIPT_RUNNER)" bash tests/spares/run_negative.sh $(B)/spares_negative $(PLACED).odb
 
 check-spares-placed: $(B)/spares_placed.txt
+
+# The integration notes' table of spare groups, generated from the final layout's check
+SPARE_RUN ?= an unrecorded layout
+spare-table: $(B)/spares_final.txt scripts/spare_table.py
+	$(PYTHON) scripts/spare_table.py --report $< --run "$(SPARE_RUN)" --out doc/spare_groups.rst
 check-spares: $(B)/spares_placed.txt $(B)/spares_final.txt
 
 picture: $(PLACED).odb
