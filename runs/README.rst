@@ -596,3 +596,69 @@ is in the file named in the last column.
      - 0 judged markers in twenty draws
      - 13,899
      - ``p42_eco1.rst``
+   * - P53
+     - 69c4316 (release 1.4 RTL), working checkout
+     - ``make final`` without spares, reference layout; netlist equal to ECO 1's patched synthesis
+     - 93,299
+     - +47.8 (flow)
+     - 0
+     - +15.0 at FF, +35.2 at SS (flow)
+     - 0
+     - 0 router markers
+     - 13,919
+     - ``p53_release_1_4.rst``
+   * - P54
+     - 69c4316, working checkout
+     - first layout with spares (enable on a TIELO); sign-off logic group (``equiv`` failed, 38 undecided) and early run (``constrained`` failed, 111 endpoints); ``check-spares`` failed (nine flip-flops resized)
+     - 95,614
+     - +51.0 (flow)
+     - 0
+     - +15.1 at FF, +32.2 at SS (flow)
+     - 0
+     - 0 router markers
+     - 14,180
+     - ``p53_release_1_4.rst``
+   * - P55
+     - working checkout
+     - spare flip-flops dont_touch behind the tree; not judged
+     - 95,734
+     - +39.1 (flow)
+     - 0
+     - +15.0 at FF, +36.1 at SS (flow)
+     - 0
+     - 0 router markers
+     - 14,187
+     - ``p53_release_1_4.rst``
+   * - P57
+     - c0fd051, working checkout
+     - enable held by a flop, spares ending the chains; early run and logic group passed; ``check-spares`` failed (one gate in the east channel)
+     - 95,179
+     - +44.2 (flow)
+     - 0
+     - +14.5 at FF, +27.9 at SS (flow)
+     - 0
+     - 0 router markers
+     - 14,131
+     - ``p53_release_1_4.rst``
+   * - P59
+     - 3181877, working checkout
+     - spare gates FIRM from legalization; release 1.4's layout, own checks passed
+     - 95,555
+     - +24.5 (flow)
+     - 0
+     - +14.6 at FF, +27.1 at SS (flow)
+     - 0
+     - 0 router markers
+     - 14,184
+     - ``p53_release_1_4.rst``
+   * - P60
+     - b933ff7
+     - ``signoff --record`` on P59, SIGNOFF PASS, 28 checks
+     - 95,555
+     - +58.6 (sign-off)
+     - 0
+     - +14.5 at FF, +33.8 at SS
+     - 0
+     - 0 judged markers
+     - 14,184
+     - ``p53_release_1_4.rst``
