@@ -670,7 +670,8 @@ come from the second review of the first plan.
        centroids (specification, section Spare cells). Both distance rules
        are checked right after legalization and on the final database.
      - ``make check-spares`` on the legalized and on the final database,
-       with both distance rules.
+       with both distance rules (layout P59: 19.0 um to a lattice centre,
+       21.3 um to a whole group).
    * - S2
      - Spare flip-flops left off every chain break the full-scan checks.
        With their clock pins tied low the scan stitch finds no clock for
@@ -682,7 +683,8 @@ come from the second review of the first plan.
        and join the chains by location like every scan flop, so no check
        needs an exception.
      - ``check-scan`` and ``check-floorplan`` with the spare flip-flops in
-       the chains, and chain lengths within 10% of each other.
+       the chains, and chain lengths within 10% of each other (layout P59:
+       1,842 to 1,843 flip-flops on ``clk``).
    * - S3
      - The pool was too small for any change the block has had. 64 groups
        give 128 flip-flops and 64 XOR2 over the die. ECO 1 needed 130
@@ -711,7 +713,8 @@ come from the second review of the first plan.
        (run P54), so a flop whose data is tied high holds it low instead. A
        metal-only change reties the enable and uses a spare 2:1 select as
        each flip-flop's hold path.
-     - Idle power (``check-power``) with the spare branch stopped, and
-       sign-off timing in shift mode with the spare branch. The retied
+     - Idle power (``check-power``) with the spare branch stopped (layout
+       P59: 8.2% of full load), and sign-off timing in shift mode with the
+       spare branch (run P60). The retied
        enable and the hold path are covered only by a later metal-only ECO,
        which is not part of this release.
