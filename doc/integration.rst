@@ -9,49 +9,43 @@ factor, or in the last node the SVD result, on the east edge. The bus, the
 clocks, the resets and the test pins are on the south edge, and the supply
 pins on M9. These notes give what the chip's top must provide for it.
 
-The figures are of release 1.2. Its final layout is run P37, which keeps the
-floorplan, outline, pins and LEF abstract of release 1.1's layout P29, with a
-new netlist and new routing. Run P38 is the whole sign-off of P37 with
-``--record``, and run P39 the release's sign-off with ``--release``, with
-the same figures. Run P40 built commit 3ed352a again from a clean checkout,
-got the same layout, passed ``make checks`` and signed it off, and the
-hand-off views were made in that checkout. Every figure measured on a layout or in
-sign-off names its run, P37 for the layout, our own checks and the hand-off
-views, and P38 for sign-off. The other figures come from the specification
-(dalby-svd specification) and the interface document (dalby-svd interface).
-The SRAM has a typical timing view only, and its power is the stated 3 mW per
-macro, so some figures are estimates. Section Estimates lists them.
+The figures are of release 1.4, a new base revision of the block. Its final
+layout is run P59, laid out again from release 1.4's RTL on release 1.2's
+floorplan, pins, power grid and clock plan, with 80 groups of spare cells in
+its base layers. Run P60, the whole sign-off of P59 with ``--record``, gave
+SIGNOFF PASS with 28 checks. Every figure measured on a layout or in sign-off
+names its run, P59 for the layout, our own checks and the hand-off views, and
+P60 for sign-off. A few figures were not measured again for release 1.4 and
+are release 1.2's, from its layout P37 and its sign-off run P38. The other
+figures come from the specification (dalby-svd specification) and the
+interface document (dalby-svd interface). The SRAM has a typical timing view
+only, and its power is the stated 3 mW per macro, so some figures are
+estimates. Section Estimates lists them.
 
-Release 1.3 (ECO 1) changes for a chip top only what the register map
-shows: ``BLOCKS_IN`` at 0x020 and ``FACTORS_IN`` at 0x024 are new
-core-owned registers, read like ``GROUPS``, and the offsets from 0x028 up
-answer ERROR as before (interface document, section Input accounting).
-Ports, pins, outline, supplies, clocks, modes and scan ports are those of
-release 1.2, and the LEF abstract of the ECO's layouts is the same file as
-release 1.2's (SHA-256 ``68f377036ef4d337``, layout P43). The netlist, GDS,
-SPEF and timing views are new and must replace release 1.2's: the ECO of
-layout P47 added 829 cells and rerouted 1,454 nets, and it changed the
-clock leaves of the two receivers, so the block's arcs moved by a few
-picoseconds (run P48 against P38: hold at FF +13.6 against +15.0 ps, setup
-at SS +46.3 ps in both). The views of P47 were made by ``make handoff
-B=build/eco1`` (run record ``p47_handoff_manifest.rst``), and ``make
-check-views`` against its sign-off run P48 passed, as it did for the earlier
-ECO layout P43 against P44. The figures below are release 1.2's
-where a section does not name release 1.3.
+A chip top built for release 1.2 or 1.3 needs few changes. Release 1.3 added
+two core-owned registers, ``BLOCKS_IN`` at 0x020 and ``FACTORS_IN`` at
+0x024, which are read like ``GROUPS``, and the offsets from 0x028 up answer
+ERROR as before (interface document, section Input accounting). Release 1.4
+keeps the ports, pins, outline, supplies, clocks, modes and scan ports, and
+its LEF abstract is the same file as that of releases 1.2 and 1.3 (SHA-256
+``68f377036ef4d337``). The netlist, GDS, SPEF and timing views are new and
+must replace release 1.3's. The scan chains are longer, because each
+``clk`` chain now ends in spare flip-flops, 161 scan flip-flops in all with
+the spare branch's enable flop (section Scan).
 
 Placement and abutment
 ======================
 
 The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (layout
-P37, as sign-off run P38 measured it).
-That is the area frozen with the RTL (54,168 um2) in an outline whose width
-suits the chip's grid (section Grid). The eight nodes stand in one row in
-orientation R0, each 233.28 um east of its western neighbour, so that the east
-edge of node k meets the west edge of node k+1 with no gap. The layout
-supports nothing else. The LEF abstract declares no symmetry, and a mirrored
-copy would put its chain pins on the wrong edge or at other heights.
+P59, as sign-off run P60 measured it). That is the area frozen with the RTL
+(54,168 um2) in an outline whose width suits the chip's grid (section Grid).
+The eight nodes stand in one row in orientation R0, each 233.28 um east of its
+western neighbour, so that the east edge of node k meets the west edge of node
+k+1 with no gap. The layout supports nothing else. The LEF abstract declares
+no symmetry, and a mirrored copy would put its chain pins on the wrong edge or
+at other heights.
 
-.. list-table:: Pins by edge (LEF abstract of run P37)
+.. list-table:: Pins by edge (LEF abstract of run P59)
    :header-rows: 1
 
    * - Edge
@@ -92,11 +86,12 @@ copy would put its chain pins on the wrong edge or at other heights.
 
 The chain pins and the two clock pins are placed by rule. Every other signal
 pin is placed from a table of the positions it had in the routed layout of
-release 1.0, so each of the 922 pins of run P37 stands exactly where release
-1.0 had it. The LEF abstract of run P37 is the same file, byte for byte
-(SHA-256 ``68f377036ef4d337``), as those of release 1.0's run P17 and release
-1.1's run P29, and a chip top routed to the pins of either release needs no
-change at the block's edges.
+release 1.0, so each of the 922 pins of run P59 stands exactly where release
+1.0 had it. The LEF abstract of run P59 is the same file, byte for byte
+(SHA-256 ``68f377036ef4d337``), as those of release 1.0's run P17, release
+1.1's run P29 and release 1.2's run P37, which release 1.3 kept. A chip top
+routed to the pins of any earlier release needs no change at the block's
+edges.
 
 Every signal pin is a 24 nm wide rectangle that reaches 84 nm in from its
 edge, centred on a track of its layer. The chain pins stand two M4 tracks (96
@@ -107,7 +102,7 @@ followed by ``cin_valid`` (37.212), ``cin_last`` (37.308), ``cin_tag[0]`` to
 38.460) and ``cin_ready`` (38.556). The east edge repeats every height, with
 each ``cout_*`` output of node k opposite the ``cin_*`` input of the same name
 and bit of node k+1, and ``cout_ready`` opposite ``cin_ready``. In the
-abstract of run P37 all 271 pairs stand at the same height on the same layer,
+abstract of run P59 all 271 pairs stand at the same height on the same layer,
 so the two pins of a pair touch at the common edge and the chain needs no
 wiring between abutted nodes.
 
@@ -125,11 +120,11 @@ Grid
 
 The north and south pins and the supply pins lie on vertical layers. A copy
 moved east keeps them on the chip's grid only if the move is a whole number of
-tracks of each of those layers. The die width of run P37 is a whole number of
+tracks of each of those layers. The die width of run P59 is a whole number of
 tracks of every vertical layer and of placement sites, counted with the
 platform's track pitches:
 
-.. list-table:: Die width in tracks (run P37)
+.. list-table:: Die width in tracks (run P59)
    :header-rows: 1
 
    * - Layer
@@ -156,7 +151,7 @@ in x and in y, is 8.64 um, and the die width is 27 times that. Node 0 must be
 placed with its origin a whole multiple of 8.64 um from the chip's origin in
 both directions, on a chip whose tracks follow the platform's pitches and
 offsets from that origin. Every signal pin of every node then lies on the
-chip's tracks. In the abstract and the layout of run P37, the 378 M5 pins of
+chip's tracks. In the abstract and the layout of run P59, the 378 M5 pins of
 the north and south edges lie on the M5 tracks of node 0 for each of the eight
 nodes, and the 542 chain pins lie on the M4 tracks. The supply straps are not
 centred on M9 tracks (``VDD`` 24 nm and ``VSS`` 64 nm off them), but their
@@ -164,7 +159,7 @@ offset is the same in every node, and the chip's vias may land anywhere on
 their 1.6 um width. The die is 232.2 um high, 860 row heights, which does
 not matter for the abutment, because the nodes stand side by side in x only.
 
-The LEF abstract of run P37 obstructs every layer from M1 to M9 over the whole
+The LEF abstract of run P59 obstructs every layer from M1 to M9 over the whole
 block, so chip wiring crosses a node only above M9. The channel buses come
 across the die from the channel estimator and reach each node's north edge
 from the north, with 550 ps of the cycle outside the block (specification,
@@ -173,7 +168,7 @@ section Constraints and floorplan).
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay of run P37, extracted wires)
+.. list-table:: Clocks (insertion delay of run P59, extracted wires)
    :header-rows: 1
 
    * - Pin
@@ -185,23 +180,24 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 14,453
-     - 391.8 (381.6 to 399.3)
-     - 214.7 (205.9 to 223.0)
+     - 14,742
+     - 400.6 (390.1 to 416.8)
+     - 218.6 (209.0 to 229.9)
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
-     - 90
-     - 85.9 (85.3 to 86.3)
-     - 46.2 (45.4 to 46.8)
+     - 92
+     - 92.3 (91.5 to 93.1)
+     - 49.1 (48.1 to 50.2)
 
 The insertion delay runs from the clock pin to the registers' clock pins, as a
 mean with the earliest and the latest register in parentheses. It was measured
-by ``make check-skew`` (``scripts/check_clock_skew.tcl``) in run P37, on the
-final stage's extracted wires. From release 1.2 the routed stages and our
-checks read the hand-off extraction (OpenRCX with the kit's cut resistances),
-and the final stage's SPEF of P37 differs from that of sign-off run P38 in its
-date line only.
+by ``make check-skew`` (``scripts/check_clock_skew.tcl``) in run P59, on the
+final stage's extracted wires. The ``clk`` registers include the 161 spare
+scan flip-flops, whose branch the clock tree serves like any unit's (section
+Spare cells). The routed stages and our checks read the hand-off extraction
+(OpenRCX with the kit's cut resistances), and the final stage's SPEF of P59
+differs from that of sign-off run P60 in its date line only.
 
 The source constraints (``constraints/``) count every port budget from the
 mean clock arrival at the block's registers, which they find through a
@@ -212,9 +208,9 @@ with every port delay as a number against the clock pin. That number is the
 budget plus the clock's arrival at the register nearest the mean, as the
 source constraints time it. The late arrival is added to a ``-max`` input
 delay and the early one to a ``-min`` input delay, and an output delay
-subtracts them. The arrivals in the files of run P37 are these.
+subtracts them. The arrivals in the files of run P59 are these.
 
-.. list-table:: Clock arrival behind the hand-off SDC (run P37, ps)
+.. list-table:: Clock arrival behind the hand-off SDC (run P59, ps)
    :header-rows: 1
 
    * - Clock
@@ -223,20 +219,20 @@ subtracts them. The arrivals in the files of run P37 are these.
      - FF, late
      - FF, early
    * - ``clk``
-     - 426.0
-     - 357.5
-     - 232.2
-     - 197.3
+     - 434.6
+     - 366.5
+     - 236.0
+     - 201.2
    * - ``hclk``
-     - 94.0
-     - 77.9
-     - 50.3
-     - 42.2
+     - 99.8
+     - 84.8
+     - 53.0
+     - 45.2
 
 Every input, the clock pins among them, is timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load. The hand-off SDC
-keeps those lines. On the routed layout of run P37, the setup and hold slack
-of every port under the hand-off SDC came within 0.001 ps of its slack under
+keeps those lines. On the routed layout of run P59, the setup and hold slack
+of every port under the hand-off SDC came within 0.002 ps of its slack under
 the source SDC, in both modes at SS and FF (``make handoff``, which fails
 beyond 1 ps).
 
@@ -244,34 +240,38 @@ Two abutted nodes share one ``clk`` cycle between a ``cout`` flip-flop of one
 and the ``cin`` flip-flop of the next. The chain budget allows 50 ps of skew
 between them (specification, section Checks of our own). Clock to ``cout``
 plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and clock to
-``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. Timed from the
-hand-off views of run P37 by ``check-views``, with each output loaded by its
-own pin and its partner's, the worst pair (``cout_data[67]``) takes 453.1 ps
-at SS, 466.9 ps inside the limit, and the least hold figure at FF is 106.2 ps
-(a ``cout_data`` pair), 46.2 ps over the need. ``check-chain``, which loads
-each output with its partner's pin alone, gave 451.8 ps and 123.1 ps on the
-same layout in run P37. The chip's tree must therefore bring ``clk`` to the
-clock pins of neighbouring nodes within 50 ps of each other at every corner.
-Every node has the same tree, so that is also the bound on their mean register
-arrivals.
+``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. ``check-chain``
+times each pair on the routed layout, with each output loaded by its
+partner's pin alone. In run P59 the worst pair (``cout_data[133]``) takes
+498.8 ps at SS, 421.2 ps inside the limit, and the least hold figure at FF is
+127.5 ps (``cout_data[120]``), 67.5 ps over the need. ``check-views`` times
+the same pairs from the hand-off views, with each output loaded by its own
+pin and its partner's. It has no result on release 1.4's views yet. On
+release 1.2's views (layout P37 against sign-off run P38) the worst pair took
+453.1 ps at SS and the least hold figure at FF was 106.2 ps, against 451.8
+and 123.1 ps from ``check-chain`` on the same layout. The chip's tree must
+therefore bring ``clk`` to the clock pins of neighbouring nodes within 50 ps
+of each other at every corner. Every node has the same tree, so that is also
+the bound on their mean register arrivals.
 
 The SRAM clock pins take a branch of their own from the ``clk`` pin, with a
 repeater every 50 um on M6 and M7 since run P13. It runs ahead of the register
 tree, because the SRAM's clock to output is the same at every corner in its
 typical view while the tree slows at SS. The window is 100 to 150 ps ahead of
 the registers' mean at SS and at least 45 ps at FF (specification, section
-Clock trees and routing). Run P37 measured leads of 129.3 to 141.0 ps at SS
-and 57.1 to 69.6 ps at FF (``check-sram-clock``), the least at ``u_cq`` at both
-corners. The closest to a bound is ``u_ing1`` at SS, 9.0 ps under 150 ps, and
-the least margin at FF is that of ``u_cq``, 12.1 ps over 45 ps.
+Clock trees and routing). Run P59 measured leads of 128.5 to 148.1 ps at SS
+and 58.9 to 78.0 ps at FF (``check-sram-clock``), the least at ``u_vs`` at
+both corners. The closest to a bound is ``u_ing0`` at SS, 1.9 ps under
+150 ps, and the least margin at FF is that of ``u_vs``, 13.9 ps over 45 ps.
 These leads rest on the typical view and are estimates. Both branches start at
 the ``clk`` pin, so the chip's clock arrival does not move them.
 
 Resets
 ======
 
-Every flip-flop has a synchronous reset, so both clocks must run while either
-reset is low. Every clock gate is forced open while its domain is in reset.
+Every flip-flop of the RTL has a synchronous reset, so both clocks must run
+while either reset is low. Every unit clock gate is forced open while its
+domain is in reset.
 
 .. list-table:: Resets (interface document, section Resets)
    :header-rows: 1
@@ -325,7 +325,7 @@ clocks running, for at least their minimum lengths.
 Power
 =====
 
-The supply pins are on M9 only (LEF abstract of run P37). Each net has 11
+The supply pins are on M9 only (LEF abstract of run P59). Each net has 11
 straps, 1.6 um wide, that run from y = 2.151 to 230.049 um, across every row,
 and repeat every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n
 um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
@@ -333,27 +333,27 @@ um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
 tracks, so the straps of every node stand at the same place against the chip's
 M9 tracks. The pitch does not carry on across a common edge, where the last
 ``VSS`` strap of one node stands 17.28 um from the first of the next. M8 and
-M9 carry only the block's supply. In the routed layout of run P37 signal wires
+M9 carry only the block's supply. In the routed layout of run P59 signal wires
 run on M2 to M7, with M1 for pin access only. The chip's grid reaches the pins
 from the layer above M9, with straps that cross all 22 of them.
 
 The requirements allow a static drop of 2% per rail, and the drops of the
-levels add. Sign-off run P38 measured 0.77% (5.37 mV) on ``VDD`` and 0.81%
-(5.68 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
+levels add. Sign-off run P60 measured 0.78% (5.46 mV) on ``VDD`` and 0.81%
+(5.69 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
 Each SRAM drew 5.8 mW in that analysis, its Liberty model's clock and leakage
 power with the stated 3 mW added, so the figures are estimates. The chip's
 grid must therefore hold the drop from its supply to every node's M9 pins
-within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.19% (8.3 mV) on ``VSS``,
+within the remaining 1.22% (8.5 mV) on ``VDD`` and 1.19% (8.3 mV) on ``VSS``,
 with all eight nodes at full load.
 
-Sign-off run P38 put a node's full-load power at 61.6 mW at TT, in the
+Sign-off run P60 put a node's full-load power at 61.4 mW at TT, in the
 testbench's ``last_workload`` run, of which 35.0 mW is the SRAMs' (an
-estimate) and 5.4 mW the clock. Eight nodes at full load therefore draw about
-493 mW. Our power reports of run P37, which the hand-off carries with their
+estimate) and 5.3 mW the clock. Eight nodes at full load therefore draw about
+491 mW. Our power reports of run P59, which the hand-off carries with their
 activity, split the standard cells' power between full load and idle (no
 channel data, a quiet chain and a still bus):
 
-.. list-table:: Power at TT (run P37, mW)
+.. list-table:: Power at TT (run P59, mW)
    :header-rows: 1
 
    * - Window
@@ -362,60 +362,214 @@ channel data, a quiet chain and a still bus):
      - SRAMs at 3 mW each
      - Total
    * - full load
-     - 29.93
-     - 6.00
+     - 30.08
+     - 5.97
      - 18.0
-     - 47.9
+     - 48.1
    * - idle
-     - 2.58
-     - 1.19
+     - 2.48
+     - 1.04
      - 18.0
-     - 20.6
+     - 20.5
 
-Idle standard-cell power is 8.6% of that at full load. The SRAM clocks are
-never gated, so the SRAMs draw power in idle as well. Their Liberty model
-charges 16.9 mW of clock and leakage power in both windows, and the stated 3
-mW each, which the totals take, is an upper bound in idle.
+Idle standard-cell power is 8.2% of that at full load. The spare branch is
+stopped, and its clock nets do not toggle in either window, so it costs only
+its gate's clock pin (0.0004 mW at full load). The SRAM clocks are never
+gated, so the SRAMs draw power in idle as well. Their Liberty model charges
+16.9 mW of clock and leakage power in both windows, and the stated 3 mW each,
+which the totals take, is an upper bound in idle.
 
 Scan
 ====
 
-The block is fully scanned. Every flip-flop is a scan flip-flop with a
-synchronous reset, and nine chains are stitched in the layout (specification,
-section Clocks, resets and modes). In scan shift ``scan_en`` and ``test_mode``
-are 1 and both clock pins run at 100 MHz. The shift mode's SDC gives every
-port 20% of the 10 ns cycle outside the block. In functional use both test
-pins are held at 0. ``test_mode`` is not read inside the block, because every
-clock gate's test enable is ``scan_en``.
+The block is fully scanned. Every flip-flop is a scan flip-flop, and nine
+chains are stitched in the layout (specification, section Clocks, resets and
+modes). In scan shift ``scan_en`` and ``test_mode`` are 1 and both clock pins
+run at 100 MHz. The shift mode's SDC gives every port 20% of the 10 ns cycle
+outside the block. In functional use both test pins are held at 0.
+``test_mode`` is not read inside the block, because every clock gate's test
+enable is ``scan_en``.
 
-.. list-table:: Scan chains (run P37)
+.. list-table:: Scan chains (run P59)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops in each
      - ``scan_out`` inverted
-   * - 0, 2, 5
+   * - 0, 4
      - ``clk``
-     - 1,806
+     - 1,842
      - no
-   * - 1, 3, 4, 6, 7
+   * - 1, 2, 3, 5, 6, 7
      - ``clk``
-     - 1,807
+     - 1,843
      - yes
    * - 8
      - ``hclk``
-     - 90
+     - 92
      - no
+
+Each ``clk`` chain ends in the spare flip-flops of its strip of the die,
+from 7 (chain 6) to 35 (chain 0) in the routed netlist of run P59, and chain
+3 ends in ``spare_clock_enable`` (section Spare cells). The RTL's registers
+come first, so no spare drives the scan input of one of them.
 
 The scan flip-flops have an inverted output only, so a chain with an odd
 number of inversions returns the complement of what was shifted in. Our scan
 shift check (``check-scan``) traced every chain in the routed netlist of run
-P37, shifted a pseudo-random pattern through each, and compared every bit
+P59, shifted a pseudo-random pattern through each, and compared every bit
 after the chain's length with no error. No chain crosses between ``clk`` and
 ``hclk``, so there is no lockup latch, and the tester may shift the two groups
 without a fixed phase between their clocks. Shift timing reads the functional
 Liberty views with the shift SDC (section Hand-off views).
+
+Spare cells
+===========
+
+The block carries 80 groups of spare cells in its base layers, so that a
+small late fix can be made in the metal layers alone. Each group holds 14
+gates, two scan flip-flops and its own TIEHI and TIELO (specification,
+section Spare cells). A cell is named ``spare_NN_<name>_<k>``, with k counted
+from 0 (``spare_07_nand2_1``, ``spare_07_dff_0``), and the ties are
+``spare_NN_tiehi`` and ``spare_NN_tielo``.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Name
+     - Function
+     - Master
+     - Count
+     - Inputs tied to
+   * - ``inv``
+     - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - ``buf``
+     - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - ``nand2``
+     - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - TIEHI
+   * - ``nor2``
+     - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - ``and2``
+     - AND2
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - ``or2``
+     - OR2
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - ``aoi22``
+     - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - ``oai22``
+     - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - ``xor2``
+     - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - ``ao22``
+     - 2:1 select
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - ``dff``
+     - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - TIELO on D
+
+Every gate output is left open. The gates and ties are dont_touch and FIRM
+from detailed placement on, and the flip-flops from the clock tree on, so
+that no repair sizes, buffers or moves them. In run P59 ``check-spares``
+passed on the final layout, with every spare cell at its planned master, and
+the final DEF holds each of them as FIXED.
+
+The groups ``spare_00`` to ``spare_63`` stand on a diamond lattice over the
+logic band between the SRAM columns, with neighbouring centres 39 um apart.
+The groups ``spare_64`` to ``spare_79`` stand at the register centroids of
+the control units, which are the bus slave and register bridge, the channel
+receiver, the chain receiver, the sequencer and the chain transmitter. The
+bus slave and the register bridge have two groups each, and the others three.
+The tables give every group's centre in the block's coordinates and what
+each control unit can reach, as ``check-spares`` found them on the final
+layout of run P59.
+
+.. include:: spare_groups.rst
+
+Budget
+------
+
+A metal-only fix may use up to 8 spare flip-flops and 40 spare gates in one
+control unit, or 4 flip-flops and 20 gates anywhere else, all within 25 um
+(Manhattan) of the registers that it touches. Every control unit of layout
+P59 has at least four whole groups within 25 um of its register centroid. A
+larger change is a base-layer ECO.
+
+Outside the control units the budget holds only where two groups lie within
+25 um. Neighbouring lattice centres are 39 um apart, so next to a lattice
+centre only its own group, 2 flip-flops and 14 gates, lies within 25 um, and
+the next group is up to about 40 um away. In layout P59 that is so at 36 of
+the 64 lattice centres. Most points between centres and along the band's
+edges reach two groups or more.
+
+Spare branch
+------------
+
+The spare flip-flops hang on a clock branch of their own, so that a fix needs
+no new clock tree. Its gate, ``spare_clock_gate`` (``ICGx1_ASAP7_75t_R``),
+stands beside the unit clock gates near the ``clk`` pin, with its test
+enable (SE) on ``scan_en`` like theirs. Its functional enable (ENA) is held
+low by the flop ``spare_clock_enable``, which is clocked from the ``clk``
+root and has its D on its own TIEHI. Its QN (net ``spare_clock_enable_low``)
+is 0 from the first clock edge after power-up or after a scan shift, so the
+branch is stopped in functional use and shifts with the chains in scan. All
+160 spare flip-flops hang on the gate's output.
+
+Using the spares
+----------------
+
+A metal-only fix uses the spares as follows:
+
+* For logic, a spare gate's inputs are moved from their tie nets to the
+  signals, and its output is taken to the loads. Inputs that the function
+  does not need stay on their ties.
+* A new register takes a spare flip-flop. ENA of ``spare_clock_gate`` is
+  moved from ``spare_clock_enable_low`` to a TIEHI, or to the enable of the
+  unit whose registers the change joins, which keeps the branch stopped
+  while that unit is idle.
+* The flip-flop gets its hold path through a spare AO22 wired as a 2:1
+  select, which takes the new value in the cycles that load the register and
+  feeds the flip-flop's own output back in every other cycle. Its D is moved
+  from the TIELO to the select's output. Note that the flip-flop has an
+  inverted output (QN) only, so the value fed back passes through a spare
+  inverter.
+* The flip-flop stays on its scan chain, with its SI from the flop ahead of
+  it and its QN to the next spare or to ``scan_out``, so shift and the
+  chain's inversion are unchanged.
+
+The fix must leave every base-layer cell, fill included, where it is.
+Sign-off's frozen check with ``base_layers``, started from the final layout
+of release 1.4, can judge that.
 
 Programming
 ===========
@@ -497,7 +651,7 @@ Hand-off views
 a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
 script and target that made it, together with the checkout and the run.
 
-.. list-table:: Hand-off of run P37
+.. list-table:: Hand-off of run P59
    :header-rows: 1
 
    * - View
@@ -523,7 +677,7 @@ script and target that made it, together with the checkout and the run.
      - parasitics of the routed layout, extracted as sign-off extracts them
        (OpenRCX with the kit's one set of rules and its cut resistances), so
        the two files differ in their date line only, and from the SPEF of
-       sign-off run P38 in the same line
+       sign-off run P60 in the same line
      - SS, FF
    * - Liberty, setup
      - ``dalby_svd_func_ss.lib``, ``dalby_svd_func_ff.lib``
@@ -563,14 +717,14 @@ moved earlier by the difference between the early and the late arrival that
 the same run measured at that output. The setup and hold checks at the inputs
 are the same in both views.
 
-What the chip should know about the views, as measured on those of run P37:
+What the chip should know about the views, as measured on those of run P59:
 
 * Every arc of the views is a setup or hold check at an input, a
   clock-to-output arc from ``clk`` or ``hclk``, or the clock tree's own delay
   at those two pins. There is no combinational arc.
 * The hold views move the 632 clock-to-output tables of each corner earlier
-  than the setup views, by 8.2 to 338.9 ps at SS, the most at ``hresp``, and
-  by 3.8 to 163.0 ps at FF, the most at ``hreadyout``. A chip that times hold
+  than the setup views, by 7.2 to 271.8 ps at SS and by 3.6 to 131.4 ps at
+  FF, the most at ``hresp`` at both corners. A chip that times hold
   on the setup views takes a late arrival for an early one.
 * ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage (0.63 V
   and 0.77 V) and 0 V, and every signal pin names them as its related
@@ -579,8 +733,10 @@ What the chip should know about the views, as measured on those of run P37:
   shift SDC had the same 920 pins and 4,476 tables as the functional ones,
   with no value more than 0.01 ps apart, so shift timing reads the functional
   views with the shift SDC.
-* ``check-views`` reads the views as the chip's top does, and passed on those
-  of run P37 against the timing of sign-off run P38. It placed two LEF
+* ``check-views`` reads the views as the chip's top does. It has no result
+  on the views of run P59 yet, so the figures here are from release 1.2's
+  views (run P37) against the timing of sign-off run P38, where it passed. It
+  placed two LEF
   abstracts side by side and found every ``cout`` pin on its ``cin`` pin,
   every north and south pin of the east node on the M5 tracks, the supply pins
   on M9 and every routing layer obstructed. It timed the chain between the two
