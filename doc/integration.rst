@@ -246,10 +246,9 @@ partner's pin alone. In run P59 the worst pair (``cout_data[133]``) takes
 498.8 ps at SS, 421.2 ps inside the limit, and the least hold figure at FF is
 127.5 ps (``cout_data[120]``), 67.5 ps over the need. ``check-views`` times
 the same pairs from the hand-off views, with each output loaded by its own
-pin and its partner's. It has no result on release 1.4's views yet. On
-release 1.2's views (layout P37 against sign-off run P38) the worst pair took
-453.1 ps at SS and the least hold figure at FF was 106.2 ps, against 451.8
-and 123.1 ps from ``check-chain`` on the same layout. The chip's tree must
+pin and its partner's. On the views of run P59 against sign-off run P60 the
+worst pair (``cout_data[133]``) takes 496.7 ps at SS and the least hold
+figure at FF is 111.3 ps (``cout_data[120]``). The chip's tree must
 therefore bring ``clk`` to the clock pins of neighbouring nodes within 50 ps
 of each other at every corner. Every node has the same tree, so that is also
 the bound on their mean register arrivals.
@@ -733,22 +732,20 @@ What the chip should know about the views, as measured on those of run P59:
   shift SDC had the same 920 pins and 4,476 tables as the functional ones,
   with no value more than 0.01 ps apart, so shift timing reads the functional
   views with the shift SDC.
-* ``check-views`` reads the views as the chip's top does. It has no result
-  on the views of run P59 yet, so the figures here are from release 1.2's
-  views (run P37) against the timing of sign-off run P38, where it passed. It
-  placed two LEF
-  abstracts side by side and found every ``cout`` pin on its ``cin`` pin,
-  every north and south pin of the east node on the M5 tracks, the supply pins
-  on M9 and every routing layer obstructed. It timed the chain between the two
-  nodes from the views (section Clocks), and compared the arcs at the chain,
-  channel and bus ports with sign-off's timing at the same corner, the setup
-  views for setup and the hold views for hold. Every compared arc agrees with
-  sign-off within 6.7 ps at SS and 4.0 ps at FF, except the setup of the bus
-  inputs. There the setup views ask for up to 157.1 ps more than sign-off
-  (``hwdata[0]`` at SS), which errs on the safe side, and at most 1.4 ps
-  less. Another 34 checks at ``haddr``, ``hready``, ``hsel``, ``hsize``,
-  ``htrans[1]``, ``hwrite``, ``hwdata[1]`` and ``hwdata[2]`` had no sign-off
-  path to compare with.
+* ``check-views`` reads the views as the chip's top does. On the views of
+  run P59 against the timing of sign-off run P60 it passed. It placed two
+  LEF abstracts side by side and found every ``cout`` pin on its ``cin``
+  pin, every north and south pin of the east node on the M5 tracks, the
+  supply pins on M9 and every routing layer obstructed. It timed the chain
+  between the two nodes from the views (section Clocks), and compared the
+  arcs at the chain, channel and bus ports with sign-off's timing at the same
+  corner, the setup views for setup and the hold views for hold. Every
+  compared arc agrees with sign-off within 5.6 ps at SS and 3.0 ps at FF,
+  except the setup of the bus inputs. There the setup views ask for up to
+  27.2 ps more than sign-off (``hwdata[2]`` at SS) and 33.1 ps at FF
+  (``haddr[3]``), which errs on the safe side, and at most 1.7 ps less.
+  Another 33 checks at SS and 32 at FF, at ``haddr`` and other bus inputs,
+  had no sign-off path to compare with.
 
 Estimates
 =========
