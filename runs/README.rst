@@ -662,3 +662,47 @@ is in the file named in the last column.
      - 0 judged markers
      - 14,184
      - ``p53_release_1_4.rst``
+   * - P61
+     - 7c1631d, working checkout
+     - ``signoff --release`` on P59: ERROR in routing, a router process killed for want of memory; run again as P63
+     - 95,555
+     - not reached
+     - 0
+     - not reached
+     - 0
+     - not reached
+     - 14,184
+     - ``p53_release_1_4.rst``
+   * - P62
+     - 7c1631d, clean checkout, empty build folder
+     - ``make signoff``: final DEF equal to P59's, own checks passed; sign-off running at this commit
+     - 95,555
+     - running
+     - 0
+     - running
+     - 0
+     - running
+     - 14,184
+     - ``p53_release_1_4.rst``
+   * - P63
+     - 7c1631d, working checkout
+     - ``signoff --release`` on P59: running at this commit
+     - 95,555
+     - running
+     - 0
+     - running
+     - 0
+     - running
+     - 14,184
+     - ``p53_release_1_4.rst``
+   * - P64
+     - 7c1631d, working checkout
+     - DRC draws on P59: default and seeds 1 to 8 without violation, 342 of 576 windows
+     - 95,555
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0 judged markers in nine draws
+     - 14,184
+     - ``p53_release_1_4.rst``

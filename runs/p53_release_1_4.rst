@@ -170,3 +170,26 @@ Run P60, ``signoff run signoff/dalby_svd.toml --record -j 4``, on P59::
 
 Sign-off's figures are from P48 and P60, the others from the flow's final
 stage and our checks. P53 ran no sign-off.
+
+Release runs (P61 to P64)
+=========================
+
+P61, ``signoff run signoff/dalby_svd.toml --release -j 4`` on P59, ran
+beside nine DRC draws, a clean-checkout build and CI, and the machine ran
+out of memory. The kernel killed one of the routing check's processes::
+
+    ERROR routing      5 of 6 items passed, 3407 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 95 STEP 2428 ;; see .../routing/tile17-3.log
+    Out of memory: Killed process 3905 (openroad.bin) total-vm:8245376kB, anon-rss:7796740kB
+
+Five of the DRC draws were stopped to free memory, and the release run was
+started again as P63. P62 is ``make signoff`` in a clean checkout of
+7c1631d with an empty build folder: its ``make final`` gave P59's final DEF
+(SHA-256 ``c05fbbd22447aaba``), and our own checks passed there again.
+
+P64 is the DRC draws on P59, each ``signoff run signoff/dalby_svd.toml -D
+build=build/p59 --only drc [--seed N] -j 1`` with its own ``--out``. The
+default draw and seeds 1 to 8 passed (``PASS drc 3 of 3``, no violation),
+each in 98 to 103 minutes on the loaded machine, and together checked 342
+of the 576 windows (``scripts/drc_window_coverage.py``), against 390 for
+twenty draws on P47. Seeds 12 to 16 were stopped, 17 to 19 not started.
