@@ -675,13 +675,13 @@ is in the file named in the last column.
      - ``p53_release_1_4.rst``
    * - P62
      - 7c1631d, clean checkout, empty build folder
-     - ``make signoff``: final DEF equal to P59's, own checks passed; sign-off running at this commit
+     - ``make signoff``: final DEF equal to P59's, own checks passed; SIGNOFF PASS, 28 checks, every figure as recorded
      - 95,555
-     - running
+     - +58.6 (sign-off)
      - 0
-     - running
+     - +14.5 at FF, +33.8 at SS
      - 0
-     - running
+     - 0 judged markers
      - 14,184
      - ``p53_release_1_4.rst``
    * - P63
@@ -697,12 +697,12 @@ is in the file named in the last column.
      - ``p53_release_1_4.rst``
    * - P64
      - 7c1631d, working checkout
-     - DRC draws on P59: default and seeds 1 to 8 without violation, 342 of 576 windows
+     - DRC draws on P59: default and seeds 1 to 11 without violation, 355 of 576 windows
      - 95,555
      - not judged
      - 0
      - not judged
      - 0
-     - 0 judged markers in nine draws
+     - 0 judged markers in twelve draws
      - 14,184
      - ``p53_release_1_4.rst``

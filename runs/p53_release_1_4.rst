@@ -175,7 +175,7 @@ Release runs (P61 to P64)
 =========================
 
 P61, ``signoff run signoff/dalby_svd.toml --release -j 4`` on P59, ran
-beside nine DRC draws, a clean-checkout build and CI, and the machine ran
+beside eight to nine DRC draws, a clean-checkout build and CI, and the machine ran
 out of memory. The kernel killed one of the routing check's processes::
 
     ERROR routing      5 of 6 items passed, 3407 s
@@ -185,11 +185,19 @@ out of memory. The kernel killed one of the routing check's processes::
 Five of the DRC draws were stopped to free memory, and the release run was
 started again as P63. P62 is ``make signoff`` in a clean checkout of
 7c1631d with an empty build folder: its ``make final`` gave P59's final DEF
-(SHA-256 ``c05fbbd22447aaba``), and our own checks passed there again.
+(SHA-256 ``c05fbbd22447aaba``), our own checks passed there again, and
+sign-off gave the same figures::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dalby_svd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in that checkout, which stands outside
+the project folder. ``make signoff`` took 91 minutes after the layout, at 6
+threads.
 
 P64 is the DRC draws on P59, each ``signoff run signoff/dalby_svd.toml -D
 build=build/p59 --only drc [--seed N] -j 1`` with its own ``--out``. The
-default draw and seeds 1 to 8 passed (``PASS drc 3 of 3``, no violation),
-each in 98 to 103 minutes on the loaded machine, and together checked 342
+default draw and seeds 1 to 11 passed (``PASS drc 3 of 3``, no violation),
+each in 98 to 111 minutes on the loaded machine, and together checked 355
 of the 576 windows (``scripts/drc_window_coverage.py``), against 390 for
 twenty draws on P47. Seeds 12 to 16 were stopped, 17 to 19 not started.
