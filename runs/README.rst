@@ -686,13 +686,13 @@ is in the file named in the last column.
      - ``p53_release_1_4.rst``
    * - P63
      - 7c1631d, working checkout
-     - ``signoff --release`` on P59: running at this commit
+     - ``signoff --release`` on P59 with nothing pending: SIGNOFF PASS, 29 checks, every figure as recorded
      - 95,555
-     - running
+     - +58.6 (sign-off)
      - 0
-     - running
+     - +14.5 at FF, +33.8 at SS
      - 0
-     - running
+     - 0 judged markers
      - 14,184
      - ``p53_release_1_4.rst``
    * - P64

@@ -192,7 +192,16 @@ sign-off gave the same figures::
     SIGNOFF PASS dalby_svd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check is not applicable in that checkout, which stands outside
-the project folder. ``make signoff`` took 91 minutes after the layout, at 6
+the project folder. P63, the release run again with nothing pending, on
+the working checkout::
+
+    PASS  mutants      2 of 2 items passed, 5172 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dalby_svd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views of P59 were made from a clean working checkout of
+0a29725 (``make handoff``, manifest in ``build/flow/handoff``), and ``make
+check-views`` against P60 passed. ``make signoff`` took 91 minutes after the layout, at 6
 threads.
 
 P64 is the DRC draws on P59, each ``signoff run signoff/dalby_svd.toml -D
