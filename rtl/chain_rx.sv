@@ -2,6 +2,7 @@
 module chain_rx (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,
   input  logic test_enable,
 
   // chain port from the west
@@ -43,6 +44,7 @@ module chain_rx (
   ) u_receiver (
     .clk(clk),
     .rst(rst),
+    .rst_early(rst_early),
     .test_enable(test_enable),
     .in_valid(cin_valid),
     .in_last(cin_last),

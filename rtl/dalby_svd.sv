@@ -58,21 +58,27 @@ module dalby_svd
   // Scan chains are stitched after placement, which also connects these ports.
   assign scan_out = '0;
 
-  // resets
+  // resets: the core enters reset three clk edges after rst_n falls, and the
+  // two input receivers drop ready from rst_early, one edge ahead of it
   logic rst;
+  logic rst_early;
   logic core_rst_bus;
   logic bus_rst;
 
-  reset_sync u_core_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+  reset_sync #(
+    .LEAD(1)
+  ) u_core_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rst       (rst),
+    .rst_early (rst_early)
   );
 
   reset_sync u_core_reset_bus (
-    .clk   (hclk),
-    .rst_n (rst_n),
-    .rst   (core_rst_bus)
+    .clk       (hclk),
+    .rst_n     (rst_n),
+    .rst       (core_rst_bus),
+    .rst_early ()
   );
 
   assign bus_rst = !hresetn;
@@ -185,6 +191,7 @@ module dalby_svd
   ingest_buffer u_ingest (
     .clk          (clk),
     .rst          (rst),
+    .rst_early    (rst_early),
     .test_enable  (scan_en),
     .ch_tdata     (ch_tdata),
     .ch_tvalid    (ch_tvalid),
@@ -221,6 +228,7 @@ module dalby_svd
   chain_rx u_chain_rx (
     .clk         (clk),
     .rst         (rst),
+    .rst_early   (rst_early),
     .test_enable (scan_en),
     .cin_data    (cin_data),
     .cin_valid   (cin_valid),

@@ -2,6 +2,7 @@
 module ingest_buffer (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,
   input  logic test_enable,
 
   // AXI4-Stream slave
@@ -43,6 +44,7 @@ module ingest_buffer (
   ) u_receiver (
     .clk(clk),
     .rst(rst),
+    .rst_early(rst_early),
     .test_enable(test_enable),
     .in_valid(ch_tvalid),
     .in_last(ch_tlast),

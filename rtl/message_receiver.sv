@@ -10,6 +10,7 @@ module message_receiver #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,  // rises and falls one edge ahead of rst
   input  logic test_enable,
 
   // port
@@ -255,8 +256,11 @@ module message_receiver #(
   assign used_ahead = used_next + {3'd0, in_ready & position_next == BEAT_BITS'(BEATS - 1) & !discard_next};
   assign start_allowed = enable & used_ahead < 4'(SLOTS);
 
+  // Ready is cleared from the early copy of the reset as well, so that it is
+  // already 0 in the first cycle of rst and no beat transfers while the
+  // receiver is in reset. It rises again one edge after rst falls.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_early) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= !hold & room & (!may_start | start_allowed);
@@ -266,7 +270,7 @@ module message_receiver #(
   assign idle = !beat & position == '0 & !discard & count == '0 & used == '0;
 
   // The checks wait until the reset has acted. From an arbitrary power-up state
-  // the synchronized reset arrives two clk edges after rst_n falls, so registers
+  // the synchronized reset arrives three clk edges after rst_n falls, so registers
   // hold their start values until then. The flag is level-sensitive, so a clock
   // that is gated off during the reset does not keep it low.
 `ifndef SYNTHESIS

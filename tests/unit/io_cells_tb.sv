@@ -12,6 +12,9 @@ module io_cells_tb;
   logic gclk;
   logic rst_n;
   logic reset_out;
+  logic reset_early_out;
+  logic lead_reset;
+  logic lead_reset_early;
   logic [2:0] sync_in;
   logic [2:0] sync_out;
 
@@ -28,7 +31,17 @@ module io_cells_tb;
   reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .rst(reset_out)
+    .rst(reset_out),
+    .rst_early(reset_early_out)
+  );
+
+  reset_sync #(
+    .LEAD(1)
+  ) u_lead_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst(lead_reset),
+    .rst_early(lead_reset_early)
   );
 
   sync_cell #(
@@ -90,14 +103,25 @@ module io_cells_tb;
     end
   end
 
-  // synchronizers: the output follows the input as sampled two edges before
+  // synchronizers: the output follows the input as sampled two edges before, and the reset with LEAD 1
+  // three edges before, with rst_early two edges before
   logic rst_n_sample [2];
+  logic rst_n_third;
   logic [2:0] sync_sample [2];
   logic rst_sample [2];
 
   always @(negedge clk) begin
     if (checking && reset_out !== !rst_n_sample[0]) begin
       fail("reset_sync output is not rst_n two edges late");
+    end
+    if (checking && reset_early_out !== reset_out) begin
+      fail("reset_sync with LEAD 0: rst_early differs from rst");
+    end
+    if (checking && lead_reset_early !== !rst_n_sample[0]) begin
+      fail("reset_sync with LEAD 1: rst_early is not rst_n two edges late");
+    end
+    if (checking && lead_reset !== !rst_n_third) begin
+      fail("reset_sync with LEAD 1: rst is not rst_n three edges late");
     end
     if (checking && rst_sample[1] === 1'b0 && rst_sample[0] === 1'b0 && sync_out !== sync_sample[0]) begin
       fail("sync_cell output is not its input two edges late");
@@ -108,6 +132,7 @@ module io_cells_tb;
   end
 
   always @(posedge clk) begin
+    rst_n_third <= rst_n_sample[0];
     rst_n_sample[0] <= rst_n_sample[1];
     rst_n_sample[1] <= rst_n;
     sync_sample[0] <= sync_sample[1];
@@ -132,6 +157,7 @@ module io_cells_tb;
     sync_in = '0;
     rst_n_sample[0] = 1'b0;
     rst_n_sample[1] = 1'b0;
+    rst_n_third = 1'b0;
     rst_sample[0] = 1'b1;
     rst_sample[1] = 1'b1;
     sync_sample[0] = '0;

@@ -8,6 +8,7 @@ module received_count_tb;
 
   logic clk = 1'b0;
   logic rst;
+  logic rst_early;
   logic in_valid;
   logic in_last;
   logic [11:0] in_side;
@@ -35,6 +36,7 @@ module received_count_tb;
   ) dut (
     .clk(clk),
     .rst(rst),
+    .rst_early(rst_early),
     .test_enable(1'b0),
     .in_valid(in_valid),
     .in_last(in_last),
@@ -134,12 +136,17 @@ module received_count_tb;
     in_last = 1'b0;
   endtask
 
+  // rst_early rises and falls one edge ahead of rst
   task automatic reset_receiver();
     @(negedge clk);
     checking = 1'b0;
     in_valid = 1'b0;
+    rst_early = 1'b1;
+    @(negedge clk);
     rst = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (3) @(negedge clk);
+    rst_early = 1'b0;
+    @(negedge clk);
     rst = 1'b0;
     expected = '0;
     previous = '0;
@@ -169,6 +176,7 @@ module received_count_tb;
     break_check = $test$plusargs("break_check");
 
     rst = 1'b1;
+    rst_early = 1'b1;
     hold = 1'b0;
     in_valid = 1'b0;
     in_last = 1'b0;

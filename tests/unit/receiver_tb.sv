@@ -26,6 +26,7 @@ module receiver_tb #(
 
   logic clk = 1'b0;
   logic rst;
+  logic rst_early;
   logic in_valid;
   logic in_last;
   logic [SIDE_WIDTH-1:0] in_side;
@@ -56,6 +57,7 @@ module receiver_tb #(
     chain_rx dut (
       .clk(clk),
       .rst(rst),
+      .rst_early(rst_early),
       .test_enable(1'b0),
       .cin_data(in_data),
       .cin_valid(in_valid),
@@ -90,6 +92,7 @@ module receiver_tb #(
     ingest_buffer dut (
       .clk(clk),
       .rst(rst),
+      .rst_early(rst_early),
       .test_enable(1'b0),
       .ch_tdata(in_data),
       .ch_tvalid(in_valid),
@@ -153,6 +156,7 @@ module receiver_tb #(
 
   // previous cycle
   logic prev_rst = 1'b1;
+  logic prev_early = 1'b1;
 
   // patterns
   int grant_run = 0;
@@ -213,16 +217,22 @@ module receiver_tb #(
     endcase
   endfunction
 
-  // one clock cycle, driven and checked at the falling edge
-  task automatic cycle(input logic reset_now);
+  // One clock cycle, driven and checked at the falling edge. rst_early takes the argument and rst follows
+  // it a cycle later, as from the core's reset synchronizer.
+  task automatic cycle(input logic early_now);
     logic transfer;
+    logic reset_now;
 
     @(negedge clk);
     cycle_count++;
+    reset_now = prev_early;
 
     // ready rules, against the inputs sampled at the last rising edge
     if ($isunknown({in_ready, wr_req, head_avail, error, idle}) || (head_avail && $isunknown({head_ring_slot, head_side}))) begin
       fail("control output unknown after reset");
+    end
+    if (reset_now && in_ready) begin
+      fail("ready high in a cycle of rst");
     end
     if (prev_rst && in_ready) begin
       fail("ready high after a reset cycle");
@@ -324,6 +334,7 @@ module receiver_tb #(
     // A reset loses every message not yet released, and the rest of a
     // message cut by it arrives as a new message.
     rst = reset_now;
+    rst_early = early_now;
     if (reset_now && !prev_rst) begin
       resets++;
       delivered.delete();
@@ -346,10 +357,12 @@ module receiver_tb #(
     end
 
     prev_rst = reset_now;
+    prev_early = early_now;
   endtask
 
   initial begin
     int seed_value;
+    int checked_before;
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
     seed(seed_value);
@@ -358,6 +371,7 @@ module receiver_tb #(
     end
 
     rst = 1'b1;
+    rst_early = 1'b1;
     enable = 1'b1;
     hold = 1'b0;
     in_valid = 1'b0;
@@ -436,6 +450,24 @@ module receiver_tb #(
     if (!idle) begin
       fail("not idle after draining");
     end
+
+    // Beat 0 of a message offered in the first cycle of rst, one edge after rst_early rose. It must wait
+    // for the reset to end and the message must be taken whole.
+    only_good = 1'b1;
+    checked_before = messages_checked;
+    cycle(1'b1);
+    current = new_message();
+    sent_beats = 0;
+    sending = 1'b1;
+    repeat (3) cycle(1'b1);
+    for (int i = 0; i < 400 && (sending || delivered.size() != 0 || !idle); i++) begin
+      cycle(1'b0);
+    end
+    repeat (10) cycle(1'b0);
+    if (messages_checked != checked_before + 1) begin
+      fail("the message offered in the first cycle of rst was not taken whole");
+    end
+    only_good = 1'b0;
     if (seen_errors < expected_errors || seen_errors > expected_errors + uncertain_errors) begin
       fail($sformatf("%0d length errors flagged, expected %0d to %0d", seen_errors, expected_errors, expected_errors + uncertain_errors));
     end

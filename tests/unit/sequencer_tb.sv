@@ -7,6 +7,7 @@ module sequencer_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_early = 1'b1;
 
   always #1 clk = ~clk;
 
@@ -109,7 +110,7 @@ module sequencer_tb;
   logic [255:0] ing0_rdata, wb0_rdata, cq_rdata, ing1_rdata, wb1_rdata, vs_rdata;
 
   ingest_buffer u_ingest (
-    .clk(clk), .rst(rst), .test_enable(1'b0),
+    .clk(clk), .rst(rst), .rst_early(rst_early), .test_enable(1'b0),
     .ch_tdata(ch_tdata), .ch_tvalid(ch_tvalid), .ch_tlast(ch_tlast), .ch_tuser(ch_tuser), .ch_tready(ch_tready),
     .cfg_enable(cfg_enable),
     .ing_wr_req(ing_wr_req), .ing_wr_ram(ing_wr_ram), .ing_wr_addr(ing_wr_addr), .ing_wr_data(ing_wr_data),
@@ -119,7 +120,7 @@ module sequencer_tb;
   );
 
   chain_rx u_chain_rx (
-    .clk(clk), .rst(rst), .test_enable(1'b0),
+    .clk(clk), .rst(rst), .rst_early(rst_early), .test_enable(1'b0),
     .cin_data(cin_data), .cin_valid(cin_valid), .cin_last(cin_last), .cin_tag(cin_tag), .cin_exp(cin_exp),
     .cin_ready(cin_ready),
     .cfg_enable(cfg_enable), .cfg_first(cfg_first),
@@ -356,7 +357,10 @@ module sequencer_tb;
     chain_count = int'(counts[2]);
     expected_count = int'(counts[3]);
 
-    repeat (10) @(negedge clk);
+    // rst_early falls one edge ahead of rst
+    repeat (9) @(negedge clk);
+    rst_early = 1'b0;
+    @(negedge clk);
     rst = 1'b0;
     @(negedge clk);
     cfg_first = config_word[0][1];

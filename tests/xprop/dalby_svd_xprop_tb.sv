@@ -103,7 +103,9 @@ module dalby_svd_xprop_tb;
   bit failed;
   int core_checked;
   int bus_checked;
-  // set once a reset has acted in each domain
+  // set once a reset has acted in each domain; the ready outputs are watched
+  // from the first cycle of the core's reset
+  bit ready_watch;
   bit core_watch;
   bit bus_watch;
 
@@ -127,6 +129,10 @@ module dalby_svd_xprop_tb;
   end
 
   always @(posedge clk) begin
+    if (ready_watch && !core_watch && $isunknown({ch_tready, cin_ready})) begin
+      fail($sformatf("unknown ready in the first cycle of the core reset: ch_tready %b cin_ready %b", ch_tready,
+                     cin_ready));
+    end
     if (core_watch) begin
       core_checked++;
       if ($isunknown({ch_tready, cin_ready, cout_valid, cout_last})) begin
@@ -147,6 +153,7 @@ module dalby_svd_xprop_tb;
 
   // both resets at their shortest; outputs are watched from the edges at which the resets have acted
   task automatic both_resets();
+    ready_watch = 1'b0;
     core_watch = 1'b0;
     bus_watch = 1'b0;
     if (rst_n !== 1'b0) begin
@@ -156,8 +163,13 @@ module dalby_svd_xprop_tb;
     rst_n = 1'b0;
     fork
       begin
-        // two synchronizer stages, then one edge for the reset itself
+        // the core enters reset three edges after rst_n falls, with the ready
+        // outputs already 0, and the other registers take the reset at the
+        // edge after that
         repeat (3) @(posedge clk);
+        #0.1;
+        ready_watch = 1'b1;
+        @(posedge clk);
         #0.1;
         core_watch = 1'b1;
       end
@@ -246,6 +258,7 @@ module dalby_svd_xprop_tb;
     failed = 1'b0;
     core_checked = 0;
     bus_checked = 0;
+    ready_watch = 1'b0;
     core_watch = 1'b0;
     bus_watch = 1'b0;
     rst_n = 1'b0;
