@@ -156,8 +156,9 @@ come from the second review of the first plan.
      - Bench run ``enable``; unit test of the register file's lock.
    * - C1
      - RTL assertions fired at the first ``clk`` edge from an all-ones
-       power-up state, because the core sees ``rst_n`` two edges late and
-       the checks were held off only while the reset is high. The bench's
+       power-up state, because the core sees ``rst_n`` only through its
+       synchronizer and the checks were held off only while the reset is
+       high. The bench's
        ``resets`` runs start from random state, so another seed could meet
        the same state and fail.
      - medium
@@ -561,8 +562,9 @@ come from the second review of the first plan.
        counts a block taken by an idle first node.
    * - E3
      - A middle node passes groups 1 to 4 and then takes block 5, whose chain
-       factor was lost upstream. With ``ENABLE`` still set ``CORE_IDLE`` is 1,
-       and B + F = 9 while 2G + D = 8. The plain identity also fails when
+       factor was lost upstream. With ``ENABLE`` still set ``CORE_IDLE`` is 0,
+       because the waiting local factor is an accepted group, and B + F = 9
+       while 2G + D = 8. The plain identity also fails when
        ``BLOCKS_IN`` wraps.
      - medium
      - The identity holds between drained points (``ENABLE`` cleared, then

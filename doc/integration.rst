@@ -295,11 +295,14 @@ domain is in reset.
      - the core, which sees ``ENABLE`` fall and stops as when software
        clears it
 
-``rst_n`` is sampled, so the core enters reset two ``clk`` edges after it
-falls and leaves two edges after it rises. It is timed to the synchronizers
-within one ``clk`` period from the clock pin's edge, with no hold check, and
-may come from any clock. While the core is in reset, ``ch_tready``,
-``cin_ready`` and ``cout_valid`` are 0 and ``STATUS.CORE_RESET`` reads 1. A
+``rst_n`` is sampled, so the core enters reset at the third ``clk`` edge
+after it falls and leaves it at the third edge after it rises. It is timed to
+the synchronizers within one ``clk`` period from the clock pin's edge, with
+no hold check, and may come from any clock. ``ch_tready`` and ``cin_ready``
+are 0 from the edge at which the core enters reset, so no beat transfers in
+any cycle of the reset, and ``cout_valid`` is 0 from the second cycle of the
+reset (a beat offered before the reset may still transfer in its first
+cycle). ``STATUS.CORE_RESET`` reads 1 while the bus side sees the reset. A
 read of ``GROUPS``, ``DROPPED`` or ``LAST_SENT`` in that time ends with ERROR,
 and no such read is sent to the core within five ``hclk`` cycles of either
 reset. The bus slave serves an access in the first ``hclk`` cycle after
@@ -629,7 +632,8 @@ while ``ENABLE`` is 1 or ``CORE_IDLE`` is 0, or sets ``ENABLE`` while
      - ERROR, two cycles
    * - read of ``GROUPS``, ``DROPPED``, ``LAST_SENT``, ``BLOCKS_IN`` or
        ``FACTORS_IN``
-     - up to 8
+     - up to 8, and up to 12 when its address phase lies in the first five
+       ``hclk`` cycles after either reset
      - OKAY, or ERROR if a core reset arrives
 
 Only word transfers to word-aligned addresses are accepted. The answer to a

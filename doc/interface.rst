@@ -204,8 +204,6 @@ ignored on the other beats. ``ch_tlast`` must be 1 on beat 15 and only there.
   the node's four-entry beat FIFO has room for every beat that can transfer
   before a source sees it fall, so it can fall while the FIFO still has free
   entries. With no stall, back-to-back beats are taken at full rate.
-* A beat that transfers at the first edge at which the synchronized core reset
-  is asserted is lost together with its block.
 
 Chain input
 ===========
@@ -294,8 +292,10 @@ write that fails an address-phase check, a byte write to 0x004 for example,
 is refused there like any other transfer and has no wait state.
 
 A read of a core-owned register crosses into the core through a four-phase
-request and acknowledge handshake and inserts up to 8 wait states. No such
-request is raised within five ``hclk`` cycles of either reset.
+request and acknowledge handshake and inserts up to 8 wait states, and up to
+12 when its address phase lies in the first five ``hclk`` cycles after either
+reset, because no such request is raised within five ``hclk`` cycles of
+either reset.
 
 The outputs in each cycle, one cycle a step, are:
 
@@ -320,8 +320,9 @@ The outputs in each cycle, one cycle a step, are:
        core reset), a ``CTRL`` write included
      - (0, 1), (1, 1)
    * - data phase of a read of a core-owned register
-     - (0, 0) up to 8 times, then (1, 0), or (0, 1), (1, 1) if the core reset
-       arrives
+     - (0, 0) up to 8 times (up to 12 times when the address phase lies in
+       the first five ``hclk`` cycles after either reset), then (1, 0), or
+       (0, 1), (1, 1) if the core reset arrives
    * - ``hresetn`` low
      - (1, 0) from the first ``hclk`` edge at which ``hresetn`` is low until
        it rises. A transfer in progress is abandoned (section Resets).
@@ -405,11 +406,14 @@ into ``hready`` for every master and slave.
      - chain messages received, whether merged or dropped, wrapping at 2^32
 
 ``irq`` is 1 while any ``ERROR`` bit is 1 together with its ``IRQ_ENABLE``
-bit. Unused bits read as 0 and ignore writes. The Reset column gives the
-values after both resets, while the bus side still sees the core reset. A
-reset of one domain alone is described in section Resets. In this document,
-"``CORE_IDLE`` in cycle n" is the value that a ``STATUS`` read whose address
-phase is cycle n returns.
+bit. An error sets its ``ERROR`` bit, and ``irq``, about 3 ``clk`` plus 3
+``hclk`` cycles after the beat that shows it (7.0 to 9.5 ns at the nominal
+clocks), or up to about 9 ``clk`` plus 9 ``hclk`` cycles when it comes while
+an error handshake of its kind runs. Unused bits read as 0 and ignore writes.
+The Reset column gives the values after both resets, while the bus side still
+sees the core reset. A reset of one domain alone is described in section
+Resets. In this document, "``CORE_IDLE`` in cycle n" is the value that a
+``STATUS`` read whose address phase is cycle n returns.
 
 Input accounting
 ----------------
@@ -470,19 +474,19 @@ its drained point. Software drains a chain from the first node to the last,
 waiting for each node's drained point before it clears the next node's
 ``ENABLE``.
 
-For example, a middle node passes groups 1 to 4 and then takes block 5,
-whose chain factor was lost upstream. At the drained point that follows,
-the increases are 5 blocks, 4 factors, 4 groups and 1 dropped, and 5 + 4 =
-2 x 4 + 1. Read with ``ENABLE`` still set, the same node shows ``CORE_IDLE``
-at 1 while its local factor waits for a partner, and the identity does not
-hold there (5 + 4 against 8). A change of ``FIRST`` or ``LAST`` between the two
-points voids the identity. A core reset clears all five counters, and the
-identity then holds on their values at the next drained point. The counts
-wrap after 2^32 blocks, about 7.3 hours at one block every 6,144 cycles,
-which is why the identity is taken modulo 2^32. A source that sends
-one-beat malformed blocks at the full rate of one beat a cycle wraps
-``BLOCKS_IN`` in 4.3 s, so an increase is exact only when the counters are
-read more often than that.
+For example, a middle node passes groups 1 to 4 and then takes block 5, whose
+chain factor was lost upstream. At the drained point that follows, the
+increases are 5 blocks, 4 factors, 4 groups and 1 dropped, and 5 + 4 = 2 x 4 +
+1. Read with ``ENABLE`` still set, the same node shows ``CORE_IDLE`` at 0
+while its local factor waits for a partner, because the waiting factor is an
+accepted group, and the identity does not hold there (5 + 4 against 8). A
+change of ``FIRST`` or ``LAST`` between the two points voids the identity. A
+core reset clears all five counters, and the identity then holds on their
+values at the next drained point. The counts wrap after 2^32 blocks, about 7.3
+hours at one block every 6,144 cycles, which is why the identity is taken
+modulo 2^32. A source that sends one-beat malformed blocks at the full rate of
+one beat a cycle wraps ``BLOCKS_IN`` in 4.3 s, so an increase is exact only
+when the counters are read more often than that.
 
 Configuration
 -------------
@@ -573,9 +577,16 @@ Resets
        clears it
 
 ``rst_n`` is asynchronous. It passes a two-stage synchronizer into ``clk`` and
-another into ``hclk``. While the core is in reset, ``ch_tready`` and
-``cin_ready`` are 0 and ``cout_valid`` is 0, and every clock gate of the core
-is open. ``hresetn`` is synchronous to ``hclk`` and is used with no
+another into ``hclk``. The core enters reset at the third ``clk`` edge after
+``rst_n`` falls and leaves it at the third edge after ``rst_n`` rises, and
+every clock gate of the core is open while it is in reset. ``ch_tready`` and
+``cin_ready`` are 0 from the edge at which the core enters reset, so they are
+0 in every cycle of the reset, and they can rise again one edge after it
+ends. A beat offered in the first cycle of the reset therefore waits and is
+taken after it, while a message that had started to transfer before that
+edge is cut short and lost. ``cout_valid`` is 0 from the second cycle of the
+core's reset, so a beat offered before the reset may still transfer in its
+first cycle. ``hresetn`` is synchronous to ``hclk`` and is used with no
 synchronizer, so the bus slave is out of reset in the first ``hclk`` cycle
 after ``hresetn`` rises and an access in that cycle is served normally.
 

@@ -513,6 +513,9 @@ At 3 lanes the merge with its wait would no longer fit its budget.
 
 The bench measures the figures that sign-off bounds: ``group_cycles`` in the
 sustained last-node workload and the largest ``merge_cycles`` of every run.
+It counts ``merge_cycles`` at the ports, from the transfer of the chain
+factor's last beat, with its local factor complete and no message waiting
+ahead, to the first cycle in which ``cout_valid`` carries the merged factor.
 
 
 Planned size
@@ -1118,16 +1121,31 @@ Accuracy and headroom
 
 We run eight-node chains (a first node, six middle nodes and a last node)
 through the model and compare them with a floating-point SVD of the stacked
-128x8 channel. Over 1,000 chains of random blocks (Gaussian parts, standard
-deviation 0.3):
+128x8 channel. The table gives the largest values over one sample of 1,000
+chains of random blocks with Gaussian parts (``model/accuracy.py`` with
+``--count 1000 --seed 7``, at each standard deviation). They are figures of
+that sample, not bounds, and another sample gives other maxima.
 
-* the singular values are within 1.6e-3 of the largest one (median 7.7e-4);
-* max \|V^H V - I\| is at most 7.6e-4;
-* ||H^H H v_i - sigma_i^2 v_i|| is at most 2.4e-3 of sigma_max^2.
+.. list-table::
+   :header-rows: 1
 
-The model's tests hold 2e-3, 1e-3 and 3e-3. At a deviation of 0.01 the block
-exponent, which is never negative, leaves about 8 bits per element and the
-worst figures rise to 4.1e-3 and 7.8e-3.
+   * - Figure, largest over the sample
+     - Deviation 0.3
+     - Deviation 0.01
+   * - singular-value error, relative to the largest singular value
+     - 1.55e-3 (median 7.8e-4)
+     - 5.09e-3 (median 2.1e-3)
+   * - orthogonality, max \|V^H V - I\|
+     - 7.66e-4
+     - 8.58e-4
+   * - residual, ||H^H H v_i - sigma_i^2 v_i|| relative to sigma_max^2
+     - 2.23e-3
+     - 8.68e-3
+
+The model's tests hold 2e-3, 1e-3 and 3e-3 on chains at deviation 0.3. At a
+deviation of 0.01 the block exponent, which is never negative, leaves about 8
+bits per element, so the singular-value error and the residual rise, while
+orthogonality stays about as at 0.3.
 
 Every clamp of satE and satK is counted in every job of every legal chain.
 No value that a job uses is clamped in the 35 named cases or in 1,300 random
@@ -1174,9 +1192,9 @@ until the message in progress ends, and stays 0 at the boundary.
    * - complete message
      - offered (``blk_avail``, ``fac_avail``) once its last row is written,
        oldest first, until the sequencer releases it
-   * - synchronized core reset
-     - ready falls at its first edge; a beat taken at that edge is lost with
-       the message it belongs to
+   * - core reset
+     - ready is 0 in every cycle of the reset and rises one edge after it; a
+       message in progress is lost
 
 Slots form a ring of eight. Ring slot s is ``u_ing(s mod 2)`` slot ``s div 2``
 on the channel input and ``u_cq`` rows 8s to 8s+7 on the chain input. A
@@ -1261,7 +1279,8 @@ never makes up an event. A read of a core-owned register (``GROUPS``,
 ``hclk`` cycles of either reset, takes the value when the acknowledge comes
 back, and holds it three more cycles. The read answers ERROR if the
 synchronized core reset appears at any point, and otherwise takes up to
-8 wait states (measured). The core takes ``FIRST`` and ``LAST`` only when its synchronized
+8 wait states (measured), or up to 12 when its address phase lies in the
+first five ``hclk`` cycles after either reset. The core takes ``FIRST`` and ``LAST`` only when its synchronized
 ``ENABLE`` rises and keeps them until the next rise, so every group finishes
 in the mode in which it was accepted, as long as ``ENABLE`` rises again only
 when the core holds nothing.
@@ -1340,7 +1359,11 @@ no lockup latch is needed. Every clock gate's test enable is ``scan_en``.
 
 ``rst_n`` passes a two-stage synchronizer into each clock domain
 (``reset_sync``); the core's copy resets the whole core and the bus side's copy
-tells the register file that the core is in reset. ``hresetn`` is synchronous
+tells the register file that the core is in reset. The core's copy has a
+third flip-flop, and the core's reset ``rst`` comes from it, at the third
+``clk`` edge after ``rst_n`` falls. The two receivers also clear their ready
+flip-flops from the synchronizer's output ``rst_early``, one edge ahead of
+``rst``, so ready is already 0 in the first cycle of the reset. ``hresetn`` is synchronous
 to ``hclk`` and is used directly. Every clock gate is forced open while its
 domain is in reset, because a synchronous reset does not reach registers whose
 clock is stopped. The minimum reset lengths are those of the interface
