@@ -642,16 +642,39 @@ module dalby_svd_tb;
 
   // input monitors
   int rst_low_edges;
+  // an output beat waited in the cycle before, and whether an input was ready then
+  bit output_waited;
+  bit input_ready_before;
+  int withdrawals;
 
   always @(posedge clk) begin
     rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
+    output_waited <= output_checks_on && cout_valid && !cout_ready;
+    input_ready_before <= ch_tready || cin_ready;
     if (output_checks_on) begin
       if ($isunknown({ch_tready, cin_ready})) begin
         fail("ch_tready or cin_ready is unknown");
       end
-      // the core is in reset after its synchronizer, so allow it a few edges
-      if (rst_low_edges >= 4 && (ch_tready || cin_ready || cout_valid)) begin
-        fail("a ready or cout_valid is high while the core is in reset");
+      // The core's reset starts in the cycle after the 3rd edge with rst_n low. Both ready outputs are 0
+      // from that cycle on, and cout_valid from the cycle after it.
+      if (rst_low_edges >= 3 && (ch_tready || cin_ready)) begin
+        fail("a ready is high while the core is in reset");
+      end
+      if (rst_low_edges >= 4 && cout_valid) begin
+        fail("cout_valid is high after the first cycle of the core reset");
+      end
+
+      // Only the core reset withdraws a waiting output beat, so the cycle before the withdrawal is the first
+      // cycle of the reset.
+      if (output_waited && !cout_valid) begin
+        withdrawals++;
+        if (rst_low_edges != 4) begin
+          fail($sformatf("a waiting output beat was withdrawn at edge %0d with rst_n low, not at edge 4",
+                         rst_low_edges));
+        end
+        if (input_ready_before) begin
+          fail("a ready was high in the first cycle of the core reset");
+        end
       end
       if (chain_forbidden && cin_ready) begin
         fail("cin_ready is high while CTRL.FIRST is 1");
@@ -774,6 +797,9 @@ module dalby_svd_tb;
     watchdog_cycles = 100000;
     output_checks_on = 1'b0;
     rst_low_edges = 0;
+    output_waited = 1'b0;
+    input_ready_before = 1'b0;
+    withdrawals = 0;
     role_first = 1'b0;
     role_last = 1'b0;
     active_scenario = 0;
@@ -1993,6 +2019,92 @@ module dalby_svd_tb;
     chain.set_gaps(10);
   endtask
 
+  // The result of group index from middle comes out and waits. The pause holds cout_ready low for longer
+  // than any run, and pause(0, 0) ends it.
+  task automatic hold_result(input int index);
+    sink.pause(0, 1000000);
+    send_block(1, index);
+    send_chain(1, index);
+    wait_output_held();
+  endtask
+
+  // first beat of the held result checked at the port
+  task automatic wait_output_held();
+    longint deadline;
+    logic [CHAIN_WIDTH-1:0] wanted;
+    deadline = cycle + 5000;
+    while (cout_valid !== 1'b1) begin
+      if (cycle > deadline) begin
+        fail("the result to hold did not come out");
+      end
+      @(posedge clk);
+    end
+    if (cout_ready !== 1'b0 || expect_tag.size() != 1) begin
+      fail($sformatf("cout_ready is %b with %0d results expected", cout_ready, expect_tag.size()));
+    end
+    wanted = expected_beats[result_start[1][find_result(1, expect_tag[0])]];
+    if ({cout_tag, cout_exp, cout_last, cout_data} !== wanted) begin
+      $display("  seen     %s", beat_text({cout_tag, cout_exp, cout_last, cout_data}));
+      $display("  expected %s", beat_text(wanted));
+      fail("the held output beat differs");
+    end
+  endtask
+
+  // An output beat waits, and rst_n falls just after a falling clk edge. The block and chain factor of group
+  // next are offered in the cycle after rising edge 3 + offset with rst_n low, so offset 0 offers them in the
+  // first cycle of the core reset. Offset -1 has them taken before the reset, which cuts both messages, and
+  // otherwise they are taken whole after it. With keep set, their result is held for the next reset.
+  task automatic reset_at_held_output(input int offset, input int next, input bit keep);
+    int results;
+    int withdrawn;
+    bit cut;
+    cut = offset < 0;
+    results = results_seen[1];
+    withdrawn = withdrawals;
+
+    // shortest rst_n, the next group pushed just after the chosen edge
+    @(negedge clk);
+    #(0.1 * clk_period_ns);
+    rst_n = 1'b0;
+    fork
+      repeat (8) @(posedge clk);
+      repeat (3) @(posedge hclk);
+      begin
+        repeat (3 + offset) @(posedge clk);
+        send_block(1, next);
+        send_chain(1, next);
+        @(posedge clk);
+        if (ch_tvalid !== 1'b1 || cin_valid !== 1'b1) begin
+          fail("the next group was not offered at the chosen edge");
+        end
+      end
+    join
+    #(0.3 * clk_period_ns);
+    rst_n = 1'b1;
+    core_reset_done();
+    // ERROR was cleared with the node quiet, so no event from before the reset can reach it
+    error_unknown = '0;
+    if (withdrawals != withdrawn + 1) begin
+      fail("the waiting output beat was not withdrawn by rst_n");
+    end
+
+    if (keep) begin
+      wait_output_held();
+    end else begin
+      sink.pause(0, 0);
+      wait_sources_empty(2000);
+      wait_results(5000);
+    end
+    wait_cycles(40);
+    if (results_seen[1] != results + (cut || keep ? 0 : 1) || blocks_received != 1 || factors_received != 1
+        || dropped_count != (cut ? 2 : 0) || error_bits != (cut ? BLOCK_LENGTH | CHAIN_LENGTH : 3'b000)) begin
+      fail($sformatf("rst_n with the next group offered at offset %0d: %0d results, %0d blocks, %0d chain messages, %0d dropped, ERROR 0x%0h",
+                     offset, results_seen[1] - results, blocks_received, factors_received, dropped_count,
+                     error_bits));
+    end
+    check_counters($sformatf("after rst_n with the next group offered at offset %0d", offset));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int response;
@@ -2180,7 +2292,20 @@ module dalby_svd_tb;
     send_segment(0, 2);
     finish_traffic(30000);
     check_against_model(0, 2);
-    check_counters("at the end");
+    check_counters("after segment 2");
+
+    // rst_n with an output beat waiting, and the next group offered around the first cycle of the core reset
+    configure(1'b0, 1'b0);
+    sink.set_mode(ALWAYS);
+    channel.set_gaps(0);
+    chain.set_gaps(0);
+    clear_errors();
+    active_scenario = 1;
+    hold_result(0);
+    reset_at_held_output(0, 1, 1'b0);
+    hold_result(2);
+    reset_at_held_output(1, 3, 1'b1);
+    reset_at_held_output(-1, 4, 1'b0);
   endtask
 
   // ------------------------------------------------------------------
