@@ -9,35 +9,40 @@ factor, or in the last node the SVD result, on the east edge. The bus, the
 clocks, the resets and the test pins are on the south edge, and the supply
 pins on M9. These notes give what the chip's top must provide for it.
 
-The figures are of release 1.4, a new base revision of the block. Its final
-layout is run P59, laid out again from release 1.4's RTL on release 1.2's
-floorplan, pins, power grid and clock plan, with 80 groups of spare cells in
-its base layers. Run P60, the whole sign-off of P59 with ``--record``, gave
-SIGNOFF PASS with 28 checks. Every figure measured on a layout or in sign-off
-names its run, P59 for the layout, our own checks and the hand-off views, and
-P60 for sign-off. A few figures were not measured again for release 1.4 and
-are release 1.2's, from its layout P37 and its sign-off run P38. The other
-figures come from the specification (dalby-svd specification) and the
-interface document (dalby-svd interface). The SRAM has a typical timing view
-only, and its power is the stated 3 mW per macro, so some figures are
-estimates. Section Estimates lists them.
+The figures are of release 1.5, which repairs the core reset of release 1.4 so
+that ``ch_tready`` and ``cin_ready`` are 0 in every cycle in which the core is
+in reset (section Resets). Its final layout is run P65, laid out again from
+release 1.5's RTL on release 1.2's floorplan, pins, power grid and clock plan,
+with release 1.4's 80 groups of spare cells in its base layers. Run P66, the
+whole sign-off of P65 with ``--record``, gave SIGNOFF PASS with 28 checks.
+Every figure measured on a layout or in sign-off was measured again for
+release 1.5 and names its run, P65 for the layout, our own checks and the
+hand-off views, and P66 for sign-off. The other figures come from the
+specification (dalby-svd specification) and the interface document (dalby-svd
+interface). The SRAM has a typical timing view only, and its power is the
+stated 3 mW per macro, so some figures are estimates. Section Estimates lists
+them.
 
-A chip top built for release 1.2 or 1.3 needs few changes. Release 1.3 added
-two core-owned registers, ``BLOCKS_IN`` at 0x020 and ``FACTORS_IN`` at
+A chip top built for release 1.2, 1.3 or 1.4 needs few changes. Release 1.3
+added two core-owned registers, ``BLOCKS_IN`` at 0x020 and ``FACTORS_IN`` at
 0x024, which are read like ``GROUPS``, and the offsets from 0x028 up answer
-ERROR as before (interface document, section Input accounting). Release 1.4
-keeps the ports, pins, outline, supplies, clocks, modes and scan ports, and
-its LEF abstract is the same file as that of releases 1.2 and 1.3 (SHA-256
-``68f377036ef4d337``). The netlist, GDS, SPEF and timing views are new and
-must replace release 1.3's. The scan chains are longer, because each
-``clk`` chain now ends in spare flip-flops, 161 scan flip-flops in all with
-the spare branch's enable flop (section Scan).
+ERROR as before (interface document, section Input accounting). Releases 1.4
+and 1.5 keep the ports, pins, outline, supplies, clocks, modes and scan ports,
+and their LEF abstract is the same file as that of releases 1.2 and 1.3
+(SHA-256 ``68f377036ef4d337``). The netlist, GDS, SPEF and timing views of
+release 1.5 are new and must replace those of earlier releases. From release
+1.4 the scan chains are longer, because each ``clk`` chain now ends in spare
+flip-flops, 161 scan flip-flops in all with the spare branch's enable flop.
+Release 1.5 has one ``clk`` flip-flop more, the third stage of the core's
+reset synchronizer, and its chains were stitched again, so chain 4 is one
+flip-flop longer than in release 1.4 and its ``scan_out`` is now inverted
+(section Scan).
 
 Placement and abutment
 ======================
 
 The die is 233.28 by 232.2 um, around a core of 228.96 by 227.88 um (layout
-P59, as sign-off run P60 measured it). That is the area frozen with the RTL
+P65, as sign-off run P66 measured it). That is the area frozen with the RTL
 (54,168 um2) in an outline whose width suits the chip's grid (section Grid).
 The eight nodes stand in one row in orientation R0, each 233.28 um east of its
 western neighbour, so that the east edge of node k meets the west edge of node
@@ -45,7 +50,7 @@ k+1 with no gap. The layout supports nothing else. The LEF abstract declares
 no symmetry, and a mirrored copy would put its chain pins on the wrong edge or
 at other heights.
 
-.. list-table:: Pins by edge (LEF abstract of run P59)
+.. list-table:: Pins by edge (LEF abstract of run P65)
    :header-rows: 1
 
    * - Edge
@@ -86,12 +91,12 @@ at other heights.
 
 The chain pins and the two clock pins are placed by rule. Every other signal
 pin is placed from a table of the positions it had in the routed layout of
-release 1.0, so each of the 922 pins of run P59 stands exactly where release
-1.0 had it. The LEF abstract of run P59 is the same file, byte for byte
+release 1.0, so each of the 922 pins of run P65 stands exactly where release
+1.0 had it. The LEF abstract of run P65 is the same file, byte for byte
 (SHA-256 ``68f377036ef4d337``), as those of release 1.0's run P17, release
-1.1's run P29 and release 1.2's run P37, which release 1.3 kept. A chip top
-routed to the pins of any earlier release needs no change at the block's
-edges.
+1.1's run P29, release 1.2's run P37, which release 1.3 kept, and release
+1.4's run P59. A chip top routed to the pins of any earlier release needs no
+change at the block's edges.
 
 Every signal pin is a 24 nm wide rectangle that reaches 84 nm in from its
 edge, centred on a track of its layer. The chain pins stand two M4 tracks (96
@@ -102,7 +107,7 @@ followed by ``cin_valid`` (37.212), ``cin_last`` (37.308), ``cin_tag[0]`` to
 38.460) and ``cin_ready`` (38.556). The east edge repeats every height, with
 each ``cout_*`` output of node k opposite the ``cin_*`` input of the same name
 and bit of node k+1, and ``cout_ready`` opposite ``cin_ready``. In the
-abstract of run P59 all 271 pairs stand at the same height on the same layer,
+abstract of run P65 all 271 pairs stand at the same height on the same layer,
 so the two pins of a pair touch at the common edge and the chain needs no
 wiring between abutted nodes.
 
@@ -120,11 +125,11 @@ Grid
 
 The north and south pins and the supply pins lie on vertical layers. A copy
 moved east keeps them on the chip's grid only if the move is a whole number of
-tracks of each of those layers. The die width of run P59 is a whole number of
+tracks of each of those layers. The die width of run P65 is a whole number of
 tracks of every vertical layer and of placement sites, counted with the
 platform's track pitches:
 
-.. list-table:: Die width in tracks (run P59)
+.. list-table:: Die width in tracks (run P65)
    :header-rows: 1
 
    * - Layer
@@ -151,7 +156,7 @@ in x and in y, is 8.64 um, and the die width is 27 times that. Node 0 must be
 placed with its origin a whole multiple of 8.64 um from the chip's origin in
 both directions, on a chip whose tracks follow the platform's pitches and
 offsets from that origin. Every signal pin of every node then lies on the
-chip's tracks. In the abstract and the layout of run P59, the 378 M5 pins of
+chip's tracks. In the abstract and the layout of run P65, the 378 M5 pins of
 the north and south edges lie on the M5 tracks of node 0 for each of the eight
 nodes, and the 542 chain pins lie on the M4 tracks. The supply straps are not
 centred on M9 tracks (``VDD`` 24 nm and ``VSS`` 64 nm off them), but their
@@ -159,7 +164,7 @@ offset is the same in every node, and the chip's vias may land anywhere on
 their 1.6 um width. The die is 232.2 um high, 860 row heights, which does
 not matter for the abutment, because the nodes stand side by side in x only.
 
-The LEF abstract of run P59 obstructs every layer from M1 to M9 over the whole
+The LEF abstract of run P65 obstructs every layer from M1 to M9 over the whole
 block, so chip wiring crosses a node only above M9. The channel buses come
 across the die from the channel estimator and reach each node's north edge
 from the north, with 550 ps of the cycle outside the block (specification,
@@ -168,7 +173,7 @@ section Constraints and floorplan).
 Clocks
 ======
 
-.. list-table:: Clocks (insertion delay of run P59, extracted wires)
+.. list-table:: Clocks (insertion delay of run P65, extracted wires)
    :header-rows: 1
 
    * - Pin
@@ -180,24 +185,24 @@ Clocks
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 14,742
-     - 400.6 (390.1 to 416.8)
-     - 218.6 (209.0 to 229.9)
+     - 14,743
+     - 385.9 (369.9 to 403.8)
+     - 211.6 (201.7 to 226.2)
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
      - 92
-     - 92.3 (91.5 to 93.1)
-     - 49.1 (48.1 to 50.2)
+     - 89.4 (88.7 to 89.9)
+     - 47.9 (47.1 to 48.5)
 
 The insertion delay runs from the clock pin to the registers' clock pins, as a
 mean with the earliest and the latest register in parentheses. It was measured
-by ``make check-skew`` (``scripts/check_clock_skew.tcl``) in run P59, on the
+by ``make check-skew`` (``scripts/check_clock_skew.tcl``) in run P65, on the
 final stage's extracted wires. The ``clk`` registers include the 161 spare
 scan flip-flops, whose branch the clock tree serves like any unit's (section
 Spare cells). The routed stages and our checks read the hand-off extraction
-(OpenRCX with the kit's cut resistances), and the final stage's SPEF of P59
-differs from that of sign-off run P60 in its date line only.
+(OpenRCX with the kit's cut resistances), and the final stage's SPEF of P65
+differs from that of sign-off run P66 in its date line only.
 
 The source constraints (``constraints/``) count every port budget from the
 mean clock arrival at the block's registers, which they find through a
@@ -208,9 +213,9 @@ with every port delay as a number against the clock pin. That number is the
 budget plus the clock's arrival at the register nearest the mean, as the
 source constraints time it. The late arrival is added to a ``-max`` input
 delay and the early one to a ``-min`` input delay, and an output delay
-subtracts them. The arrivals in the files of run P59 are these.
+subtracts them. The arrivals in the files of run P65 are these.
 
-.. list-table:: Clock arrival behind the hand-off SDC (run P59, ps)
+.. list-table:: Clock arrival behind the hand-off SDC (run P65, ps)
    :header-rows: 1
 
    * - Clock
@@ -219,20 +224,20 @@ subtracts them. The arrivals in the files of run P59 are these.
      - FF, late
      - FF, early
    * - ``clk``
-     - 434.6
-     - 366.5
-     - 236.0
-     - 201.2
+     - 419.5
+     - 352.2
+     - 229.1
+     - 194.1
    * - ``hclk``
-     - 99.8
-     - 84.8
-     - 53.0
-     - 45.2
+     - 97.7
+     - 81.1
+     - 51.9
+     - 43.8
 
 Every input, the clock pins among them, is timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load. The hand-off SDC
-keeps those lines. On the routed layout of run P59, the setup and hold slack
-of every port under the hand-off SDC came within 0.002 ps of its slack under
+keeps those lines. On the routed layout of run P65, the setup and hold slack
+of every port under the hand-off SDC came within 0.001 ps of its slack under
 the source SDC, in both modes at SS and FF (``make handoff``, which fails
 beyond 1 ps).
 
@@ -242,13 +247,13 @@ between them (specification, section Checks of our own). Clock to ``cout``
 plus ``cin`` setup must stay within 1,000 - 30 - 50 = 920 ps, and clock to
 ``cout`` less ``cin`` hold must be at least 10 + 50 = 60 ps. ``check-chain``
 times each pair on the routed layout, with each output loaded by its
-partner's pin alone. In run P59 the worst pair (``cout_data[133]``) takes
-498.8 ps at SS, 421.2 ps inside the limit, and the least hold figure at FF is
-127.5 ps (``cout_data[120]``), 67.5 ps over the need. ``check-views`` times
+partner's pin alone. In run P65 the worst pair (``cout_data[202]``) takes
+461.3 ps at SS, 458.7 ps inside the limit, and the least hold figure at FF is
+115.8 ps (``cout_data[156]``), 55.8 ps over the need. ``check-views`` times
 the same pairs from the hand-off views, with each output loaded by its own
-pin and its partner's. On the views of run P59 against sign-off run P60 the
-worst pair (``cout_data[133]``) takes 496.7 ps at SS and the least hold
-figure at FF is 111.3 ps (``cout_data[120]``). The chip's tree must
+pin and its partner's. On the views of run P65 against sign-off run P66 the
+worst pair (``cout_data[202]``) takes 459.8 ps at SS and the least hold
+figure at FF is 103.4 ps (``cout_data[156]``). The chip's tree must
 therefore bring ``clk`` to the clock pins of neighbouring nodes within 50 ps
 of each other at every corner. Every node has the same tree, so that is also
 the bound on their mean register arrivals.
@@ -258,12 +263,12 @@ repeater every 50 um on M6 and M7 since run P13. It runs ahead of the register
 tree, because the SRAM's clock to output is the same at every corner in its
 typical view while the tree slows at SS. The window is 100 to 150 ps ahead of
 the registers' mean at SS and at least 45 ps at FF (specification, section
-Clock trees and routing). Run P59 measured leads of 128.5 to 148.1 ps at SS
-and 58.9 to 78.0 ps at FF (``check-sram-clock``), the least at ``u_vs`` at
-both corners. The closest to a bound is ``u_ing0`` at SS, 1.9 ps under
-150 ps, and the least margin at FF is that of ``u_vs``, 13.9 ps over 45 ps.
-These leads rest on the typical view and are estimates. Both branches start at
-the ``clk`` pin, so the chip's clock arrival does not move them.
+Clock trees and routing). Run P65 measured leads of 121.4 to 131.8 ps at SS
+and 57.1 to 69.5 ps at FF (``check-sram-clock``), the least at ``u_wb0`` at SS
+and at ``u_cq`` at FF. The closest to a bound is ``u_ing1`` at SS, 18.2 ps
+under 150 ps, and the least margin at FF is that of ``u_cq``, 12.1 ps over 45
+ps. These leads rest on the typical view and are estimates. Both branches
+start at the ``clk`` pin, so the chip's clock arrival does not move them.
 
 Resets
 ======
@@ -327,7 +332,7 @@ clocks running, for at least their minimum lengths.
 Power
 =====
 
-The supply pins are on M9 only (LEF abstract of run P59). Each net has 11
+The supply pins are on M9 only (LEF abstract of run P65). Each net has 11
 straps, 1.6 um wide, that run from y = 2.151 to 230.049 um, across every row,
 and repeat every 21.6 um. The ``VSS`` straps are centred at x = 4.66 + 21.6n
 um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
@@ -335,27 +340,27 @@ um and the ``VDD`` straps at x = 10.06 + 21.6n um, for n = 0 to 10, so each
 tracks, so the straps of every node stand at the same place against the chip's
 M9 tracks. The pitch does not carry on across a common edge, where the last
 ``VSS`` strap of one node stands 17.28 um from the first of the next. M8 and
-M9 carry only the block's supply. In the routed layout of run P59 signal wires
+M9 carry only the block's supply. In the routed layout of run P65 signal wires
 run on M2 to M7, with M1 for pin access only. The chip's grid reaches the pins
 from the layer above M9, with straps that cross all 22 of them.
 
 The requirements allow a static drop of 2% per rail, and the drops of the
-levels add. Sign-off run P60 measured 0.78% (5.46 mV) on ``VDD`` and 0.81%
-(5.69 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
+levels add. Sign-off run P66 measured 0.77% (5.40 mV) on ``VDD`` and 0.81%
+(5.67 mV) on ``VSS`` inside the block, at 0.7 V and TT, fed at the M9 pins.
 Each SRAM drew 5.8 mW in that analysis, its Liberty model's clock and leakage
 power with the stated 3 mW added, so the figures are estimates. The chip's
 grid must therefore hold the drop from its supply to every node's M9 pins
-within the remaining 1.22% (8.5 mV) on ``VDD`` and 1.19% (8.3 mV) on ``VSS``,
+within the remaining 1.23% (8.6 mV) on ``VDD`` and 1.19% (8.3 mV) on ``VSS``,
 with all eight nodes at full load.
 
-Sign-off run P60 put a node's full-load power at 61.4 mW at TT, in the
+Sign-off run P66 put a node's full-load power at 61.8 mW at TT, in the
 testbench's ``last_workload`` run, of which 35.0 mW is the SRAMs' (an
-estimate) and 5.3 mW the clock. Eight nodes at full load therefore draw about
-491 mW. Our power reports of run P59, which the hand-off carries with their
+estimate) and 5.6 mW the clock. Eight nodes at full load therefore draw about
+495 mW. Our power reports of run P65, which the hand-off carries with their
 activity, split the standard cells' power between full load and idle (no
 channel data, a quiet chain and a still bus):
 
-.. list-table:: Power at TT (run P59, mW)
+.. list-table:: Power at TT (run P65, mW)
    :header-rows: 1
 
    * - Window
@@ -364,17 +369,17 @@ channel data, a quiet chain and a still bus):
      - SRAMs at 3 mW each
      - Total
    * - full load
-     - 30.08
-     - 5.97
+     - 30.54
+     - 6.24
      - 18.0
-     - 48.1
+     - 48.5
    * - idle
-     - 2.48
-     - 1.04
+     - 2.66
+     - 1.15
      - 18.0
-     - 20.5
+     - 20.7
 
-Idle standard-cell power is 8.2% of that at full load. The spare branch is
+Idle standard-cell power is 8.7% of that at full load. The spare branch is
 stopped, and its clock nets do not toggle in either window, so it costs only
 its gate's clock pin (0.0004 mW at full load). The SRAM clocks are never
 gated, so the SRAMs draw power in idle as well. Their Liberty model charges
@@ -392,18 +397,18 @@ outside the block. In functional use both test pins are held at 0.
 ``test_mode`` is not read inside the block, because every clock gate's test
 enable is ``scan_en``.
 
-.. list-table:: Scan chains (run P59)
+.. list-table:: Scan chains (run P65)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops in each
      - ``scan_out`` inverted
-   * - 0, 4
+   * - 0
      - ``clk``
      - 1,842
      - no
-   * - 1, 2, 3, 5, 6, 7
+   * - 1 to 7
      - ``clk``
      - 1,843
      - yes
@@ -413,14 +418,14 @@ enable is ``scan_en``.
      - no
 
 Each ``clk`` chain ends in the spare flip-flops of its strip of the die,
-from 7 (chain 6) to 35 (chain 0) in the routed netlist of run P59, and chain
+from 12 (chain 7) to 37 (chain 0) in the routed netlist of run P65, and chain
 3 ends in ``spare_clock_enable`` (section Spare cells). The RTL's registers
 come first, so no spare drives the scan input of one of them.
 
 The scan flip-flops have an inverted output only, so a chain with an odd
 number of inversions returns the complement of what was shifted in. Our scan
 shift check (``check-scan``) traced every chain in the routed netlist of run
-P59, shifted a pseudo-random pattern through each, and compared every bit
+P65, shifted a pseudo-random pattern through each, and compared every bit
 after the chain's length with no error. No chain crosses between ``clk`` and
 ``hclk``, so there is no lockup latch, and the tester may shift the two groups
 without a fixed phase between their clocks. Shift timing reads the functional
@@ -502,7 +507,7 @@ from 0 (``spare_07_nand2_1``, ``spare_07_dff_0``), and the ties are
 
 Every gate output is left open. The gates and ties are dont_touch and FIRM
 from detailed placement on, and the flip-flops from the clock tree on, so
-that no repair sizes, buffers or moves them. In run P59 ``check-spares``
+that no repair sizes, buffers or moves them. In run P65 ``check-spares``
 passed on the final layout, with every spare cell at its planned master, and
 the final DEF holds each of them as FIXED.
 
@@ -514,7 +519,7 @@ receiver, the chain receiver, the sequencer and the chain transmitter. The
 bus slave and the register bridge have two groups each, and the others three.
 The tables give every group's centre in the block's coordinates and what
 each control unit can reach, as ``check-spares`` found them on the final
-layout of run P59.
+layout of run P65.
 
 .. include:: spare_groups.rst
 
@@ -524,13 +529,13 @@ Budget
 A metal-only fix may use up to 8 spare flip-flops and 40 spare gates in one
 control unit, or 4 flip-flops and 20 gates anywhere else, all within 25 um
 (Manhattan) of the registers that it touches. Every control unit of layout
-P59 has at least four whole groups within 25 um of its register centroid. A
+P65 has at least four whole groups within 25 um of its register centroid. A
 larger change is a base-layer ECO.
 
 Outside the control units the budget holds only where two groups lie within
 25 um. Neighbouring lattice centres are 39 um apart, so next to a lattice
 centre only its own group, 2 flip-flops and 14 gates, lies within 25 um, and
-the next group is up to about 40 um away. In layout P59 that is so at 36 of
+the next group is up to about 40 um away. In layout P65 that is so at 39 of
 the 64 lattice centres. Most points between centres and along the band's
 edges reach two groups or more.
 
@@ -571,7 +576,7 @@ A metal-only fix uses the spares as follows:
 
 The fix must leave every base-layer cell, fill included, where it is.
 Sign-off's frozen check with ``base_layers``, started from the final layout
-of release 1.4, can judge that.
+of release 1.5, can judge that.
 
 Programming
 ===========
@@ -654,7 +659,7 @@ Hand-off views
 a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
 script and target that made it, together with the checkout and the run.
 
-.. list-table:: Hand-off of run P59
+.. list-table:: Hand-off of run P65
    :header-rows: 1
 
    * - View
@@ -680,7 +685,7 @@ script and target that made it, together with the checkout and the run.
      - parasitics of the routed layout, extracted as sign-off extracts them
        (OpenRCX with the kit's one set of rules and its cut resistances), so
        the two files differ in their date line only, and from the SPEF of
-       sign-off run P60 in the same line
+       sign-off run P66 in the same line
      - SS, FF
    * - Liberty, setup
      - ``dalby_svd_func_ss.lib``, ``dalby_svd_func_ff.lib``
@@ -720,13 +725,13 @@ moved earlier by the difference between the early and the late arrival that
 the same run measured at that output. The setup and hold checks at the inputs
 are the same in both views.
 
-What the chip should know about the views, as measured on those of run P59:
+What the chip should know about the views, as measured on those of run P65:
 
 * Every arc of the views is a setup or hold check at an input, a
   clock-to-output arc from ``clk`` or ``hclk``, or the clock tree's own delay
   at those two pins. There is no combinational arc.
 * The hold views move the 632 clock-to-output tables of each corner earlier
-  than the setup views, by 7.2 to 271.8 ps at SS and by 3.6 to 131.4 ps at
+  than the setup views, by 10.3 to 340.6 ps at SS and by 4.9 to 163.0 ps at
   FF, the most at ``hresp`` at both corners. A chip that times hold
   on the setup views takes a late arrival for an early one.
 * ``VDD`` and ``VSS`` are ``pg_pin`` groups at the corner's voltage (0.63 V
@@ -737,19 +742,19 @@ What the chip should know about the views, as measured on those of run P59:
   with no value more than 0.01 ps apart, so shift timing reads the functional
   views with the shift SDC.
 * ``check-views`` reads the views as the chip's top does. On the views of
-  run P59 against the timing of sign-off run P60 it passed. It placed two
+  run P65 against the timing of sign-off run P66 it passed. It placed two
   LEF abstracts side by side and found every ``cout`` pin on its ``cin``
   pin, every north and south pin of the east node on the M5 tracks, the
   supply pins on M9 and every routing layer obstructed. It timed the chain
   between the two nodes from the views (section Clocks), and compared the
   arcs at the chain, channel and bus ports with sign-off's timing at the same
   corner, the setup views for setup and the hold views for hold. Every
-  compared arc agrees with sign-off within 5.6 ps at SS and 3.0 ps at FF,
+  compared arc agrees with sign-off within 5.8 ps at SS and 3.4 ps at FF,
   except the setup of the bus inputs. There the setup views ask for up to
-  27.2 ps more than sign-off (``hwdata[2]`` at SS) and 33.1 ps at FF
-  (``haddr[3]``), which errs on the safe side, and at most 1.7 ps less.
-  Another 33 checks at SS and 32 at FF, at ``haddr`` and other bus inputs,
-  had no sign-off path to compare with.
+  97.0 ps more than sign-off at SS and 43.2 ps at FF (both at ``hwdata[1]``),
+  which errs on the safe side, and at most 1.2 ps less. Another 33 checks at
+  each corner, at ``haddr`` and other bus inputs, had no sign-off path to
+  compare with.
 
 Estimates
 =========

@@ -1922,8 +1922,11 @@ exponent, last) against the model's vectors, and ``ERROR``, ``DROPPED``,
    * - ``resets`` (three runs)
      - each reset alone in mid-traffic and both together at minimum length,
        from a random start (two seeds) and from all ones, an access in the first cycle after each reset, a
-       core reset during a waiting read, and a reset from idle with the clock
-       gates closed
+       core reset during a waiting read, a reset from idle with the clock
+       gates closed, and a core reset with a merged factor waiting at the
+       output and the next group offered in the cycle before, in and after
+       the reset's first cycle, where both ready outputs must be 0 (that
+       cycle is the one before the reset withdraws the waiting beat)
 
 Six mutants of sign-off's draw survive the top testbench, and we found none
 that can change a port. Three came with release 1.1. Two of them change only
