@@ -658,6 +658,9 @@ Hand-off views
 ``make handoff`` collects the views of one routed layout into one folder, with
 a ``MANIFEST.rst`` that lists every file with its size, its SHA-256 and the
 script and target that made it, together with the checkout and the run.
+Release 1.5's hand-off was made in the clean checkout of 7050a37 that run
+P67 built (``make handoff HANDOFF_RUN=P65``), and ``make check-views``
+against P67's sign-off passed there with the figures given above.
 
 .. list-table:: Hand-off of run P65
    :header-rows: 1

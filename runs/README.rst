@@ -706,3 +706,58 @@ is in the file named in the last column.
      - 0 judged markers in twelve draws
      - 14,184
      - ``p53_release_1_4.rst``
+   * - P65
+     - 0126e9d (RTL), working checkout
+     - ready cleared one edge ahead of the core reset; release 1.5's layout, own checks passed
+     - 91,310
+     - +34.3 (flow)
+     - 0
+     - +15.1 at FF, +32.0 at SS (flow)
+     - 0
+     - 0 router markers
+     - 13,894
+     - ``p65_release_1_5.rst``
+   * - P66
+     - 0126e9d, working checkout
+     - ``signoff --record`` on P65, SIGNOFF PASS, 28 checks
+     - 91,310
+     - +34.5 (sign-off)
+     - 0
+     - +14.8 at FF, +32.5 at SS
+     - 0
+     - 0 judged markers
+     - 13,894
+     - ``p65_release_1_5.rst``
+   * - P67
+     - 7050a37, clean checkout, empty build folder
+     - ``make signoff``: final DEF equal to P65's, own checks passed; SIGNOFF PASS, 28 checks, every figure as recorded
+     - 91,310
+     - +34.5 (sign-off)
+     - 0
+     - +14.8 at FF, +32.5 at SS
+     - 0
+     - 0 judged markers
+     - 13,894
+     - ``p65_release_1_5.rst``
+   * - P68
+     - 7050a37, working checkout
+     - ``signoff --release`` on P65 with nothing pending: SIGNOFF PASS, 29 checks, every figure as recorded
+     - 91,310
+     - +34.5 (sign-off)
+     - 0
+     - +14.8 at FF, +32.5 at SS
+     - 0
+     - 0 judged markers
+     - 13,894
+     - ``p65_release_1_5.rst``
+   * - P69
+     - 7050a37, working checkout
+     - DRC draws on P65: seeds 1 to 19 without violation; with the default draw of P66, 385 of 576 windows
+     - 91,310
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0 judged markers in twenty draws
+     - 13,894
+     - ``p65_release_1_5.rst``
